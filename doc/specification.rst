@@ -1,0 +1,195 @@
+Orinoco-spmv specification
+==========================
+
+Orinoco-spmv computes y = A x for one block of a CSR matrix at a time, by
+merge-path decomposition over eight identical tiles. It is built in ASAP7 and
+runs at 1.0 GHz at the SS corner (0.63 V, 100 C). The top level
+``orinoco_spmv`` holds a 2,048-entry row-pointer window in four SRAM banks,
+a work distributor, a pointer arbiter, a fix-up unit for rows split between
+tiles, a register port and a memory self-test. Each tile ``orinoco_tile``
+retires up to LANES = 3 nonzeros a cycle, so the block peaks at 24 nonzeros
+a cycle. The ports and registers are given in the interface document.
+
+Operation
+---------
+
+A block is processed in five phases, which never overlap.
+
+1. Load. Software writes ROWS and FIRST_ROW and then START. The loader is
+   armed and takes ceil((R + 1) / 4) pointer beats. Beat k writes window
+   words 2k and 2k + 1, which lie in two different banks, so the port takes
+   a beat every cycle.
+2. Distribute. The distributor computes N = ptr[R] - ptr[0] and the merge
+   path length L = R + N. Tile t gets the start diagonal
+   d(t) = floor(t L / 8), and d(8) = L.
+3. Search. Each tile finds its start split (i, j) by binary search over the
+   window. The distributor collects the eight splits, writes each tile its
+   end split (the next tile's start split, or (R, N) for tile 7) and sends
+   the eight claim records.
+4. Stream. Each tile takes its nonzeros from its gather stream and its row
+   ends from its pointer FIFO, which the arbiter fills. Finished rows leave
+   on the tile's result port. Pieces of rows that cross a tile boundary go
+   to the fix-up unit.
+5. Fix-up and finish. The fix-up unit adds the pieces of each split row in
+   tile order and inserts the sum into the result stream of the tile in
+   which the row ends. The block is done when R rows have been transferred
+   on the result ports. DONE is then set, and the next block needs its own
+   START.
+
+Merge path and the split search
+-------------------------------
+
+The merge path of a block is the sequence of N nonzeros and R row ends in
+which row end k (the end of row k) follows the nonzeros of rows 0 to k. Row
+end k therefore stands at path position P(k) = (ptr[k+1] - ptr[0]) + k,
+which grows strictly with k. The split at diagonal d is (i, j) with
+i = the number of row ends among the first d path positions and j = d - i.
+Equivalently, i is the smallest k in [max(0, d - N), min(d, R)] with
+k = R or P(k) >= d. The tile finds it by binary search on k, reading entry
+k + 1 of the window for each probe. The interval holds at most 2,048 values,
+so a search takes at most 11 probes. Tile 0 (d = 0) needs none.
+
+The share of tile t is the path between its start split (i0, j0) and its end
+split (i1, j1). It holds the nonzeros j0 to j1 - 1 (counted from ptr[0]) and
+the row ends of rows i0 to i1 - 1.
+
+Tile processing order
+---------------------
+
+This section fixes how a tile groups its nonzeros and the association of
+every addition, so that the result of a row depends only on the matrix and
+never on stalls. The reference model implements it literally.
+
+Positions. Let n = j1 - j0. Share position p (0 to n - 1) is the nonzero
+j0 + p, and it sits in lane p mod LANES of beat floor(p / LANES). The row
+ends of the share stand at positions e(k) = ptr[i0 + 1 + k] - ptr[0] - j0
+for k = 0 to K - 1, K = i1 - i0, with 0 <= e(0) <= ... <= e(K-1) <= n.
+Row end k closes row i0 + k.
+
+Steps. The tile works through the share in steps, one a cycle when its
+inputs are present. It keeps the position p (initially 0) and the index k
+of the next row end (initially 0). Let B = min(LANES (floor(p / LANES) + 1), n)
+be the end of the beat that holds p, and B = n when p = n.
+
+* Closing step, when k < K and e(k) <= B. The group [p, e(k)) is the last
+  segment of row i0 + k, which is then closed. If k + 1 = K or
+  e(k + 1) > B, the group [e(k), B) is also taken as the first segment of
+  the next row and p becomes B. Otherwise p becomes e(k). Then k grows by 1.
+* Continuing step, otherwise (p < n). The group [p, B) is the next segment
+  of the open row, and p becomes B.
+
+The share is finished when p = n and k = K. The row then still open is the
+tile's carry-out row i1. An empty group is no segment. A closing step with
+an empty group and no following group uses no beat, so empty rows take one
+cycle each. On rows of at least LANES nonzeros every step takes a full
+beat, so the tile retires LANES nonzeros a cycle.
+
+Segment sum. The products are q(p) = a(p) x(p), one FP32 multiply a lane.
+A segment's sum is a fixed tree over the lanes of its beat, in which a lane
+outside the segment contributes -0.0. Adding -0.0 leaves every value
+unchanged under round to nearest even, so the tree equals the same tree
+over the segment's own lanes. For LANES = 3 the tree is (q0 + q1) + q2,
+for LANES = 4 it is (q0 + q1) + (q2 + q3) and for LANES = 2 it is q0 + q1.
+
+Row piece. The nonempty segments s(0) to s(m) that one tile gives a row are
+accumulated in four interleaved slots, because an FP32 add takes several
+cycles. Slot u holds S(u) = s(u) + s(u + 4) + s(u + 8) + ..., added left to
+right and starting from s(u) itself. A slot with no segment holds -0.0. The
+tile's piece of the row is (S(0) + S(1)) + (S(2) + S(3)). A piece with no
+segment is empty.
+
+Row result. A row that lies wholly in one tile (it starts at or after the
+tile's start split and ends in it) gives its piece, or +0.0 if the piece is
+empty, on the tile's result port. The tile sends the other pieces to the
+fix-up unit:
+
+* the head, the piece of the first row that the tile closes, when d > 0;
+* the carry-out, the piece of the row i1 that is still open at the end of
+  the share, when i1 < R.
+
+Both may be empty. The row index on a result is FIRST_ROW + i modulo 2^32.
+
+Fix-up order. For each tile t that sends a head, of row r = i0(t), the
+fix-up unit takes the carry-outs of the tiles s < t whose carry-out row is
+r, in increasing s, then the head of t. It skips empty pieces and adds the
+rest left to right, starting from the first nonempty piece. The sum, or
++0.0 if every piece is empty, leaves on result port t. Carry-outs whose row
+has no head are always empty and are dropped.
+
+Arithmetic
+----------
+
+Every multiply and add is IEEE 754 binary32 with these rules.
+
+* A subnormal input is taken as zero of its sign.
+* The exact result is rounded to 24 significant bits, to nearest even, with
+  an unbounded exponent. If the exact nonzero result is below 2^-126 in
+  magnitude, the result is zero of the sign of the exact result instead. The
+  test is made before rounding, so 0x3F7FFFFF times 0x00800000, whose exact
+  value 2^-126 - 2^-150 would round up to 2^-126, gives +0.0.
+* A rounded result of magnitude 2^128 or more is infinity of its sign.
+* The exact sum of two operands of opposite sign and equal magnitude is
+  +0.0. The sum of -0.0 and -0.0 is -0.0.
+* Every NaN result is 0x7FC00000. A NaN operand gives a NaN, as do
+  infinity times zero and the sum of two infinities of opposite sign.
+
+Top-level units
+---------------
+
+Gather stage. Each tile's stream enters through west-edge input registers.
+``gather_ready[t]`` is a register that is high while the tile has claimed
+beats left, its claim has been sent, and the spine holds a credit for the
+tile's input buffer. The beats of the four eastern tiles pass one more
+register stage in the middle of the spine. The beat count of tile t is
+ceil(c / LANES) for its claim of c nonzeros.
+
+Pointer loader. Beat k of a block writes word 2k to bank (2k) mod 4 and word
+2k + 1 to bank (2k + 1) mod 4, both at address floor(k / 2). Word w holds
+entries 2w and 2w + 1, so bank b, address a holds entries 8a + 2b and
+8a + 2b + 1.
+
+Pointer window. Four ``fakeram_256x64`` macros, each behind the wrapper
+``sram_256x64``. The macro has a typical view only, with a 227 ps read.
+
+Pointer arbiter. In the search phase each bank serves one probe a cycle,
+chosen round-robin over the tiles that have one waiting for that bank. A
+probe is registered at the arbiter at edge 1, presented to its bank for edge
+2, passed through the bank-select multiplexer into the bank's read register
+at edge 3 and registered in the tile at edge 4. In the stream phase, in
+cycle c bank b serves tile ((b - floor(c / 2)) mod 4) + 4 (c mod 2). A tile
+is served when its next word lies in that bank and it has a pointer credit.
+Each tile then gets a word, two row ends, every second cycle.
+
+Distributor. It reads ptr[0] and ptr[R], computes L and the diagonals,
+writes each tile's work fields, collects the splits, writes the end splits
+and sends the claims in tile order. It also gives the arbiter each tile's
+pointer run, entries i0 + 1 to i1.
+
+Fix-up unit. One head slot and one carry-out slot a tile, and one FP32
+adder. It takes the pieces in the order above as soon as each is present, so
+the sum does not depend on the order in which the tiles finish.
+
+Result stage. Per tile, a buffer of RESULT_DEPTH places for the tile's
+results, a merge of the fix-up result for that tile, and an east-edge output
+register with ``result_valid`` and ``result_ready``.
+
+Register port. A ``reg_clk`` shell captures the request and passes it to the
+core as a level through a two-stage synchronizer. The core does the access
+once, raises its acknowledge, and keeps it until the synchronized request is
+low. The shell raises ``reg_ack`` from the synchronized acknowledge and
+lowers it after ``reg_req`` has fallen and the core's acknowledge has fallen.
+The request's address and data are held stable in the shell from the
+capture until the acknowledge, so the core samples them only as qualified
+data.
+
+Memory self-test. March C- on all four banks at once, at speed, through a
+multiplexer at the wrapper inputs: up(w0); up(r0, w1); up(r1, w0);
+down(r0, w1); down(r1, w0); up(r0), with all-zero and all-one words. Each
+bank has a sticky fail bit. The window contents are undefined after the
+test, and the next block loads its pointers again.
+
+Resets. ``rst_n`` and ``reg_rst_n`` are each synchronized in their own
+domain by two flops. The synchronized core reset is stretched to at least
+16 cycles and reaches the tiles through a pipeline of registers. Every
+other flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset.
