@@ -126,7 +126,8 @@ Every multiply and add is IEEE 754 binary32 with these rules.
   an unbounded exponent. If the exact nonzero result is below 2^-126 in
   magnitude, the result is zero of the sign of the exact result instead. The
   test is made before rounding, so 0x3F7FFFFF times 0x00800000, whose exact
-  value 2^-126 - 2^-150 would round up to 2^-126, gives +0.0.
+  value 2^-126 - 2^-150 rounds to 2^-126 in ordinary binary32 arithmetic
+  with subnormals, gives +0.0.
 * A rounded result of magnitude 2^128 or more is infinity of its sign.
 * The exact sum of two operands of opposite sign and equal magnitude is
   +0.0. The sum of -0.0 and -0.0 is -0.0.
@@ -193,3 +194,79 @@ domain by two flops. The synchronized core reset is stretched to at least
 16 cycles and reaches the tiles through a pipeline of registers. Every
 other flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 20 30
+
+   * - Clock
+     - Port
+     - Mode func
+     - Mode shift
+     - Relation
+   * - clk
+     - ``clk``
+     - 1.0 ns
+     - 10.0 ns
+     -
+   * - reg_clk
+     - ``reg_clk``
+     - 4.0 ns
+     - 10.0 ns
+     - asynchronous to clk
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5%
+on-chip variation on cells and nets, and 10% on the SRAM macro, which has a
+typical view only. The mode ``func`` holds ``scan_en`` at 0 and ``shift``
+holds it at 1.
+
+The ``clk`` pin is at the middle of the north edge. A trunk runs down the
+central channel to the spine, and a tree in the spine drives the eight tile
+clock pins, each at the middle of its tile's spine edge, and the spine
+registers. The insertion delay from the block's ``clk`` pin to any flop of
+either level is at most 600 ps at SS, split as at most 330 ps to a tile
+clock pin and at most 220 ps inside a tile, with 50 ps kept back. Skew over
+all flops of both levels is at most 100 ps, so spine registers are balanced
+to the tile flops and not to the tile pins.
+
+The gather engine and the result writer are balanced to the 600 ps
+insertion. Core-clock ports are therefore timed as if the outside clock
+arrives 600 ps after the edge at the ``clk`` pin. With a mean arrival m at
+the block's registers, the input maximum is 375 + (600 - m) ps and the
+output minimum is -(600 - m) ps, both against the mean arrival. The output
+maximum stays 420 ps, which is the tighter side.
+
+Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, one for
+each lane pipeline and each FIFO, with ``scan_en`` on the test enable.
+
+Scan
+----
+
+Every flop except the synchronizer stages is a scan flop (SDFH, whose only
+output is QN, so chains invert). Each tile has eight chains and the top has
+eight ``clk`` chains and one ``reg_clk`` chain. A chain holds at most 1,000
+flops, never mixes clocks and needs no lockup latch. Chains are stitched by
+placement. The scan ports are declared in the RTL with the outputs tied low.
+
+Power and IR budget
+-------------------
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the
+power-virus current is 2.4% at the workload current. The tile takes 0.6%
+(from its M7 supply pins) and the top 1.8% (from the bumps to the tile pins
+and the spine cells), both at SS. The tile grid has M1 and M2 rails, M5 and
+M6 straps, and M7 straps that are its supply pins, with the M5 and M6
+straps denser over the lane datapath in the middle of the tile. The top has
+M1 and M2 rails and M5 to M7 straps in the spine, and an M8 and M9 mesh over
+the whole outline with at least 40% of each layer for each rail. VDD and
+VSS bumps alternate in one 50 um array over the whole outline, each landing
+on an M9 pad 20 um across, so each rail has a bump every 5,000 um^2. The
+sign-off feed points are the M9 straps under each pad.
+
+The power-virus workload runs every tile at full rate on rows of exactly
+three nonzeros with random operands, and all four SRAMs read every cycle.
+Each SRAM counts 6 mW at full read rate (an estimate). The first estimate
+of the block's power is 200 to 250 mW, about 2 W/mm^2.

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+failing case worked through the plan. A second round of cases came in later
+from a reading of the plan and the requirements, and is listed as DR-12 to
+DR-17. The last column names the run or test that shows each case; the runs
+are defined in the verification document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A tile whose share ends inside a row needs the pointer after its run
+       to tell a nonzero from the row end, and waits for it forever. A tile
+       with no row end stalls the same way.
+     - serious
+     - The distributor writes each tile its end split. A tile counts its own
+       row ends and nonzeros and never reads past its run.
+     - Bench runs ``workload``, ``random`` and ``edges`` finish under the
+       watchdog; the block with rows 3, 0, 7, 1, 4 is in ``edges``.
+   * - DR-2
+     - Done was shown while the last fix-up sum was still in the adder.
+     - serious
+     - Done means that R rows have been transferred on the result ports.
+     - Every block of every run checks at DONE that exactly R results
+       arrived; ``random`` holds ``result_ready`` low at block ends.
+   * - DR-3
+     - After a core reset in mid-stream, ``gather_ready`` rose in the first
+       cycle and a stale beat was taken as new data. ``ptr_ready`` did the
+       same in mid-load.
+     - serious
+     - No ready rises before the last reset stage has released;
+       ``gather_ready`` needs a transferred claim and ``ptr_ready`` an
+       accepted START; the gather engine drops its claims on a core reset.
+     - Bench run ``core_reset``.
+   * - DR-4
+     - A memory test started while idle left ``ptr_ready`` high, so a
+       pointer load could corrupt the test or the window.
+     - serious
+     - BIST_START is refused unless idle, and ``ptr_ready`` is high only
+       while ARMED, which excludes the test.
+     - Bench run ``regs_bist``.
+   * - DR-5
+     - The next block's R was written while the previous block drained, and
+       the loader counted to the wrong R.
+     - serious
+     - ROWS and FIRST_ROW are shadow registers copied at an accepted START.
+     - Bench run ``b2b``.
+   * - DR-6
+     - With LANES = 4 and rows of three, a tile retires only three nonzeros
+       a cycle, and LANES = 2 leaves a pair without a lane.
+     - serious
+     - The beat is 64 LANES bits; the throughput goal is 90% of
+       8 min(LANES, 3).
+     - Bench run ``workload`` prints ``FIGURE nnz_per_cycle`` against the
+       goal of 21.6.
+   * - DR-7
+     - At 200 to 250 mW, thin M8 and M9 coverage gives 2.6 to 3.3% of drop
+       at the top, against its 1.8% share.
+     - serious
+     - M8 and M9 cover at least 40% of each layer per rail with full via
+       arrays; a grid-only IR run of the placed top checks the share.
+     - Grid-only IR run of the placed top (runs/).
+   * - DR-8
+     - Fix-up in arrival order rounds differently from run to run.
+     - moderate
+     - One head and one carry-out slot per tile, added in tile order.
+     - Bench runs ``random`` and ``random_long`` with per-tile gather delays
+       and rows across several tiles, compared bit for bit.
+   * - DR-9
+     - A core reset just after the core raised its acknowledge gave a short
+       acknowledge pulse in the ``reg_clk`` domain.
+     - moderate
+     - The core keeps its acknowledge until the synchronized request falls,
+       through a core reset.
+     - Bench run ``reg_reset``.
+   * - DR-10
+     - Macros above and below the spine strip blocked 33 um of an 80 um
+       spine.
+     - moderate
+     - The SRAMs stand in one row on the spine centre line, and the spine is
+       sized at that cut (see DR-12 for the orientation).
+     - First global route of the top, congestion map at the SRAM row.
+   * - DR-11
+     - A tile sized at 58% of the synthesized area lands at 63 to 72% after
+       routing.
+     - moderate
+     - The tile core is sized from the synthesized area times the growth
+       measured at the first placement.
+     - Measured growth and utilization of the placed tile (runs/).
+   * - DR-12
+     - The plan turned the SRAMs by 90 degrees, which turns their gates;
+       ASAP7 allows one gate direction only. Unrotated, each macro blocks
+       M1 to M4 over 42 um of the spine height.
+     - serious
+     - SRAMs are placed R0, R180, MX or MY only. The spine height is
+       derived with 42 um of M4 blocked at the SRAM group.
+     - Floorplan check of the placed top (macro orientation).
+   * - DR-13
+     - Ports timed against the block's own mean clock arrival miss the
+       neighbours' 600 ps insertion: an input path with zero slack fails
+       by the difference, and an early output change corrupts the previous
+       transfer.
+     - serious
+     - Core-clock ports are constrained as if the outside clock arrives at
+       600 ps (input maximum raised and output minimum lowered by the
+       difference to the mean arrival).
+     - Port timing of the placed top at SS and FF.
+   * - DR-14
+     - After a core reset in mid-load, the held pointer beat is taken as
+       beat 0 of the next block.
+     - serious
+     - The gather engine must abandon a pointer load that a core reset
+       interrupts, and lower ``ptr_valid`` by the first cycle after the
+       reset; stated in the interface.
+     - Bench run ``core_reset``, whose pointer driver keeps the stale beat
+       offered through the reset.
+   * - DR-15
+     - A short core reset released the spine's credit counters before a
+       tile had stopped returning credits, so the spine held one credit
+       too many.
+     - serious
+     - The internal core reset is stretched so that every stage is in reset
+       together for at least 16 cycles.
+     - Bench run ``core_reset`` with a two-cycle reset, then a block with
+       results held back.
+   * - DR-16
+     - A START during an active block had no defined outcome.
+     - moderate
+     - A START while ARMED, ACTIVE or BIST_BUSY is refused with
+       START_REFUSED; a START in the cycle of the last result is refused.
+     - Bench run ``b2b``.
+   * - DR-17
+     - Flush-to-zero after rounding and before rounding differ at
+       0x3F7FFFFF times 0x00800000.
+     - moderate
+     - A nonzero result whose exact magnitude is below 2^-126 is flushed
+       before rounding, in the model and the RTL.
+     - Model unit test and bench run ``fp_special``.

@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from orinoco_model import Block, format_case, path_position, run_block, WORD_MASK
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(REPOSITORY, "tests", "cases")
+
+ONE = 0x3F800000
+ONE_HALF = 0x3FC00000
+TWO = 0x40000000
+POS_ZERO = 0x00000000
+NEG_ZERO = 0x80000000
+POS_INF = 0x7F800000
+NEG_INF = 0xFF800000
+SMALLEST_NORMAL = 0x00800000
+LARGEST_NORMAL = 0x7F7FFFFF
+NAN = 0x7FC00000
+
+
+def normal(rng, low=110, high=144):
+    return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | rng.getrandbits(23)
+
+
+def from_lengths(rng, lengths, base, first_row, operand=normal):
+    ptr = [base]
+    for length in lengths:
+        ptr.append(ptr[-1] + length)
+    operands = [(operand(rng), operand(rng)) for _ in range(ptr[-1] - base)]
+    return Block(first_row, ptr, operands)
+
+
+def from_rows(rows, base, first_row):
+    ptr = [base]
+    operands = []
+    for pairs in rows:
+        operands.extend(pairs)
+        ptr.append(ptr[-1] + len(pairs))
+    return Block(first_row, ptr, operands)
+
+
+# cases
+
+def workload():
+    rng = random.Random(1001)
+    return [from_lengths(rng, [3] * 2047, 0x00012340, 0x00100000)]
+
+
+def random_blocks():
+    rng = random.Random(1002)
+    blocks = []
+    for _ in range(6):
+        rows = rng.randint(20, 300)
+        lengths = []
+        for _ in range(rows):
+            if rng.random() < 0.03:
+                lengths.append(rng.randint(60, 160))
+            else:
+                lengths.append(rng.randint(0, 40))
+        blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
+    return blocks
+
+
+def random_long():
+    rng = random.Random(1003)
+    layouts = [
+        (60, {rng.randint(10, 50): 600}),
+        (80, {5: 300, 60: 450}),
+        (40, {0: 900, 39: 500}),
+    ]
+    blocks = []
+    for rows, long_rows in layouts:
+        lengths = [long_rows.get(row, rng.randint(0, 8)) for row in range(rows)]
+        blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
+    return blocks
+
+
+def edges():
+    rng = random.Random(1004)
+    review = from_lengths(rng, [3, 0, 7, 1, 4], 10, 7)
+
+    # the path has period 7 and the tiles take 7 positions each, so every
+    # share starts on an empty row end and ends on one
+    empty_boundaries = from_lengths(rng, [0, 4, 0] * 8, 200, 0x1000)
+
+    # every share ends exactly on a row end
+    exact_end = from_lengths(rng, [7] * 8, 3000, 0x2000)
+
+    wrap_lengths = [rng.randint(0, 10) for _ in range(40)]
+    wrap_base = WORD_MASK - sum(wrap_lengths)
+    wrap = from_lengths(rng, wrap_lengths, wrap_base, 0xFFFFFFF0)
+
+    blocks = [
+        from_lengths(rng, [], 77, 0x300),
+        from_lengths(rng, [5], 0, 0x400),
+        from_lengths(rng, [0] * 5, 512, 0x500),
+        from_lengths(rng, [1, 2], 64, 0x600),
+        from_lengths(rng, [200], 96, 0x700),
+        empty_boundaries,
+        exact_end,
+        review,
+        wrap,
+    ]
+
+    check_edges(empty_boundaries, exact_end, wrap)
+    return blocks
+
+
+def check_edges(empty_boundaries, exact_end, wrap):
+    run = run_block(empty_boundaries)
+    ptr = empty_boundaries.ptr
+    for tile in range(1, 8):
+        row, _ = run.distribution.starts[tile]
+        if ptr[row + 1] != ptr[row] or ptr[row] != ptr[row - 1]:
+            raise AssertionError(f"empty-row block: tile {tile} does not start between empty rows")
+
+    run = run_block(exact_end)
+    for tile in range(7):
+        row, _ = run.distribution.ends[tile]
+        if path_position(exact_end.ptr, row - 1) != run.distribution.diagonals[tile + 1] - 1:
+            raise AssertionError(f"exact-end block: tile {tile} does not end on a row end")
+
+    if wrap.ptr[-1] != WORD_MASK or wrap.first_row + wrap.rows - 1 <= WORD_MASK:
+        raise AssertionError("wrap block does not reach the top of the index range")
+
+
+def back_to_back():
+    rng = random.Random(1005)
+    blocks = []
+    for rows in (5, 300, 1, 64):
+        lengths = [rng.randint(0, 12) for _ in range(rows)]
+        blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
+    return blocks
+
+
+# rows of one or two products give the same bits under every association,
+# so each row below has one expected result wherever the tiles split it
+SPECIAL_ROWS = [
+    ([(POS_ZERO, ONE_HALF)], POS_ZERO),
+    ([(NEG_ZERO, ONE_HALF)], NEG_ZERO),
+    ([(POS_ZERO, 0xBFC00000)], NEG_ZERO),
+    ([(0x00000001, ONE)], POS_ZERO),
+    ([(0x80400000, ONE)], NEG_ZERO),
+    ([(0x007FFFFF, 0x7F000000)], POS_ZERO),
+    ([(0x7F000000, 0x7F000000)], POS_INF),
+    ([(0xFF000000, 0x7F000000)], NEG_INF),
+    ([(POS_INF, POS_ZERO)], NAN),
+    ([(NEG_ZERO, NEG_INF)], NAN),
+    ([(0x7F800001, ONE)], NAN),
+    ([(0xFFC12345, TWO)], NAN),
+    ([(POS_INF, ONE), (NEG_INF, ONE)], NAN),
+    ([(POS_INF, ONE), (POS_INF, TWO)], POS_INF),
+    ([(0x40490FDB, ONE), (0xC0490FDB, ONE)], POS_ZERO),
+    ([(0xC0490FDB, ONE), (0x40490FDB, ONE)], POS_ZERO),
+    ([(NEG_ZERO, ONE), (NEG_ZERO, ONE)], NEG_ZERO),
+    ([(NEG_ZERO, ONE), (POS_ZERO, ONE)], POS_ZERO),
+    ([(ONE, ONE), (0x33800000, ONE)], ONE),
+    ([(0x3F800001, ONE), (0x33800000, ONE)], 0x3F800002),
+    ([(0x3F800001, ONE_HALF)], 0x3FC00002),
+    ([(0x3F800003, ONE_HALF)], 0x3FC00004),
+    ([(0x3F7FFFFF, SMALLEST_NORMAL)], POS_ZERO),
+    ([(0xBF7FFFFF, SMALLEST_NORMAL)], NEG_ZERO),
+    ([(0x1FC00003, 0x202AAAA8)], POS_ZERO),
+    ([(ONE, SMALLEST_NORMAL)], SMALLEST_NORMAL),
+    ([(0x00C00000, ONE), (0x80800000, ONE)], POS_ZERO),
+    ([(0x80C00000, ONE), (0x00800000, ONE)], NEG_ZERO),
+    ([(LARGEST_NORMAL, ONE), (0x73000000, ONE)], POS_INF),
+    ([(LARGEST_NORMAL, ONE), (0x72FFFFFF, ONE)], LARGEST_NORMAL),
+    ([(0x5F000000, 0x5F800000), (0x7F000000, ONE)], POS_INF),
+    ([(NAN, ONE), (POS_INF, ONE)], NAN),
+    ([], POS_ZERO),
+]
+
+SPECIAL_OPERANDS = [
+    POS_ZERO, NEG_ZERO, 0x00000001, 0x807FFFFF, 0x00400000, SMALLEST_NORMAL,
+    0x80800000, POS_INF, NEG_INF, 0x7F800001, 0xFFC00000, NAN, LARGEST_NORMAL,
+    0xFF7FFFFF, 0x7E800000, 0x01000000, ONE, 0xBF800000,
+]
+
+
+def fp_special():
+    rng = random.Random(1006)
+    directed = from_rows([pairs for pairs, _ in SPECIAL_ROWS], 4096, 0x40)
+
+    def mixed(rng):
+        if rng.random() < 0.3:
+            return rng.choice(SPECIAL_OPERANDS)
+        return normal(rng, 1, 254)
+
+    lengths = [rng.randint(0, 10) for _ in range(90)]
+    return [directed, from_lengths(rng, lengths, 8192, 0x80, mixed)]
+
+
+def reset():
+    rng = random.Random(1007)
+    lengths = []
+    for _ in range(400):
+        lengths.append(rng.choice([0, 1, 2, 3, 3, 5, 8, 13, 21, 40]))
+    first = from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32))
+    second = from_lengths(rng, [rng.randint(0, 16) for _ in range(150)], rng.randint(1, 1 << 30), rng.getrandbits(32))
+    return [first, second]
+
+
+CASE_BUILDERS = {
+    "workload": workload,
+    "random": random_blocks,
+    "random_long": random_long,
+    "edges": edges,
+    "b2b": back_to_back,
+    "fp_special": fp_special,
+    "reset": reset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES)
+    parser.add_argument("--lanes", type=int, default=3)
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, builder in CASE_BUILDERS.items():
+        runs = [run_block(block, arguments.lanes) for block in builder()]
+        with open(os.path.join(arguments.out, f"{name}.hex"), "w") as handle:
+            handle.write(format_case(runs))
+        for index, run in enumerate(runs):
+            print(f"{name:12s} block {index}  R {run.block.rows:5d}  N {run.block.nnz:6d}  "
+                  f"stream cycles {run.stream_cycles:5d}  nnz/cycle {run.nnz_per_cycle:6.2f}")
+
+
+if __name__ == "__main__":
+    main()
