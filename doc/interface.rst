@@ -117,15 +117,15 @@ Block ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 73
+     - 81
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 73
+     - 81
      - Scan chain outputs
 
 Scan chains 0 to 63 are the tiles' (chain 8t+c is chain c of tile t), chains
-64 to 71 are the top's ``clk`` chains and chain 72 is the ``reg_clk`` chain.
+64 to 79 are the top's ``clk`` chains and chain 80 is the ``reg_clk`` chain.
 The RTL ties ``scan_out`` low. Chains are stitched after placement.
 
 Matrix block

@@ -247,7 +247,7 @@ Scan
 
 Every flop except the synchronizer stages is a scan flop (SDFH, whose only
 output is QN, so chains invert). Each tile has eight chains and the top has
-eight ``clk`` chains and one ``reg_clk`` chain. A chain holds at most 1,000
+sixteen ``clk`` chains and one ``reg_clk`` chain. A chain holds at most 1,000
 flops, never mixes clocks and needs no lockup latch. Chains are stitched by
 placement. The scan ports are declared in the RTL with the outputs tied low.
 

@@ -37,3 +37,261 @@ writes every case from fixed seeds, and the committed files are its output.
      - Claim of tile t for t = 0 to 7: first global nonzero index, count
    * - 2 R
      - Row i for i = 0 to R - 1: result port (tile), FP32 result bits
+
+Reference model
+---------------
+
+The model ``model/orinoco_model.py`` is plain Python 3.11 with no other
+package. It implements the sections Arithmetic, Merge path and the split
+search, and Tile processing order of the specification literally, and the
+distributor and fix-up unit as given under Top-level units. Every multiply
+and add is computed exactly on integers and then flushed or rounded, so the
+model needs no host floating point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Function
+     - Result
+   * - ``fp32_mul(a, b)``, ``fp32_add(a, b)``
+     - FP32 product or sum of two 32-bit words, as a 32-bit word
+   * - ``check_block(block)``
+     - Raises ``ValueError`` when R is above 2,047, ptr decreases, N is not
+       below 2^29, a word does not fit in 32 bits or the operand count is
+       not N
+   * - ``start_split(ptr, d)``
+     - Start split (i, j) of diagonal d and the window entries probed
+   * - ``distribute(ptr)``
+     - L, the nine diagonals, start and end splits, probes and claims
+   * - ``run_tile(...)``
+     - Step count, segments, the rows that the tile finishes itself, head
+       and carry-out
+   * - ``run_block(block, lanes)``
+     - All of the above for the eight tiles, the fix-up sums, and per row
+       the result port and FP32 bits
+   * - ``read_case(path)``
+     - The blocks, claims and results of a case file
+
+LANES is an argument of ``run_block`` and may be 2, 3 or 4. The lane tree
+changes with LANES, so the committed cases are valid for LANES = 3 only.
+The search halves its interval at the lower midpoint. The specification
+does not fix the midpoint, so only the split and the limit of 11 probes are
+binding and the probe list is for information. The step count of a tile is
+a lower bound on its stream cycles, and the largest over the eight tiles is
+the model's estimate of the stream phase.
+
+Note that with an unbounded exponent the exact product 0x3F7FFFFF times
+0x00800000 (2^-126 - 2^-150) already fits in 24 bits, so it is zero whether
+the flush test comes before or after rounding. The pair 0x1FC00003 times
+0x202AAAA8 (exact value 2^-126 (1 - 2^-44)) rounds up to 2^-126, so it is
+the case that tells the two orders apart. Both pairs are in the unit table
+and in the ``fp_special`` case.
+
+Cases are written by ``python3 model/gen_cases.py``, which rewrites
+``tests/cases`` (``--out DIR`` writes elsewhere, ``--lanes`` selects another
+LANES). Each case has its own fixed seed, so the files are identical on
+every run. Random operands are normal numbers with a random sign and
+mantissa and a binary exponent from -17 to 17, so no product or sum
+overflows or underflows. The generator prints R, N, the estimated stream
+cycles and the nonzeros per cycle of every block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Case
+     - Blocks
+     - Purpose
+   * - ``workload``
+     - 1
+     - Power-virus block. R = 2,047, every row three nonzeros, ptr[0] and
+       FIRST_ROW nonzero. The model gives 257 stream cycles, 23.9 nonzeros
+       a cycle.
+   * - ``random``
+     - 6
+     - Random matrices with R from 20 to 300, rows of 0 to 40 nonzeros and
+       a few of 60 to 160 that span tiles, random ptr[0] and FIRST_ROW
+   * - ``random_long``
+     - 3
+     - Short rows around rows of 300 to 900 nonzeros, each spread over four
+       to six tiles, for the fix-up order
+   * - ``edges``
+     - 9
+     - In this order R = 0, R = 1, R = 5 with N = 0, L = 5 (below eight),
+       one row of 200 over all tiles, shares that start and end between
+       empty rows, shares that end exactly on a row end, rows 3, 0, 7, 1, 4,
+       and a block whose row indices wrap past 0xFFFFFFFF and whose ptr[R]
+       is 0xFFFFFFFF
+   * - ``b2b``
+     - 4
+     - Blocks of R = 5, 300, 1 and 64 back to back
+   * - ``fp_special``
+     - 2
+     - Directed rows of one or two products (signed zeros, subnormal
+       inputs, overflow, infinity times zero, NaN operands, infinity minus
+       infinity, exact cancellation, ties to even, both flush pairs), then
+       random rows in which 30% of the operands are special values and the
+       rest are normal numbers of any exponent
+   * - ``reset``
+     - 2
+     - R = 400 with mixed row lengths for reset tests, then R = 150
+
+The tests in ``tests/test_model.py`` (``python3 -m pytest -q
+tests/test_model.py``) check the arithmetic against a table of hand-worked
+results and against binary64 on random normal operands, the split against
+a brute-force walk of the merge path, every row against a direct sum of its
+pieces per tile built from the path alone, the block with rows 3, 0, 7, 1, 4
+split by split, and that the committed cases equal a fresh run of the
+generator. A missing or malformed case file fails the run.
+
+Testbench
+---------
+
+The testbench ``tb/orinoco_spmv_tb.sv`` holds one ``orinoco_spmv`` as
+``dut`` and plays the chip around it: the software on the register port,
+the gather engine with its pointer loader and claim sink, and the result
+writer. Every expected claim, result port and sum is read from the case
+file, and nothing is derived from the RTL. A run is chosen with ``+test``
+and ``+case``. ``+seed`` sets the random traffic and ``+period_ns`` the
+``clk`` period (1.0 ns by default). ``reg_clk`` runs at 4.0 ns and starts
+0.37 ns after time zero, so its edges never meet those of ``clk``.
+
+The testbench drives its inputs a fifth of a period after the rising edge
+and samples the outputs at the falling edge, where every registered output
+has settled. The transfers of the next rising edge are decided there. This
+keeps it free of races with the RTL and with netlists that have no delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule
+   * - Results
+     - Every row of the block arrives exactly once, on the port that the
+       case gives, with row index FIRST_ROW + i modulo 2^32 and the sum bit
+       for bit. On port t the rows arrive in ascending order, except the
+       lowest row of a port t > 0, which the fix-up unit may send at any
+       point.
+   * - Claims
+     - Eight claims per block in tile order, each with the tile number,
+       first index and count of the case.
+   * - Ready and valid
+     - ``ptr_ready`` is high only while beats of an accepted START are due,
+       ``claim_valid`` only between the last pointer beat and the eighth
+       claim, ``gather_ready[t]`` only while tile t has claimed beats not
+       yet taken, and ``result_valid`` only while rows of the block are
+       due.
+   * - Offers
+     - A claim or result offer stays valid and unchanged until it is taken.
+   * - Core reset
+     - Every valid and ready input is held high while ``rst_n`` is low and
+       in the first cycle after it rises. From the third rising edge after
+       ``rst_n`` falls, the ready and valid rules above apply with no block
+       open, so any ready or valid output fails the run until the next
+       START.
+   * - Register port
+     - ``reg_ack`` never rises without a request and never falls while
+       ``reg_req`` is high. It is low from the third ``reg_clk`` edge of a
+       ``reg_rst_n`` reset.
+   * - STATUS
+     - A read that shows DONE must follow the transfer of all R rows and
+       all gather beats of the block, with ARMED and ACTIVE low, and
+       BLOCK_ROWS and BLOCK_FIRST_ROW must then hold the block's values.
+       Bits that the interface does not define read 0.
+   * - Watchdog
+     - A block with no transfer for 20,000 cycles, a register access with
+       no acknowledge for 2,000 ``reg_clk`` cycles, or 2 ms of simulated
+       time fails the run.
+
+A run ends with ``BENCH PASS`` when no check has failed, and with ``BENCH
+FAIL`` otherwise. It stops at once on a fatal error or at the twentieth
+error. A case file that cannot be read, or whose length, pointers,
+claims or ports do not agree, fails the run before the reset is released.
+
+The runs ``random``, ``edges`` and ``b2b`` hold back the end of every
+block. When eight rows or fewer are left, ``result_ready`` is pulled low on
+every port. STATUS must then show ACTIVE without DONE, a START must be
+refused with BLOCK_ROWS and BLOCK_FIRST_ROW unchanged, and the ports are
+opened one at a time until exactly one row is left, when DONE must still
+be low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - Run
+     - Checks
+     - Findings
+   * - ``+test=workload +case=workload``
+     - Power-virus block with no backpressure. Prints ``FIGURE
+       nnz_per_cycle`` (nonzeros over the cycles from the first to the last
+       gather transfer, both included), ``stream_start_ns`` and
+       ``stream_end_ns`` (those two transfers, the power window),
+       ``block_nnz_per_cycle`` and ``cycles`` (from the START request to
+       the last result). Fails below 21.6 nonzeros a cycle.
+     - DR-1, DR-6
+   * - ``+test=random +case=random +seed=1``
+     - Random gaps on the pointer and claim ports, on each gather stream
+       and each result port at its own rate, and held block ends.
+     - DR-1, DR-2, DR-8
+   * - ``+test=random +case=random_long +seed=2``
+     - Rows over four to six tiles with the same traffic.
+     - DR-2, DR-8
+   * - ``+test=edges +case=edges``
+     - The edge blocks with held ends and no other backpressure, among
+       them the block with rows 3, 0, 7, 1, 4.
+     - DR-1, DR-2
+   * - ``+test=random +case=edges +seed=7``
+     - The edge blocks with random traffic.
+     - DR-1, DR-2
+   * - ``+test=b2b +case=b2b +seed=3``
+     - A START while ARMED, with the pointer load held back, is refused.
+       The next block's ROWS and FIRST_ROW are written while the rows of
+       the current block are held back, and START follows the DONE read
+       at once.
+     - DR-2, DR-5, DR-16
+   * - ``+test=core_reset +case=reset``
+     - A two-cycle core reset halfway through a pointer load, with the
+       last beat still offered, then another block with results held for
+       400 cycles. A two-cycle reset in the stream phase with results held,
+       then the block again with results held for 300 cycles. A 30-cycle
+       reset with a FIRST_ROW write made during it, which must survive,
+       and a reset with a claim waiting. Register accesses start in the
+       first ``reg_clk`` cycle after each reset.
+     - DR-3, DR-14, DR-15
+   * - ``+test=register_reset +case=reset +seed=5``
+     - ``reg_rst_n`` during a STATUS read in a block, with a read of ROWS
+       in the first ``reg_clk`` cycle after it, and during a FIRST_ROW
+       write. A two-cycle core reset 0 to 31 ``clk`` cycles after a request
+       rises, with the request kept high six ``reg_clk`` cycles past the
+       acknowledge. Then two blocks with random traffic.
+     - DR-9
+   * - ``+test=bist +case=b2b +seed=6``
+     - Reset values, ROWS masking, writes to read-only and unused indices.
+       March C- with a pointer beat offered throughout, START and
+       BIST_START refused during the test, BIST_START refused while ARMED
+       and while ACTIVE, START and BIST_START in one write, and a block
+       after each test.
+     - DR-4
+   * - ``+test=fp_special +case=fp_special``
+     - The special-value rows, including both flush pairs.
+     - DR-17
+   * - ``+test=random +case=fp_special +seed=8``
+     - The same with random traffic.
+     - DR-17
+
+DR-7 concerns the power grid and is not a testbench matter. A START cannot
+be placed in a chosen ``clk`` cycle from the register port, because the
+request crosses a synchronizer, so the START in the cycle of the last
+result is not tested as such. The nearest cases are tested instead: a START
+while the last rows are held back is refused, and a START right after DONE
+is accepted. A write cut by a core reset may be cleared by that reset, so
+after the core resets of ``register_reset`` FIRST_ROW may read either 0 or
+the written value.
+
+The testbench is built with Verilator 5 (``--binary --timing``) from the
+files of ``design.json``. A build outside sign-off also needs a model of
+the kit cell ``ICGx1_ASAP7_75t_R``. The eleven runs together take about
+two seconds on the RTL.

@@ -12,7 +12,7 @@ package orinoco_pkg;
 
   // scan chains
   localparam int TILE_CHAINS = 8;
-  localparam int TOP_CLK_CHAINS = 8;
+  localparam int TOP_CLK_CHAINS = 16;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CLK_CHAINS + 1;
 
   // credit depths across the spine

@@ -5,7 +5,7 @@ module orinoco_spmv_tb;
   localparam int TILES = 8;
   localparam int LANES = 3;
   localparam int BEAT_BITS = 64 * LANES;
-  localparam int SCAN_CHAINS = 73;
+  localparam int SCAN_CHAINS = 81;
   localparam int MAX_ROWS = 2047;
   localparam int MAX_BLOCKS = 64;
   localparam int CASE_WORDS = 1 << 20;
@@ -128,18 +128,23 @@ module orinoco_spmv_tb;
 
   // errors
   int errors = 0;
+  bit stopping = 1'b0;
 
   function automatic void fail(string message);
+    if (stopping)
+      return;
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, message);
-    if (errors >= MAX_ERRORS) begin
-      $display("BENCH FAIL (%0d errors)", errors);
-      $finish;
-    end
+    if (errors >= MAX_ERRORS)
+      abandon("too many errors");
   endfunction
 
   function automatic void abandon(string message);
-    fail(message);
+    if (stopping)
+      return;
+    stopping = 1'b1;
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
     $display("BENCH FAIL (%0d errors)", errors);
     $finish;
   endfunction
@@ -215,14 +220,16 @@ module orinoco_spmv_tb;
     $readmemh(path, case_memory);
     while (case_length < CASE_WORDS && !case_memory[case_length][32])
       case_length++;
-    if (case_length == 0)
+    if (case_length == 0) begin
       abandon({"cannot read ", path});
+      return;
+    end
 
     block_count = int'(case_word(0));
     if (block_count < 1 || block_count > MAX_BLOCKS)
       abandon($sformatf("%s: %0d blocks", path, block_count));
     at = 1;
-    for (int b = 0; b < block_count; b++) begin
+    for (int b = 0; b < block_count && !stopping; b++) begin
       block_rows[b] = int'(case_word(at));
       block_first_row[b] = case_word(at + 1);
       if (block_rows[b] < 0 || block_rows[b] > MAX_ROWS)
@@ -697,6 +704,8 @@ module orinoco_spmv_tb;
       if (++polls > 100000)
         abandon($sformatf("block %0d never shows DONE", b));
     end while (!status[DONE]);
+    $display("block %0d done at %0.1f ns: %0d rows, %0d nonzeros, %0d cycles from START to the last row",
+             b, $realtime, block_rows[b], block_nnz[b], int'((last_result_ns - start_ns) / period_ns));
     expect_register(REG_BLOCK_ROWS, 32'(block_rows[b]), "BLOCK_ROWS at DONE");
     expect_register(REG_BLOCK_FIRST_ROW, block_first_row[b], "BLOCK_FIRST_ROW at DONE");
   endtask
@@ -830,7 +839,7 @@ module orinoco_spmv_tb;
   endtask
 
   task automatic test_back_to_back();
-    logic [31:0] status;
+    random_traffic();
     hold_end = 1'b1;
     prepare_block(0);
 
@@ -860,7 +869,7 @@ module orinoco_spmv_tb;
   task automatic test_core_reset();
     int load_block = largest_block();
     int stream_block = block_count > 1 ? (load_block + 1) % block_count : load_block;
-    int third;
+    int total;
     int streamed;
     int sum;
     int idle;
@@ -872,6 +881,7 @@ module orinoco_spmv_tb;
     while (pointer_sent < pointer_stop)
       @(posedge clk);
     repeat (3) @(posedge clk);
+    $display("core reset during the pointer load of block %0d after %0d of %0d beats", load_block, pointer_sent, pointer_beats);
     core_reset(2);
     pointer_stop = -1;
     expect_register(REG_ROWS, '0, "ROWS after core reset");
@@ -885,13 +895,12 @@ module orinoco_spmv_tb;
     start_block(load_block);
     while (claims_received < TILES)
       @(posedge clk);
-    third = 0;
+    total = 0;
     for (int tile = 0; tile < TILES; tile++)
-      third += gather_beats[tile];
-    third = third / 3;
+      total += gather_beats[tile];
     idle = 0;
     streamed = 0;
-    while (streamed < third && idle < 200) begin
+    while (3 * streamed < total && idle < 200) begin
       @(posedge clk);
       sum = 0;
       for (int tile = 0; tile < TILES; tile++)
@@ -899,6 +908,8 @@ module orinoco_spmv_tb;
       idle = sum == streamed ? idle + 1 : 0;
       streamed = sum;
     end
+    $display("core reset in the stream phase of block %0d after %0d of %0d beats, %0d rows out",
+             load_block, streamed, total, results_received);
     core_reset(2);
     result_hold = '0;
     run_block(load_block, 1'b0, 300);
@@ -922,6 +933,7 @@ module orinoco_spmv_tb;
     while (!(claim_valid === 1'b1 && pointer_sent == pointer_beats))
       @(posedge clk);
     repeat (10) @(posedge clk);
+    $display("core reset with claim %0d of block %0d waiting", claims_received, stream_block);
     core_reset(2);
     claim_idle = 0;
     run_block(stream_block);
@@ -1009,7 +1021,6 @@ module orinoco_spmv_tb;
   endtask
 
   task automatic test_bist();
-    logic [31:0] status;
     int b = largest_block();
 
     // registers after reset
@@ -1086,6 +1097,7 @@ module orinoco_spmv_tb;
     prepare_block(b);
     begin_block(b);
     write_register(REG_CONTROL, CONTROL_START | CONTROL_BIST);
+    start_ns = request_ns;
     expect_status(bit_mask(BIST_BUSY) | bit_mask(BIST_REFUSED) | bit_mask(START_REFUSED), bit_mask(BIST_REFUSED),
                   "START and BIST_START together");
     wait_done(b);
@@ -1111,13 +1123,15 @@ module orinoco_spmv_tb;
       head_row[tile] = -1;
       last_row[tile] = -1;
     end
-    if (!$value$plusargs("test=%s", test_name))
-      abandon("no +test given");
-    if (!$value$plusargs("case=%s", case_name))
-      abandon("no +case given");
+    if (!$value$plusargs("test=%s", test_name) || !$value$plusargs("case=%s", case_name)) begin
+      abandon("+test and +case must be given");
+      forever @(posedge clk);
+    end
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     load_case(case_name);
+    if (stopping)
+      forever @(posedge clk);
 
     // power-on reset
     repeat (24) @(posedge clk);
@@ -1145,7 +1159,10 @@ module orinoco_spmv_tb;
       "register_reset": test_register_reset();
       "bist": test_bist();
       "fp_special", "plain": run_all_blocks();
-      default: abandon({"unknown test ", test_name});
+      default: begin
+        abandon({"unknown test ", test_name});
+        forever @(posedge clk);
+      end
     endcase
 
     repeat (50) @(posedge clk);

@@ -1,0 +1,6 @@
+BLOCKS += orinoco_tile
+CI_BLOCKS += orinoco_tile
+orinoco_tile_NAME := tile
+orinoco_tile_RTL ?= rtl/orinoco_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+orinoco_tile_BLACKBOXES :=
+orinoco_tile_SDC := constraints/orinoco_tile.sdc
