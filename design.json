@@ -71,11 +71,13 @@
       "+test=random +case=random +seed=1",
       "+test=random +case=random_long +seed=2",
       "+test=edges +case=edges",
-      "+test=b2b +case=b2b",
+      "+test=random +case=edges +seed=7",
+      "+test=b2b +case=b2b +seed=3",
       "+test=core_reset +case=reset",
-      "+test=register_reset +case=reset",
-      "+test=bist +case=b2b",
-      "+test=fp_special +case=fp_special"
+      "+test=register_reset +case=reset +seed=5",
+      "+test=bist +case=b2b +seed=6",
+      "+test=fp_special +case=fp_special",
+      "+test=random +case=fp_special +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -47,7 +47,7 @@ are defined in the verification document.
      - serious
      - BIST_START is refused unless idle, and ``ptr_ready`` is high only
        while ARMED, which excludes the test.
-     - Bench run ``regs_bist``.
+     - Bench run ``bist``.
    * - DR-5
      - The next block's R was written while the previous block drained, and
        the loader counted to the wrong R.
@@ -81,7 +81,7 @@ are defined in the verification document.
      - moderate
      - The core keeps its acknowledge until the synchronized request falls,
        through a core reset.
-     - Bench run ``reg_reset``.
+     - Bench run ``register_reset``.
    * - DR-10
      - Macros above and below the spine strip blocked 33 um of an 80 um
        spine.

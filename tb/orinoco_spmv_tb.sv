@@ -263,6 +263,8 @@ module orinoco_spmv_tb;
           abandon($sformatf("%s: block %0d row %0d on port %0d", path, b, row, result_port(b, row)));
       at += 2 * block_rows[b];
     end
+    if (stopping)
+      return;
     if (at != case_length)
       abandon($sformatf("%s: %0d words, %0d expected", path, case_length, at));
     $display("case %s: %0d blocks", name, block_count);
@@ -1181,7 +1183,7 @@ module orinoco_spmv_tb;
     limit_us = 2000.0;
     void'($value$plusargs("timeout_us=%f", limit_us));
     #(limit_us * 1000.0);
-    abandon($sformatf("watchdog: run still going after %0.0f us", limit_us));
+    abandon($sformatf("watchdog: run still going after %0.1f us", limit_us));
   end
 
 endmodule
