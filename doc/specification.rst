@@ -195,6 +195,22 @@ domain by two flops. The synchronized core reset is stretched to at least
 other flop has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset.
 
+Size and the number of lanes
+----------------------------
+
+The number of lanes was set at the first synthesis of the tile. Counts for
+LANES 2, 3 and 4 (run 001, with the kit's smallest cells allowed, so below
+the flow's own count) were 35,549, 44,140 and 51,222 cells. LANES = 2 comes
+nearest the plan's estimate of 24,000 cells, but its peak of 16 nonzeros a
+cycle cannot reach the throughput goal of 21.6, which is 90% of
+8 min(LANES, 3) at LANES = 3. LANES is therefore 3 and the gather beat is
+192 bits. The flow synthesizes the tile at LANES = 3 to 58,021 cells and
+6,847 um^2, and the top's own logic to about 35,000 cells, against the
+estimate of 13,000. Most of the difference is storage: the tile holds 7,593
+flops, of which 3,584 are buffers sized by the credit round trips across
+the spine, and the top holds about 11,700, of which 5,100 are the result
+places of the eight ports.
+
 Clocking
 --------
 

@@ -14,6 +14,11 @@ sdc = ["constraints/orinoco_tile.sdc"]
 name = "shift"
 sdc = ["constraints/orinoco_tile.sdc"]
 
+# the memory lives in the top, which the tile's bench simulates around it
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -48,61 +48,71 @@ module distributor
     BROADCAST,
     DIAGONAL,
     COLLECT,
-    SPLIT,
     PLAN,
-    SEND,
+    END_ROWS,
+    END_NONZEROS,
+    CLAIMS,
     FINISH
   } state_t;
 
-  state_t                             state;
-  logic [TILE_BITS-1:0]               tile;
-  logic [1:0]                         field;
-  logic [31:0]                        base;
-  logic [31:0]                        last;
-  logic [COUNT_BITS-1:0]              nonzeros;
-  logic [PATH_BITS-1:0]               length;
-  logic [PATH_BITS+TILE_BITS-1:0]     product;
-  logic [PATH_BITS-1:0]               diagonal;
-  logic [TILES-1:0][PATH_BITS-1:0]    position;
-  logic [TILES-1:0]                   diagonal_positive;
-  logic [TILES-1:0]                   known;
-  logic [TILE_BITS-1:0]               claim_tile;
-  logic [63:0]                        claim_build;
-  logic                               claims_sent;
-  logic                               end_second;
-  logic                               ends_sent;
+  state_t                          state;
+  logic [1:0]                      field;
+  logic [31:0]                     base;
+  logic [31:0]                     last;
+  logic [COUNT_BITS-1:0]           nonzeros;
+  logic [PATH_BITS-1:0]            length;
+  logic [PATH_BITS+TILE_BITS-1:0]  product;
+  logic [PATH_BITS-1:0]            diagonal;
+  logic                            diagonal_zero;
+  logic [TILES-1:0]                diagonal_positive;
+  logic [TILES-1:0]                known;
 
-  // The position of a tile holds its start diagonal until the splits are in,
-  // and its start nonzero j = d - i after that.
-  logic [TILES-1:0][ROW_BITS-1:0]     end_row;
-  logic [TILES-1:0][PATH_BITS-1:0]    end_position;
+  // One-hot walk over the tiles, with bit TILES for the step after the last.
+  // It selects the per-tile registers by AND-OR, so that no binary index fans
+  // out across the tile arrays.
+  logic [TILES:0]                  walk;
+
+  // A tile's position holds its start diagonal d, then the nonzero index j of
+  // its end split, then the nonzero count of its claim.
+  logic [TILES-1:0][PATH_BITS-1:0] position;
+
+  assign diagonal = product[PATH_BITS+TILE_BITS-1:TILE_BITS];
+  assign diagonal_zero = diagonal == '0;
+
+  // end split of the walk tile
+  logic [ROW_BITS-1:0]  next_row;
+  logic [PATH_BITS-1:0] next_diagonal;
+  logic [PATH_BITS-1:0] next_nonzero;
 
   always_comb begin
+    next_row = walk[TILES-1] ? ROW_BITS'(block_rows) : '0;
+    next_diagonal = walk[TILES-1] ? length : '0;
+    next_nonzero = '0;
+    for (int index = 0; index < TILES - 1; index++) begin
+      next_row = next_row | (start_row[index + 1] & {ROW_BITS{walk[index]}});
+      next_diagonal = next_diagonal | (position[index + 1] & {PATH_BITS{walk[index]}});
+    end
     for (int index = 0; index < TILES; index++) begin
-      if (index == TILES - 1) begin
-        end_row[index] = ROW_BITS'(block_rows);
-        end_position[index] = PATH_BITS'(nonzeros);
-      end else begin
-        end_row[index] = start_row[index + 1];
-        end_position[index] = position[index + 1];
-      end
-      expected_rows[index] = end_row[index] - start_row[index];
-      has_rows[index] = expected_rows[index] != 0;
-      has_head[index] = diagonal_positive[index] && has_rows[index];
-      has_carry[index] = end_row[index] != ROW_BITS'(block_rows);
+      next_nonzero = next_nonzero | (position[index] & {PATH_BITS{walk[index]}});
     end
   end
 
-  assign diagonal = product[PATH_BITS+TILE_BITS-1:TILE_BITS];
+  // splits of the tile one step behind the walk
+  logic [ROW_BITS-1:0]  walk_start_row;
+  logic [ROW_BITS-1:0]  walk_end_row;
+  logic [PATH_BITS-1:0] walk_end_diagonal;
+  logic [PATH_BITS-1:0] walk_start_nonzero;
+  logic [PATH_BITS-1:0] walk_end_nonzero;
 
-  // claim record of the next tile in line
-  logic [TILE_BITS-1:0] build_tile;
+  // claims
+  logic [TILES-1:0]      claim_next;
+  logic [COUNT_BITS-1:0] next_count;
 
   always_comb begin
-    build_tile = (state == PLAN) ? '0 : claim_tile + 1'b1;
-    claim_build[31:0] = base + 32'(position[build_tile]);
-    claim_build[60:32] = COUNT_BITS'(end_position[build_tile] - position[build_tile]);
-    claim_build[63:61] = build_tile;
+    next_count = '0;
+    for (int index = 0; index < TILES; index++) begin
+      next_count = next_count | (position[index][COUNT_BITS-1:0] & {COUNT_BITS{claim_next[index]}});
+    end
   end
 
   // first work stage
@@ -113,8 +123,8 @@ module distributor
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
-      tile <= '0;
       field <= '0;
+      walk <= '0;
       known <= '0;
       read_request <= 1'b0;
       work_valid_first <= '0;
@@ -196,77 +206,88 @@ module distributor
           endcase
           field <= field + 1'b1;
           if (field == 2'd3) begin
-            tile <= '0;
+            walk <= (TILES + 1)'(1);
             state <= DIAGONAL;
           end
         end
         DIAGONAL: begin
           // d(t) = floor(t L / 8), with t L built up by adding L once a tile
-          work_valid_first <= TILES'(1) << tile;
+          work_valid_first <= walk[TILES-1:0];
           work_field_first <= FIELD_DIAG;
           work_data_first <= 32'(diagonal);
-          position[tile] <= diagonal;
-          diagonal_positive[tile] <= diagonal != 0;
-          if (diagonal == 0) begin
-            known[tile] <= 1'b1;
+          for (int index = 0; index < TILES; index++) begin
+            if (walk[index]) begin
+              diagonal_positive[index] <= !diagonal_zero;
+              if (diagonal_zero) begin
+                known[index] <= 1'b1;
+              end
+            end
           end
           product <= product + (PATH_BITS + TILE_BITS)'(length);
-          tile <= tile + 1'b1;
-          if (tile == TILE_BITS'(TILES - 1)) begin
+          walk <= walk << 1;
+          if (walk[TILES-1]) begin
             state <= COLLECT;
           end
         end
         COLLECT: begin
           if (&known) begin
-            tile <= '0;
-            state <= SPLIT;
-          end
-        end
-        SPLIT: begin
-          position[tile] <= position[tile] - PATH_BITS'(start_row[tile]);
-          tile <= tile + 1'b1;
-          if (tile == TILE_BITS'(TILES - 1)) begin
-            plan_valid <= 1'b1;
             state <= PLAN;
           end
         end
         PLAN: begin
-          claim_tile <= '0;
-          claim_record <= claim_build;
-          claim_offer <= 1'b1;
-          claims_sent <= 1'b0;
-          tile <= '0;
-          end_second <= 1'b0;
-          ends_sent <= 1'b0;
-          state <= SEND;
+          plan_valid <= 1'b1;
+          walk <= (TILES + 1)'(1);
+          walk_end_row <= '0;
+          state <= END_ROWS;
         end
-        SEND: begin
-          // claims on the claim port and end splits on the work bus, side by side
-          if (claim_offer && claim_taken) begin
-            if (claim_tile == TILE_BITS'(TILES - 1)) begin
+        END_ROWS: begin
+          // End rows and pointer runs go out one tile a cycle, well ahead of
+          // the claims, so that every pointer FIFO has words when the first
+          // beats arrive.
+          walk_start_row <= walk_end_row;
+          walk_end_row <= next_row;
+          walk_end_diagonal <= next_diagonal;
+          if (!walk[0]) begin
+            work_valid_first <= walk[TILES:1];
+            work_field_first <= FIELD_END_ROW;
+            work_data_first <= 32'(walk_end_row);
+            run_valid <= walk[TILES:1];
+          end
+          if (walk[TILES]) begin
+            walk <= (TILES + 1)'(1);
+            walk_end_nonzero <= '0;
+            state <= END_NONZEROS;
+          end else begin
+            walk <= walk << 1;
+          end
+        end
+        END_NONZEROS: begin
+          walk_start_nonzero <= walk_end_nonzero;
+          walk_end_nonzero <= next_nonzero;
+          if (!walk[TILES]) begin
+            work_valid_first <= walk[TILES-1:0];
+            work_field_first <= FIELD_END_NNZ;
+            work_data_first <= 32'(next_nonzero);
+            walk <= walk << 1;
+          end else begin
+            claim_record <= {TILE_BITS'(0), position[0][COUNT_BITS-1:0], base};
+            claim_next <= TILES'(2);
+            claim_offer <= 1'b1;
+            state <= CLAIMS;
+          end
+        end
+        CLAIMS: begin
+          // one claim a cycle, each starting where the one before ends
+          if (claim_taken) begin
+            if (claim_record[63:61] == TILE_BITS'(TILES - 1)) begin
               claim_offer <= 1'b0;
-              claims_sent <= 1'b1;
+              state <= FINISH;
             end else begin
-              claim_tile <= claim_tile + 1'b1;
-              claim_record <= claim_build;
+              claim_record[63:61] <= claim_record[63:61] + 1'b1;
+              claim_record[60:32] <= next_count;
+              claim_record[31:0] <= claim_record[31:0] + 32'(claim_record[60:32]);
+              claim_next <= claim_next << 1;
             end
-          end
-          if (!ends_sent) begin
-            work_valid_first <= TILES'(1) << tile;
-            end_second <= !end_second;
-            if (!end_second) begin
-              work_field_first <= FIELD_END_ROW;
-              work_data_first <= 32'(end_row[tile]);
-            end else begin
-              work_field_first <= FIELD_END_NNZ;
-              work_data_first <= 32'(end_position[tile]);
-              run_valid <= TILES'(1) << tile;
-              tile <= tile + 1'b1;
-              ends_sent <= tile == TILE_BITS'(TILES - 1);
-            end
-          end
-          if (claims_sent && ends_sent) begin
-            state <= FINISH;
           end
         end
         default: begin
@@ -279,23 +300,57 @@ module distributor
     end
   end
 
+  // start diagonals, end nonzeros, claim counts
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < TILES; index++) begin
+      if (state == DIAGONAL && walk[index]) begin
+        position[index] <= diagonal;
+      end else if (state == END_ROWS && walk[index + 1]) begin
+        position[index] <= walk_end_diagonal - PATH_BITS'(walk_end_row);
+      end else if (state == END_NONZEROS && walk[index + 1]) begin
+        position[index] <= walk_end_nonzero - walk_start_nonzero;
+      end
+    end
+  end
+
   // splits
   always_ff @(posedge clk) begin
     for (int index = 0; index < TILES; index++) begin
       if (split_valid[index]) begin
         start_row[index] <= split_row[index];
-      end else if (state == DIAGONAL && tile == TILE_BITS'(index) && diagonal == 0) begin
+      end else if (state == DIAGONAL && walk[index] && diagonal_zero) begin
         start_row[index] <= '0;
       end
     end
   end
 
-  // pointer run of the tile, entries i0 + 1 to i1
+  // shares, fixed once every split is in
+  logic [TILES-1:0][ROW_BITS-1:0] end_row;
+
+  always_comb begin
+    for (int index = 0; index < TILES - 1; index++) begin
+      end_row[index] = start_row[index + 1];
+    end
+    end_row[TILES-1] = ROW_BITS'(block_rows);
+  end
+
   always_ff @(posedge clk) begin
-    if (state == SEND && end_second) begin
-      run_first_word <= (ENTRY_BITS - 1)'((start_row[tile] + 1'b1) >> 1);
-      run_last_word <= (ENTRY_BITS - 1)'(end_row[tile] >> 1);
-      run_empty <= end_row[tile] == start_row[tile];
+    if (state == PLAN) begin
+      for (int index = 0; index < TILES; index++) begin
+        expected_rows[index] <= end_row[index] - start_row[index];
+        has_rows[index] <= end_row[index] != start_row[index];
+        has_head[index] <= diagonal_positive[index] && end_row[index] != start_row[index];
+        has_carry[index] <= end_row[index] != ROW_BITS'(block_rows);
+      end
+    end
+  end
+
+  // pointer run, entries i0 + 1 to i1, beside its run_valid
+  always_ff @(posedge clk) begin
+    if (state == END_ROWS) begin
+      run_first_word <= (ENTRY_BITS - 1)'((walk_start_row + 1'b1) >> 1);
+      run_last_word <= (ENTRY_BITS - 1)'(walk_end_row >> 1);
+      run_empty <= walk_end_row == walk_start_row;
     end
   end
 

@@ -19,7 +19,6 @@ module fixup
   output logic [63:0]                    result_data
 );
 
-  localparam int TILE_BITS = $clog2(TILES);
   localparam int WAIT_BITS = $clog2(ADD_STAGES + 1);
 
   // one head slot and one carry-out slot a tile
@@ -104,48 +103,79 @@ module fixup
   } state_t;
 
   state_t               state;
-  logic [TILE_BITS-1:0] tile;
+  logic [TILES-1:0]     tile;
   logic                 after_head;
   logic                 sum_valid;
   logic [31:0]          sum_value;
   logic [31:0]          operand;
   logic [31:0]          adder_sum;
   logic [WAIT_BITS-1:0] wait_count;
-  logic                 piece_present;
-  logic                 piece_is_empty;
-  logic [31:0]          piece;
+  logic [31:0]          result_row;
   state_t               after_tile;
 
-  always_comb begin
-    if (tile == TILE_BITS'(TILES - 1)) begin
-      after_tile = IDLE;
-    end else begin
-      after_tile = HEAD;
-    end
-  end
+  // slots and plan of the walk tile
+  logic                 tile_head;
+  logic                 tile_rows;
+  logic                 tile_carry;
+  logic                 head_present;
+  logic                 carry_present;
+  logic                 head_is_empty;
+  logic                 carry_is_empty;
+  logic [31:0]          head_piece;
+  logic [31:0]          carry_piece;
+  logic [ROW_BITS-1:0]  tile_start_row;
 
   always_comb begin
-    head_consume = '0;
-    carry_consume = '0;
+    tile_head = |(has_head & tile);
+    tile_rows = |(has_rows & tile);
+    tile_carry = |(has_carry & tile);
+    head_present = |(head_valid & tile);
+    carry_present = |(carry_valid & tile);
+    head_is_empty = |(head_empty & tile);
+    carry_is_empty = |(carry_empty & tile);
+    head_piece = '0;
+    carry_piece = '0;
+    tile_start_row = '0;
+    for (int index = 0; index < TILES; index++) begin
+      head_piece = head_piece | (head_value[index] & {32{tile[index]}});
+      carry_piece = carry_piece | (carry_value[index] & {32{tile[index]}});
+      tile_start_row = tile_start_row | (start_row[index] & {ROW_BITS{tile[index]}});
+    end
+    after_tile = tile[TILES-1] ? IDLE : HEAD;
+  end
+
+  logic        piece_present;
+  logic        piece_is_empty;
+  logic [31:0] piece;
+
+  always_comb begin
     if (state == HEAD) begin
-      piece_present = has_head[tile] && head_valid[tile];
-      piece_is_empty = head_empty[tile];
-      piece = head_value[tile];
-      head_consume[tile] = piece_present;
+      piece_present = tile_head && head_present;
+      piece_is_empty = head_is_empty;
+      piece = head_piece;
     end else begin
-      piece_present = has_carry[tile] && carry_valid[tile];
-      piece_is_empty = carry_empty[tile];
-      piece = carry_value[tile];
-      carry_consume[tile] = state == CARRY && piece_present;
+      piece_present = tile_carry && carry_present;
+      piece_is_empty = carry_is_empty;
+      piece = carry_piece;
     end
+    head_consume = (state == HEAD && piece_present) ? tile : '0;
+    carry_consume = (state == CARRY && piece_present) ? tile : '0;
   end
 
+  // operands straight from registers
   fp32_add u_add (
     .clk (clk),
     .a   (sum_value),
     .b   (operand),
     .sum (adder_sum)
   );
+
+  // global index of the head row, ready before EMIT
+  always_ff @(posedge clk) begin
+    if (state == HEAD) begin
+      result_row <= block_first_row + 32'(tile_start_row);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || load_done) begin
@@ -156,14 +186,14 @@ module fixup
       case (state)
         IDLE: begin
           if (plan_valid) begin
-            tile <= '0;
+            tile <= TILES'(1);
             sum_valid <= 1'b0;
             state <= HEAD;
           end
         end
         HEAD: begin
-          if (!has_head[tile]) begin
-            if (has_rows[tile]) begin
+          if (!tile_head) begin
+            if (tile_rows) begin
               sum_valid <= 1'b0;
             end
             state <= CARRY;
@@ -183,15 +213,15 @@ module fixup
           end
         end
         CARRY: begin
-          if (!has_carry[tile] || (piece_present && piece_is_empty)) begin
-            tile <= tile + 1'b1;
+          if (!tile_carry || (piece_present && piece_is_empty)) begin
+            tile <= tile << 1;
             state <= after_tile;
           end else if (piece_present) begin
             after_head <= 1'b0;
             if (!sum_valid) begin
               sum_valid <= 1'b1;
               sum_value <= piece;
-              tile <= tile + 1'b1;
+              tile <= tile << 1;
               state <= after_tile;
             end else begin
               operand <= piece;
@@ -209,15 +239,14 @@ module fixup
             if (after_head) begin
               state <= EMIT;
             end else begin
-              tile <= tile + 1'b1;
+              tile <= tile << 1;
               state <= after_tile;
             end
           end
         end
         default: begin
-          result_valid <= TILES'(1) << tile;
-          result_data <= {block_first_row + 32'(start_row[tile]),
-                          sum_valid ? sum_value : 32'd0};
+          result_valid <= tile;
+          result_data <= {result_row, sum_valid ? sum_value : 32'd0};
           sum_valid <= 1'b0;
           state <= CARRY;
         end

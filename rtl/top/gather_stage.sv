@@ -25,21 +25,23 @@ module gather_stage
   localparam int CREDIT_BITS = $clog2(GATHER_DEPTH + 1);
 
   // claim port
+  // The port register reloads in the cycle of its transfer, and the
+  // distributor moves to the next record at the same edge, so claims leave
+  // one a cycle while claim_ready is high.
   logic claim_transfer;
-  logic claim_load;
+  logic claim_filled;
 
   assign claim_transfer = claim_valid && claim_ready;
-  assign claim_load = claim_offer && !claim_valid && released;
+  assign claim_taken = claim_offer && released && (!claim_valid || claim_ready);
+  assign claim_filled = claim_data[60:32] != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       claim_valid <= 1'b0;
-      claim_taken <= 1'b0;
     end else begin
-      claim_valid <= claim_load || (claim_valid && !claim_ready);
-      claim_taken <= claim_load;
+      claim_valid <= claim_taken || (claim_valid && !claim_ready);
     end
-    if (claim_load) begin
+    if (claim_taken) begin
       claim_data <= claim_record;
     end
   end
@@ -56,8 +58,11 @@ module gather_stage
 
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic                   claimed;
-    logic [CREDIT_BITS-1:0] credits_next;
-    logic [COUNT_BITS-1:0]  nonzeros_next;
+    logic [CREDIT_BITS-1:0] credits_kept;
+    logic [CREDIT_BITS-1:0] credits_spent;
+    logic [COUNT_BITS-1:0]  nonzeros_spent;
+    logic                   beats_left;
+    logic                   space_left;
 
     assign claimed = claim_transfer && claim_data[63:61] == TILE_BITS'(tile);
 
@@ -98,17 +103,21 @@ module gather_stage
     end
 
     // nonzeros left, counted down by LANES a beat
+    // Both outcomes of a beat are formed from registers, so the late port
+    // inputs (the transfer and claim_ready) only choose between them.
     always_comb begin
-      credits_next = credits[tile] - CREDIT_BITS'(transfer[tile])
-                   + CREDIT_BITS'(credit_return[tile]);
+      credits_kept = credits[tile] + CREDIT_BITS'(credit_return[tile]);
+      credits_spent = credits_kept - 1'b1;
+      nonzeros_spent = (nonzeros_left[tile] > COUNT_BITS'(LANES))
+                     ? nonzeros_left[tile] - COUNT_BITS'(LANES) : '0;
       if (claimed) begin
-        nonzeros_next = claim_data[60:32];
+        beats_left = claim_filled;
       end else if (transfer[tile]) begin
-        nonzeros_next = (nonzeros_left[tile] > COUNT_BITS'(LANES))
-                      ? nonzeros_left[tile] - COUNT_BITS'(LANES) : '0;
+        beats_left = nonzeros_left[tile] > COUNT_BITS'(LANES);
       end else begin
-        nonzeros_next = nonzeros_left[tile];
+        beats_left = nonzeros_left[tile] != '0;
       end
+      space_left = transfer[tile] ? credits_spent != '0 : credits_kept != '0;
     end
 
     always_ff @(posedge clk) begin
@@ -117,9 +126,13 @@ module gather_stage
         nonzeros_left[tile] <= '0;
         gather_ready[tile] <= 1'b0;
       end else begin
-        credits[tile] <= credits_next;
-        nonzeros_left[tile] <= nonzeros_next;
-        gather_ready[tile] <= released && nonzeros_next != 0 && credits_next != 0;
+        credits[tile] <= transfer[tile] ? credits_spent : credits_kept;
+        if (claimed) begin
+          nonzeros_left[tile] <= claim_data[60:32];
+        end else if (transfer[tile]) begin
+          nonzeros_left[tile] <= nonzeros_spent;
+        end
+        gather_ready[tile] <= released && beats_left && space_left;
       end
     end
   end

@@ -385,8 +385,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[0]),
     .fixup_value      (tile_fixup_value[0]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[0 +: TILE_CHAINS]),
-    .scan_out         (scan_out[0 +: TILE_CHAINS])
+    .scan_in          (scan_in[0 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[0 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_1 (
@@ -414,8 +414,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[1]),
     .fixup_value      (tile_fixup_value[1]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[8 +: TILE_CHAINS]),
-    .scan_out         (scan_out[8 +: TILE_CHAINS])
+    .scan_in          (scan_in[1 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[1 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_2 (
@@ -443,8 +443,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[2]),
     .fixup_value      (tile_fixup_value[2]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[16 +: TILE_CHAINS]),
-    .scan_out         (scan_out[16 +: TILE_CHAINS])
+    .scan_in          (scan_in[2 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[2 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_3 (
@@ -472,8 +472,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[3]),
     .fixup_value      (tile_fixup_value[3]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[24 +: TILE_CHAINS]),
-    .scan_out         (scan_out[24 +: TILE_CHAINS])
+    .scan_in          (scan_in[3 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[3 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_4 (
@@ -501,8 +501,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[4]),
     .fixup_value      (tile_fixup_value[4]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[32 +: TILE_CHAINS]),
-    .scan_out         (scan_out[32 +: TILE_CHAINS])
+    .scan_in          (scan_in[4 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[4 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_5 (
@@ -530,8 +530,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[5]),
     .fixup_value      (tile_fixup_value[5]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[40 +: TILE_CHAINS]),
-    .scan_out         (scan_out[40 +: TILE_CHAINS])
+    .scan_in          (scan_in[5 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[5 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_6 (
@@ -559,8 +559,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[6]),
     .fixup_value      (tile_fixup_value[6]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[48 +: TILE_CHAINS]),
-    .scan_out         (scan_out[48 +: TILE_CHAINS])
+    .scan_in          (scan_in[6 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[6 * TILE_CHAINS +: TILE_CHAINS])
   );
 
   orinoco_tile u_tile_7 (
@@ -588,8 +588,8 @@ module orinoco_spmv
     .fixup_empty      (tile_fixup_empty[7]),
     .fixup_value      (tile_fixup_value[7]),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[56 +: TILE_CHAINS]),
-    .scan_out         (scan_out[56 +: TILE_CHAINS])
+    .scan_in          (scan_in[7 * TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out         (scan_out[7 * TILE_CHAINS +: TILE_CHAINS])
   );
 
 endmodule

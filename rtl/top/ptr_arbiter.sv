@@ -30,7 +30,6 @@ module ptr_arbiter
   input  logic [BANKS-1:0][63:0]           bank_read_data
 );
 
-  localparam int TILE_BITS = $clog2(TILES);
   localparam int WORD_BITS = ENTRY_BITS - 1;
   localparam int CREDIT_BITS = $clog2(POINTER_DEPTH + 1);
 
@@ -109,14 +108,8 @@ module ptr_arbiter
   logic [WORD_BITS-1:0]   last_word [TILES];
   logic [CREDIT_BITS-1:0] credits [TILES];
   logic [TILES-1:0]       stream_grant;
-  logic [2:0]             rotation;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rotation <= '0;
-    end else begin
-      rotation <= rotation + 1'b1;
-    end
     for (int tile = 0; tile < TILES; tile++) begin
       if (reset) begin
         streaming[tile] <= 1'b0;
@@ -139,46 +132,76 @@ module ptr_arbiter
     end
   end
 
+  // stream turns
+  // In cycle c bank b serves tile ((b - c / 2) mod 4) + 4 (c mod 2), so a tile
+  // has a turn every second cycle, at bank (t + c / 2) mod 4. Whether it can
+  // use the turn is settled in the cycle before, in which it cannot be granted,
+  // so only a credit or a new run can change its state in between.
+  logic [2:0]       rotation;
+  logic [2:0]       rotation_next;
+  logic [TILES-1:0] stream_ready;
+  logic [TILES-1:0] stream_ready_next;
+
+  assign rotation_next = rotation + 1'b1;
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (run_valid[tile]) begin
+        stream_ready_next[tile] = !run_empty
+                                && run_first_word[1:0] == 2'(tile + 32'(rotation_next[2:1]));
+      end else begin
+        stream_ready_next[tile] = streaming[tile]
+                                && next_word[tile][1:0] == 2'(tile + 32'(rotation_next[2:1]));
+      end
+      stream_ready_next[tile] = stream_ready_next[tile]
+                              && rotation_next[0] == (tile >= BANKS)
+                              && (credits[tile] != 0 || credit_in[tile]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rotation <= '0;
+      stream_ready <= '0;
+    end else begin
+      rotation <= rotation_next;
+      stream_ready <= stream_ready_next;
+    end
+  end
+
   // bank requests
-  logic [TILES-1:0]     probe_request [BANKS];
-  logic [TILES-1:0]     probe_winner [BANKS];
-  logic [TILE_BITS-1:0] round_robin [BANKS];
-  logic [TILE_BITS-1:0] stream_tile [BANKS];
-  logic [BANKS-1:0]     probe_found;
-  logic [BANKS-1:0]     stream_found;
-  logic [BANKS-1:0]     write_hit;
-  logic [BANKS-1:0]     read_hit;
-  logic [BANKS-1:0]     grant_read;
-  logic [BANKS-1:0]     grant_stream;
-  logic [BANKS-1:0]     grant_probe;
+  logic [TILES-1:0] probe_request [BANKS];
+  logic [TILES-1:0] probe_winner [BANKS];
+  logic [TILES-1:0] probe_after [BANKS];
+  logic [TILES-1:0] stream_request [BANKS];
+  logic [BANKS-1:0] probe_found;
+  logic [BANKS-1:0] stream_found;
+  logic [BANKS-1:0] write_hit;
+  logic [BANKS-1:0] read_hit;
+  logic [BANKS-1:0] grant_read;
+  logic [BANKS-1:0] grant_stream;
+  logic [BANKS-1:0] grant_probe;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [TILE_BITS-1:0] candidate;
+    logic [TILES-1:0] probe_later;
 
     always_comb begin
       write_hit[bank] = write_valid && write_odd == bank[1];
       read_hit[bank] = read_request && read_word_index[1:0] == bank[1:0];
 
-      // In cycle c bank b serves tile ((b - c / 2) mod 4) + 4 (c mod 2).
-      stream_tile[bank] = {rotation[0], 2'(bank - 32'(rotation[2:1]))};
-      stream_found[bank] = streaming[stream_tile[bank]]
-                         && credits[stream_tile[bank]] != 0
-                         && next_word[stream_tile[bank]][1:0] == bank[1:0];
-
       for (int tile = 0; tile < TILES; tile++) begin
         probe_request[bank][tile] = pending[tile] && pending_bank[tile][bank];
+        stream_request[bank][tile] = stream_ready[tile] && next_word[tile][1:0] == bank[1:0];
       end
+      stream_found[bank] = |stream_request[bank];
 
       // round robin, starting after the tile served last
-      probe_found[bank] = 1'b0;
-      probe_winner[bank] = '0;
-      candidate = '0;
-      for (int step = 1; step <= TILES; step++) begin
-        candidate = round_robin[bank] + TILE_BITS'(step);
-        if (!probe_found[bank] && probe_request[bank][candidate]) begin
-          probe_found[bank] = 1'b1;
-          probe_winner[bank][candidate] = 1'b1;
-        end
+      probe_later = probe_request[bank] & probe_after[bank];
+      probe_found[bank] = |probe_request[bank];
+      if (|probe_later) begin
+        probe_winner[bank] = probe_later & ~above_any(probe_later);
+      end else begin
+        probe_winner[bank] = probe_request[bank] & ~above_any(probe_request[bank]);
       end
 
       // priority: load, distributor read, stream, probe
@@ -199,7 +222,11 @@ module ptr_arbiter
       end else if (read_hit[bank]) begin
         bank_address[bank] = read_word_index[WORD_BITS-1:2];
       end else if (stream_found[bank]) begin
-        bank_address[bank] = next_word[stream_tile[bank]][WORD_BITS-1:2];
+        bank_address[bank] = '0;
+        for (int tile = 0; tile < TILES; tile++) begin
+          bank_address[bank] = bank_address[bank]
+                             | (next_word[tile][WORD_BITS-1:2] & {8{stream_request[bank][tile]}});
+        end
       end else begin
         bank_address[bank] = '0;
         for (int tile = 0; tile < TILES; tile++) begin
@@ -211,13 +238,9 @@ module ptr_arbiter
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        round_robin[bank] <= TILE_BITS'(TILES - 1);
+        probe_after[bank] <= '0;
       end else if (grant_probe[bank]) begin
-        for (int tile = 0; tile < TILES; tile++) begin
-          if (probe_winner[bank][tile]) begin
-            round_robin[bank] <= TILE_BITS'(tile);
-          end
-        end
+        probe_after[bank] <= above_any(probe_winner[bank]);
       end
     end
   end
@@ -227,7 +250,7 @@ module ptr_arbiter
     probe_grant = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       if (grant_stream[bank]) begin
-        stream_grant[stream_tile[bank]] = 1'b1;
+        stream_grant = stream_grant | stream_request[bank];
       end
       if (grant_probe[bank]) begin
         probe_grant = probe_grant | probe_winner[bank];
@@ -246,7 +269,7 @@ module ptr_arbiter
       for (int bank = 0; bank < BANKS; bank++) begin
         select[tile][bank] <= !reset
                            && ((grant_probe[bank] && probe_winner[bank][tile])
-                            || (grant_stream[bank] && stream_tile[bank] == TILE_BITS'(tile)));
+                            || (grant_stream[bank] && stream_request[bank][tile]));
       end
     end
     if (reset) begin
@@ -319,5 +342,15 @@ module ptr_arbiter
     assert property (@(posedge clk) disable iff (reset)
       $past(probe_alone[tile], RETURN_CYCLES) -> probe_data_valid[tile]);
   end
+
+  // bit t is set when a bit below t is set
+  function automatic logic [TILES-1:0] above_any(input logic [TILES-1:0] tiles);
+    logic [TILES-1:0] below;
+    below[0] = 1'b0;
+    for (int tile = 1; tile < TILES; tile++) begin
+      below[tile] = below[tile - 1] || tiles[tile - 1];
+    end
+    return below;
+  endfunction
 
 endmodule
