@@ -162,9 +162,14 @@ is served when its next word lies in that bank and it has a pointer credit.
 Each tile then gets a word, two row ends, every second cycle.
 
 Distributor. It reads ptr[0] and ptr[R], computes L and the diagonals,
-writes each tile's work fields, collects the splits, writes the end splits
-and sends the claims in tile order. It also gives the arbiter each tile's
-pointer run, entries i0 + 1 to i1.
+writes each tile's work fields and collects the splits. Once every split is
+in, it writes END_ROW and hands the arbiter the tile's pointer run (entries
+i0 + 1 to i1) one tile a cycle, then writes END_NNZ one tile a cycle, then
+sends the claims in tile order, one a cycle while ``claim_ready`` is high.
+The pointer runs start first so that every tile holds row ends before its
+first beat arrives, and the tiles start streaming within eight cycles of
+each other. A tile may therefore receive pointer words before its END_NNZ
+field, and it holds them until its stream starts.
 
 Fix-up unit. One head slot and one carry-out slot a tile, and one FP32
 adder. It takes the pieces in the order above as soon as each is present, so
