@@ -22,7 +22,7 @@ are estimates of the routed result.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 22.17 | bench `workload`, 74108c5 |
+| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, 8e1efc3 |
 | Tile setup slack at SS, placed | not below -50 ps at this stage | -4.0 ps | 002-tile-place, d203f86 |
 | Tile utilization | 58% | 58.0% placed | 002-tile-place, d203f86 |
 | Tile cells (synthesized, LANES = 3) | 48,000 planned x 1.5 | 58,021 | 001-tile-synth, d203f86 |
