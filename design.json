@@ -77,7 +77,8 @@
       "+test=register_reset +case=reset +seed=5",
       "+test=bist +case=b2b +seed=6",
       "+test=fp_special +case=fp_special",
-      "+test=random +case=fp_special +seed=8"
+      "+test=random +case=fp_special +seed=8",
+      "+test=random +case=wide +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

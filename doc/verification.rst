@@ -91,10 +91,11 @@ and in the ``fp_special`` case.
 Cases are written by ``python3 model/gen_cases.py``, which rewrites
 ``tests/cases`` (``--out DIR`` writes elsewhere, ``--lanes`` selects another
 LANES). Each case has its own fixed seed, so the files are identical on
-every run. Random operands are normal numbers with a random sign and
-mantissa and a binary exponent from -17 to 17, so no product or sum
-overflows or underflows. The generator prints R, N, the estimated stream
-cycles and the nonzeros per cycle of every block.
+every run. Except in ``fp_special`` and ``wide``, random operands are
+normal numbers with a random sign and mantissa and a binary exponent from
+-17 to 17, so no product or sum overflows or underflows. The generator
+prints R, N, the estimated stream cycles and the nonzeros per cycle of
+every block.
 
 .. list-table::
    :header-rows: 1
@@ -136,13 +137,47 @@ cycles and the nonzeros per cycle of every block.
    * - ``reset``
      - 2
      - R = 400 with mixed row lengths for reset tests, then R = 150
+   * - ``wide``
+     - 2
+     - R = 2,047 twice, mostly rows of one nonzero among rows of up to nine
+       (the second block also has 1% rows of 30 to 120), with operands over
+       the whole exponent range as described below
+
+The case ``wide`` checks the multiply lanes one by one and is built for
+LANES = 3. The generator draws the row lengths first and runs the
+distribution, so it knows the tile and lane of every nonzero. A row of one
+nonzero gives its product unchanged as the result. Through such rows the
+generator puts the following products into every lane of every tile, and
+it stops without writing the case if one is missing:
+
+* every matrix value exponent and every x exponent that is one bit away
+  from 0x00 or 0xFF (0x01 to 0x80 and 0x7F to 0xFE), with a zero and with a
+  nonzero mantissa, in a product that is a normal number;
+* exact ties (the guard bit set and every bit below it clear), with an even
+  and with an odd last bit, for a significand product below 2 and one of 2
+  or more;
+* the biased exponent sums (less 127) -1, 0, 1, 253, 254 and 255, each for
+  a significand product below 2 and one of 2 or more;
+* significand products that round up to 2, at an exponent sum of 0 (the
+  product is flushed), 254 (it overflows) and one in between.
+
+The other rows draw a target exponent and keep every product within a few
+binades of it, so that no product is lost in the row sum. The free operand
+of each pair takes any exponent (30% of them from the list above) and the
+other operand makes up the target. Half of the mantissas are full and half
+have a random number of trailing zeros, which gives exact products and
+ties. Of the operands, 3% are zeros or subnormals. A target outside the
+normal range gives 4% of the rows flushed or overflowing products, and in
+3% of the rows one matrix value is replaced by a special value of the
+``fp_special`` case (a signed zero, subnormal, infinity, NaN or limit).
 
 The tests in ``tests/test_model.py`` (``python3 -m pytest -q
 tests/test_model.py``) check the arithmetic against a table of hand-worked
 results and against binary64 on random normal operands, the split against
 a brute-force walk of the merge path, every row against a direct sum of its
 pieces per tile built from the path alone, the block with rows 3, 0, 7, 1, 4
-split by split, and that the committed cases equal a fresh run of the
+split by split, that the ``wide`` check refuses a block that lacks its
+products, and that the committed cases equal a fresh run of the
 generator. A missing or malformed case file fails the run.
 
 Testbench
@@ -217,6 +252,13 @@ refused with BLOCK_ROWS and BLOCK_FIRST_ROW unchanged, and the ports are
 opened one at a time until exactly one row is left, when DONE must still
 be low.
 
+The ``random`` runs also pause every result port once a block. From 0 to 63
+cycles after the eighth claim, ``result_ready`` of the port stays low for
+200 to 449 cycles. A tile with enough short rows left then fills the eight
+places that the spine keeps for it and its own 32, and it has to stop
+closing rows until the port resumes. The pause ends early when the held
+block end begins.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 54 16
@@ -234,7 +276,8 @@ be low.
      - DR-1, DR-6
    * - ``+test=random +case=random +seed=1``
      - Random gaps on the pointer and claim ports, on each gather stream
-       and each result port at its own rate, and held block ends.
+       and each result port at its own rate, a pause on every result port
+       and held block ends.
      - DR-1, DR-2, DR-8
    * - ``+test=random +case=random_long +seed=2``
      - Rows over four to six tiles with the same traffic.
@@ -281,6 +324,10 @@ be low.
    * - ``+test=random +case=fp_special +seed=8``
      - The same with random traffic.
      - DR-17
+   * - ``+test=random +case=wide +seed=9``
+     - The ``wide`` blocks with random traffic. Every tile has at least
+       210 rows to close, so the result pauses fill its result places.
+     - DR-17
 
 DR-7 concerns the power grid and is not a testbench matter. A START cannot
 be placed in a chosen ``clk`` cycle from the register port, because the
@@ -293,5 +340,32 @@ the written value.
 
 The testbench is built with Verilator 5 (``--binary --timing``) from the
 files of ``design.json``. A build outside sign-off also needs a model of
-the kit cell ``ICGx1_ASAP7_75t_R``. The eleven runs together take about
-two seconds on the RTL.
+the kit cell ``ICGx1_ASAP7_75t_R``. The twelve runs together take about
+2.5 seconds on the RTL.
+
+The mutant check of sign-off repeats these runs on each mutant. Four of
+the mutants drawn on the top survive them, and no test of the results can
+catch them:
+
+* ``busy != '0`` stuck at 1 in the clock-gate enable of a multiply lane
+  (``tile_multiply_lanes.sv``). The gate stays open and the lane is clocked
+  in every cycle, but the product of a lane outside both groups of a step
+  is never used.
+* Bit 24 of ``left_before`` stuck at 1 where ``tile_tree_node.sv`` passes
+  it on, in the first tree level (``u_pair``). That node passes
+  ``left_before`` on only when lane 0 belongs to the after group. The
+  before group of the step is then empty, and the accumulator ignores the
+  before sum of such a step. The same fault in the root node changes the
+  results and is caught.
+* Bit 0 of ``count`` inverted in ``tile_pointer_fifo.sv``. The wrong word
+  count matters only when the FIFO is empty while row ends are still due.
+  The distributor sends a tile its pointer run about nine cycles before
+  the END_NNZ write that starts its stream phase, so the FIFO of an inner
+  tile (1, 2, 5 or 6) always holds a word when the stream starts and never
+  runs dry. The fault then only delays an entry by a cycle now and then.
+  In an outer tile the first word can arrive after the start, and the runs
+  ``workload`` and ``wide`` catch the fault in tiles 4 and 7.
+* ``state == PLAN`` stuck at 1 for the ``has_head`` flags in
+  ``distributor.sv``. The flags are then computed in every cycle, but
+  their inputs do not change between the plan of a block and the search of
+  the next, and the fix-up unit reads them only in that time.

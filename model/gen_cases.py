@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from orinoco_model import Block, format_case, path_position, run_block, WORD_MASK
+from orinoco_model import Block, distribute, format_case, fp32_mul, path_position, run_block, WORD_MASK
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -196,6 +196,240 @@ def fp_special():
     return [directed, from_lengths(rng, lengths, 8192, 0x80, mixed)]
 
 
+# wide operands
+# a row of one nonzero gives its product as the result, so such rows put operand exponents one
+# bit away from 0x00 or 0xFF, exact ties and products at the flush and overflow limits into
+# every lane of every tile, where a fault in that lane's decode or rounding shows
+
+EDGE_EXPONENTS = sorted({1 << bit for bit in range(8)} | {0xFF ^ (1 << bit) for bit in range(8)})
+LIMIT_SUMS = (-1, 0, 1, 253, 254, 255)
+WIDE_LANES = 3
+
+
+def exponent_field(bits):
+    return (bits >> 23) & 0xFF
+
+
+def significand(bits):
+    return (1 << 23) | (bits & 0x7FFFFF)
+
+
+def pack(sign, exponent, fraction):
+    return (sign << 31) | (exponent << 23) | fraction
+
+
+def short_fraction(rng, bits):
+    if bits == 0:
+        return 0
+    return ((rng.getrandbits(bits - 1) << 1) | 1) << (23 - bits)
+
+
+def rounding(a, b):
+    product = significand(a) * significand(b)
+    high = product >> 47
+    guard_bit = 22 + high
+    fraction = (product >> (guard_bit + 1)) & 0x7FFFFF
+    guard = (product >> guard_bit) & 1
+    sticky = product & ((1 << guard_bit) - 1) != 0
+    carry = guard and (sticky or fraction & 1) and fraction == 0x7FFFFF
+    return high, guard and not sticky, fraction & 1, carry
+
+
+def product_features(a, b):
+    features = set()
+    if not (1 <= exponent_field(a) <= 254 and 1 <= exponent_field(b) <= 254):
+        return features
+    exponent_sum = exponent_field(a) + exponent_field(b) - 127
+    high, tie, odd, carry = rounding(a, b)
+    normal = 1 <= exponent_field(fp32_mul(a, b)) <= 254
+
+    if normal:
+        for side, bits in (("value", a), ("x", b)):
+            if exponent_field(bits) in EDGE_EXPONENTS:
+                features.add((side, exponent_field(bits), bits & 0x7FFFFF == 0))
+        if tie:
+            features.add(("tie", high, odd))
+    if exponent_sum in LIMIT_SUMS and not carry:
+        features.add(("limit", exponent_sum, high))
+    if carry:
+        features.add(("carry", exponent_sum if exponent_sum in (0, 254) else "inside"))
+    return features
+
+
+def wide_features():
+    features = [(side, exponent, zero) for side in ("value", "x") for exponent in EDGE_EXPONENTS
+                for zero in (False, True)]
+    features += [("tie", high, odd) for high in (0, 1) for odd in (0, 1)]
+    features += [("limit", exponent_sum, high) for exponent_sum in LIMIT_SUMS for high in (0, 1)]
+    features += [("carry", 0), ("carry", 254), ("carry", "inside")]
+    return features
+
+
+def edge_operand(rng, exponent, zero):
+    return pack(rng.getrandbits(1), exponent, 0 if zero else rng.randint(1, 0x7FFFFF))
+
+
+def partner_exponent(rng, exponent):
+    return rng.randint(max(1, 128 - exponent), min(254, 379 - exponent))
+
+
+def split_sum(rng, exponent_sum):
+    first = rng.randint(max(1, exponent_sum - 127), min(254, exponent_sum + 126))
+    return first, exponent_sum + 127 - first
+
+
+def edge_pair(rng, value_feature, x_feature):
+    if value_feature:
+        a = edge_operand(rng, value_feature[1], value_feature[2])
+    else:
+        a = pack(rng.getrandbits(1), partner_exponent(rng, x_feature[1]), rng.getrandbits(23))
+    if x_feature:
+        b = edge_operand(rng, x_feature[1], x_feature[2])
+    else:
+        b = pack(rng.getrandbits(1), partner_exponent(rng, value_feature[1]), rng.getrandbits(23))
+    return a, b
+
+
+def feature_pair(rng, feature):
+    kind = feature[0]
+    while True:
+        if kind == "tie":
+            bits_a = rng.randint(1, 23)
+            bits_b = rng.randint(max(1, 21 - bits_a), min(23, 25 - bits_a))
+            exponent_a, exponent_b = split_sum(rng, rng.randint(40, 210))
+            a = pack(rng.getrandbits(1), exponent_a, short_fraction(rng, bits_a))
+            b = pack(rng.getrandbits(1), exponent_b, short_fraction(rng, bits_b))
+        elif kind == "limit":
+            exponent_a, exponent_b = split_sum(rng, feature[1])
+            a = pack(rng.getrandbits(1), exponent_a, rng.getrandbits(23))
+            b = pack(rng.getrandbits(1), exponent_b, rng.getrandbits(23))
+        else:
+            exponent_sum = feature[1] if feature[1] != "inside" else rng.randint(1, 253)
+            exponent_a, exponent_b = split_sum(rng, exponent_sum)
+            a = pack(rng.getrandbits(1), exponent_a, rng.getrandbits(23))
+            # the smallest significand whose product with a rounds up to 2
+            needed = -(-((1 << 47) - (1 << 22)) // significand(a))
+            if needed >= 1 << 24:
+                continue
+            b = pack(rng.getrandbits(1), exponent_b, needed - (1 << 23))
+        if feature in product_features(a, b):
+            return a, b
+
+
+def wide_operand(rng, exponent):
+    if rng.random() < 0.03:
+        return pack(rng.getrandbits(1), 0, rng.choice([0, rng.getrandbits(23)]))
+    if rng.random() < 0.5:
+        return pack(rng.getrandbits(1), exponent, rng.getrandbits(23))
+    return pack(rng.getrandbits(1), exponent, short_fraction(rng, rng.randint(0, 23)))
+
+
+def wide_pair(rng, exponent_sum):
+    low = max(1, exponent_sum - 127)
+    high = min(254, exponent_sum + 126)
+    edges = [exponent for exponent in EDGE_EXPONENTS if low <= exponent <= high]
+    if edges and rng.random() < 0.3:
+        free = rng.choice(edges)
+    else:
+        free = rng.randint(low, high)
+    pair = [wide_operand(rng, free), wide_operand(rng, exponent_sum + 127 - free)]
+    rng.shuffle(pair)
+    return tuple(pair)
+
+
+def wide_row(rng, length):
+    # products of one row lie within a few binades, so that none of them is lost in the sum
+    if rng.random() < 0.04:
+        target = rng.choice([rng.randint(-30, 0), rng.randint(255, 290)])
+    else:
+        target = rng.randint(20, 234)
+    pairs = [wide_pair(rng, target + rng.randint(-2, 2)) for _ in range(length)]
+    if pairs and rng.random() < 0.03:
+        index = rng.randrange(length)
+        pairs[index] = (rng.choice(SPECIAL_OPERANDS), pairs[index][1])
+    return pairs
+
+
+def single_rows(block_lengths, base):
+    ptr = [base]
+    for length in block_lengths:
+        ptr.append(ptr[-1] + length)
+    distribution = distribute(ptr)
+    places = {}
+    for tile, ((_, first), (_, stop)) in enumerate(zip(distribution.starts, distribution.ends)):
+        for nonzero in range(first, stop):
+            places[nonzero] = (tile, (nonzero - first) % WIDE_LANES)
+    return ptr, {row: places[ptr[row] - base] for row, length in enumerate(block_lengths) if length == 1}
+
+
+def wide():
+    rng = random.Random(1008)
+    layouts = [
+        (0.70, [0, 0, 2, 2, 3, 3, 4, 5, 6, 8], 0.0),
+        (0.55, [0, 2, 3, 4, 5, 6, 7, 9], 0.01),
+    ]
+    needed = {}
+    for tile in range(8):
+        for lane in range(WIDE_LANES):
+            features = wide_features()
+            rng.shuffle(features)
+            needed[(tile, lane)] = features
+
+    blocks = []
+    for single_share, other_lengths, long_share in layouts:
+        lengths = []
+        for _ in range(2047):
+            draw = rng.random()
+            if draw < single_share:
+                lengths.append(1)
+            elif draw < single_share + long_share:
+                lengths.append(rng.randint(30, 120))
+            else:
+                lengths.append(rng.choice(other_lengths))
+        base = rng.randint(1, 1 << 30)
+        _, singles = single_rows(lengths, base)
+
+        rows = []
+        for row, length in enumerate(lengths):
+            features = needed.get(singles.get(row), [])
+            if not features:
+                rows.append(wide_row(rng, length))
+                continue
+            feature = features.pop()
+            if feature[0] in ("value", "x"):
+                other_side = "x" if feature[0] == "value" else "value"
+                partner = None
+                for candidate in features:
+                    if candidate[0] == other_side and 1 <= feature[1] + candidate[1] - 127 <= 252:
+                        partner = candidate
+                        features.remove(candidate)
+                        break
+                if feature[0] == "value":
+                    rows.append([edge_pair(rng, feature, partner)])
+                else:
+                    rows.append([edge_pair(rng, partner, feature)])
+            else:
+                rows.append([feature_pair(rng, feature)])
+        blocks.append(from_rows(rows, base, rng.getrandbits(32)))
+
+    check_wide(blocks)
+    return blocks
+
+
+def check_wide(blocks):
+    covered = {}
+    for block in blocks:
+        _, singles = single_rows([block.ptr[row + 1] - block.ptr[row] for row in range(block.rows)], block.ptr[0])
+        for row, place in singles.items():
+            a, b = block.operands[block.ptr[row] - block.ptr[0]]
+            covered.setdefault(place, set()).update(product_features(a, b))
+    for tile in range(8):
+        for lane in range(WIDE_LANES):
+            missing = set(wide_features()) - covered.get((tile, lane), set())
+            if missing:
+                raise AssertionError(f"wide block: tile {tile} lane {lane} lacks {sorted(missing, key=str)[:4]}")
+
+
 def reset():
     rng = random.Random(1007)
     lengths = []
@@ -214,6 +448,7 @@ CASE_BUILDERS = {
     "b2b": back_to_back,
     "fp_special": fp_special,
     "reset": reset,
+    "wide": wide,
 }
 
 

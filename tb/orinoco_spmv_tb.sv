@@ -45,7 +45,8 @@ module orinoco_spmv_tb;
   localparam int STREAM_GATHER = 2;
   localparam int STREAM_RESULT = STREAM_GATHER + TILES;
   localparam int STREAM_FILL = STREAM_RESULT + TILES;
-  localparam int STREAMS = STREAM_FILL + 1;
+  localparam int STREAM_PAUSE = STREAM_FILL + 1;
+  localparam int STREAMS = STREAM_PAUSE + 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -299,6 +300,10 @@ module orinoco_spmv_tb;
   int claim_idle = 0;
   int gather_idle [TILES];
   int result_stall [TILES];
+  bit result_pauses = 1'b0;
+  bit pauses_drawn = 1'b0;
+  int pause_delay [TILES];
+  int pause_left [TILES];
   logic [TILES-1:0] result_hold = '0;
   bit hold_end = 1'b0;
   bit hold_reached = 1'b0;
@@ -334,6 +339,9 @@ module orinoco_spmv_tb;
     hold_reached = 1'b0;
     hold_last = 1'b0;
     last_row_held = 1'b0;
+    pauses_drawn = 1'b0;
+    for (int port = 0; port < TILES; port++)
+      pause_left[port] = 0;
   endfunction
 
   function automatic void abort_block();
@@ -525,6 +533,7 @@ module orinoco_spmv_tb;
 
   always @(posedge clk) begin
     bit hold;
+    bit paused;
     rst_n_at_edge = rst_n;
     #(drive_ns);
     hold = !rst_n || !rst_n_at_edge;
@@ -572,8 +581,30 @@ module orinoco_spmv_tb;
       end
     end
 
-    for (int port = 0; port < TILES; port++)
-      result_ready[port] = hold || (!result_hold[port] && !chance(STREAM_RESULT + port, result_stall[port]));
+    // Every result port pauses for a few hundred cycles early in the stream phase, so that its
+    // tile fills the spine's result buffer and its own, and has to stop closing rows.
+    if (result_pauses && block_started && !pauses_drawn && claims_received == TILES) begin
+      pauses_drawn = 1'b1;
+      for (int port = 0; port < TILES; port++) begin
+        pause_delay[port] = int'(random_next(STREAM_PAUSE) % 64);
+        pause_left[port] = 200 + int'(random_next(STREAM_PAUSE) % 250);
+      end
+    end
+
+    for (int port = 0; port < TILES; port++) begin
+      paused = 1'b0;
+      if (hold_reached)
+        pause_left[port] = 0;
+      if (pause_left[port] > 0) begin
+        if (pause_delay[port] > 0)
+          pause_delay[port]--;
+        else begin
+          pause_left[port]--;
+          paused = 1'b1;
+        end
+      end
+      result_ready[port] = hold || (!result_hold[port] && !paused && !chance(STREAM_RESULT + port, result_stall[port]));
+    end
   end
 
   // software on the register port
@@ -1122,6 +1153,8 @@ module orinoco_spmv_tb;
       gather_offered[tile] = -1;
       gather_idle[tile] = 0;
       result_stall[tile] = 0;
+      pause_delay[tile] = 0;
+      pause_left[tile] = 0;
       head_row[tile] = -1;
       last_row[tile] = -1;
     end
@@ -1149,6 +1182,7 @@ module orinoco_spmv_tb;
       "workload": test_workload();
       "random": begin
         random_traffic();
+        result_pauses = 1'b1;
         hold_end = 1'b1;
         run_all_blocks();
       end

@@ -328,6 +328,12 @@ def test_every_row_exactly_once():
                 assert rows == sorted(rows), name
 
 
+def test_wide_reaches_every_lane():
+    gen_cases.check_wide(gen_cases.wide())
+    with pytest.raises(AssertionError):
+        gen_cases.check_wide(gen_cases.random_blocks())
+
+
 def test_workload_rate():
     run = run_block(gen_cases.workload()[0])
     assert run.block.rows == 2047
