@@ -48,7 +48,7 @@ STAMP = flow/scripts/stamp.sh
 # stage rules of one block: $(1) block, $(2) short name for the targets
 define block_rules
 $(1)_DIR := $(BUILD_ROOT)/$(1)
-$(1)_COMMON := $(FLOW_LIB) $(wildcard flow/$(1)/*.tcl) $($(1)_SDC) $($(1)_MACRO_FILES)
+$(1)_COMMON := $(FLOW_LIB) $(sort $(wildcard $(foreach step,setup floorplan pdn clock eco,flow/$(1)/$(step).tcl))) $($(1)_SDC) $($(1)_MACRO_FILES)
 
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb
@@ -59,16 +59,17 @@ $(2)-check: $$($(1)_DIR)/3_place.odb
 ci-$(2): $$($(1)_DIR)/3_1_place_gp.odb
 	env BLOCK=$(1) DB=$$< $(OPENROAD_RUN) scripts/check_floorplan.tcl | tee $$($(1)_DIR)/reports/check_floorplan_gp.txt
 	signoff run signoff/$(1).toml --early $$<
+$(2)-views: $$($(1)_DIR)/views/$(1).lef $(foreach code,SS FF TT,$$($(1)_DIR)/views/$(1)_$(code).lib)
 $(2)-clean:
 	rm -rf $$($(1)_DIR)
-.PHONY: $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-check ci-$(2) $(2)-clean
+.PHONY: $(2)-synth $(2)-floorplan $(2)-gplace $(2)-place $(2)-check $(2)-views ci-$(2) $(2)-clean
 
 $$($(1)_DIR)/stamps/synth: FORCE | $(LIBERTY)
 	$(STAMP) $$@ "$(TOOL_VERSIONS) $(KIT_DIR) $($(1)_BLACKBOXES)" $($(1)_RTL) flow/scripts/synth.tcl flow/lib/kit.tcl $$(wildcard flow/$(1)/setup.tcl)
 $$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
 	$$(call run_stage,$(1),1_synth,$(YOSYS) -c flow/scripts/synth.tcl)
 
-$$($(1)_DIR)/stamps/floorplan: FORCE $$($(1)_DIR)/1_synth.v
+$$($(1)_DIR)/stamps/floorplan: FORCE $$($(1)_DIR)/1_synth.v $($(1)_MACRO_FILES)
 	$(STAMP) $$@ "$(TOOL_VERSIONS) $(KIT_DIR)" $$($(1)_DIR)/1_synth.v flow/scripts/floorplan.tcl $$($(1)_COMMON)
 $$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	$$(call run_stage,$(1),2_floorplan,$(OPENROAD_RUN) flow/scripts/floorplan.tcl)
@@ -82,6 +83,22 @@ $$($(1)_DIR)/stamps/place: FORCE $$($(1)_DIR)/3_1_place_gp.odb
 	$(STAMP) $$@ "$(TOOL_VERSIONS) $(KIT_DIR)" $$($(1)_DIR)/3_1_place_gp.odb flow/scripts/place_detail.tcl $$($(1)_COMMON)
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call run_stage,$(1),3_place,$(OPENROAD_RUN) flow/scripts/place_detail.tcl)
+
+# picture of the placed block
+$(2)-image: $$($(1)_DIR)/3_place.odb
+	env DB=$$< IMAGE=$$(abspath $$($(1)_DIR)/reports/3_place.png) IMAGE_WIDTH=900 \
+	  xvfb-run -a openroad -gui -threads 1 -exit flow/scripts/image.tcl > $$($(1)_DIR)/logs/image.log 2>&1
+	test -s $$($(1)_DIR)/reports/3_place.png
+.PHONY: $(2)-image
+
+# views: abstract and one Liberty a corner, from the stage named by $(1)_VIEWS_SOURCE
+$(1)_VIEWS_SOURCE ?= 3_place
+$$($(1)_DIR)/stamps/views: FORCE $$($(1)_DIR)/$$($(1)_VIEWS_SOURCE).odb
+	$(STAMP) $$@ "$(TOOL_VERSIONS) $(KIT_DIR) $$($(1)_VIEWS_SOURCE)" $$($(1)_DIR)/$$($(1)_VIEWS_SOURCE).odb flow/scripts/views.tcl $$($(1)_COMMON)
+$$($(1)_DIR)/views/$(1)_%.lib: $$($(1)_DIR)/stamps/views
+	$$(call run_stage,$(1),views_$$*,env VIEWS_CORNER=$$* VIEWS_SOURCE=$$($(1)_VIEWS_SOURCE) $(OPENROAD_RUN) flow/scripts/views.tcl)
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_SS.lib
+	test -s $$@
 endef
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block),$($(block)_NAME))))

@@ -6,9 +6,14 @@ if {![file exists $database]} {
 set macro_lefs {}
 set macro_libs {}
 source flow/$block_name/setup.tcl
-foreach setting {core_utilization utilization_band pin_sides pin_layers max_routing_layer scan_chains scan_chain_limit} {
+foreach setting {pin_sides pin_layers max_routing_layer scan_chains scan_chain_limit} {
     if {![info exists $setting]} {
         error "flow/$block_name/setup.tcl sets no $setting"
+    }
+}
+foreach {setting default} {macro_orientations {} macro_count 0} {
+    if {![info exists $setting]} {
+        set $setting $default
     }
 }
 read_db $database
@@ -50,13 +55,23 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 if {$core_area <= 0} {
     error "the database has no core"
 }
-set utilization [expr {100.0 * $area / $core_area}]
-lassign $utilization_band low high
-figure utilization_pct [format "%.1f (band %s to %s, target %.0f)" $utilization $low $high [expr {100 * $core_utilization}]] \
-    [expr {$utilization >= $low && $utilization <= $high}]
+if {[info exists utilization_band]} {
+    set utilization [expr {100.0 * $area / $core_area}]
+    lassign $utilization_band low high
+    figure utilization_pct [format "%.1f (band %s to %s, target %.0f)" $utilization $low $high [expr {100 * $core_utilization}]] \
+        [expr {$utilization >= $low && $utilization <= $high}]
+}
+
+# outline
+set die [$block getDieArea]
+if {[info exists aspect_band]} {
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    lassign $aspect_band low high
+    figure aspect_ratio [format "%.3f (%s x %s um, band %s to %s)" $aspect [microns [$die dx]] [microns [$die dy]] $low $high] \
+        [expr {$aspect >= $low && $aspect <= $high}]
+}
 
 # pin sides and layers
-set die [$block getDieArea]
 proc pin_side {box} {
     set die $::die
     if {[$box yMin] == [$die yMin]} {
@@ -136,12 +151,44 @@ foreach blockage [$block getBlockages] {
 set halo [expr {[info exists macro_halo_um] ? round($macro_halo_um * $micron) : 0}]
 set bad_orientation {}
 foreach macro $macros {
-    if {[info exists macro_orientation] && [$macro getOrient] ni $macro_orientation} {
+    set allowed {}
+    foreach {pattern orientations} $macro_orientations {
+        if {[string match $pattern [$macro getName]]} {
+            set allowed $orientations
+            break
+        }
+    }
+    if {[$macro getOrient] ni $allowed} {
         lappend bad_orientation "[$macro getName]:[$macro getOrient]"
     }
 }
-figure macros [llength $macros] 1
+figure macros [llength $macros] [expr {[llength $macros] == $macro_count}]
 figure macro_orientation "[llength $bad_orientation] [lrange $bad_orientation 0 9]" [expr {![llength $bad_orientation]}]
+
+# channels between neighbouring tiles of a row
+if {[info exists channel_max_um]} {
+    set rows {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] eq $tile_master} {
+            set box [$macro getBBox]
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set widths {}
+    dict for {row spans} $rows {
+        set spans [lsort -integer -index 0 $spans]
+        for {set index 1} {$index < [llength $spans]} {incr index} {
+            lappend widths [expr {[lindex $spans $index 0] - [lindex $spans $index-1 1]}]
+        }
+    }
+    if {![llength $widths]} {
+        error "no two tiles share a row"
+    }
+    set narrowest [tcl::mathfunc::min {*}$widths]
+    set widest [tcl::mathfunc::max {*}$widths]
+    figure channel_width_um "[microns $narrowest] to [microns $widest] over [llength $widths] channels (at most $channel_max_um)" \
+        [expr {$narrowest > 0 && $widest <= round($channel_max_um * $micron)}]
+}
 set intruders 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -198,6 +245,8 @@ proc next_in_chain {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+                lappend found [list macro "[$inst getName]/[[$iterm getMTerm] getName]"]
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
@@ -289,6 +338,41 @@ dict for {clock numbers} $scan_chains {
     }
 }
 figure scan_flops_in_chains "$chained of $scan_flops" [expr {$chained == $scan_flops && $scan_flops > 0}]
+
+# tile chains: scan_in[n] reaches its tile's input and the tile's output reaches scan_out[n]
+if {[info exists tile_chains]} {
+    set joined 0
+    set faults {}
+    foreach macro $macros {
+        if {[[$macro getMaster] getName] ne $tile_master} {
+            continue
+        }
+        if {![regexp {u_tile_(\d+)$} [$macro getName] -> tile]} {
+            error "tile instance [$macro getName] has no number"
+        }
+        for {set chain 0} {$chain < $tile_chains} {incr chain} {
+            incr expected_chains
+            set number [expr {$tile * $tile_chains + $chain}]
+            set port [$block findBTerm "scan_in\[$number\]"]
+            set step [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? "none" : [next_in_chain [$port getNet]]}]
+            set output [$macro findITerm "scan_out\[$chain\]"]
+            set back [expr {$output eq "NULL" || [$output getNet] eq "NULL" ? "none" : [next_in_chain [$output getNet]]}]
+            if {$step eq [list macro "[$macro getName]/scan_in\[$chain\]"] && $back eq [list port "scan_out\[$number\]"]} {
+                incr joined
+            } else {
+                lappend faults "$number:[lindex $step 0]/[lindex $back 0]"
+            }
+        }
+    }
+    figure tile_chains_joined "$joined [lrange $faults 0 9]" [expr {![llength $faults] && $joined > 0}]
+}
+set ports 0
+foreach port [$block getBTerms] {
+    if {[string match {scan_in\[*} [$port getName]]} {
+        incr ports
+    }
+}
+figure scan_chain_count "$expected_chains chains, $ports scan inputs" [expr {$expected_chains == $ports && $ports > 0}]
 
 if {$misses} {
     puts "check_floorplan: $misses misses"

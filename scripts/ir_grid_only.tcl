@@ -1,8 +1,6 @@
 # usage: DB=build/orinoco_spmv/3_place.odb REPORTS=build/orinoco_spmv/reports openroad -exit -no_init scripts/ir_grid_only.tcl
-# Static drop of the top's own grid under the first power estimate, fed at the bumps. Exits 1 when
-# either rail drops more than the top's share or when anything can't be read.
 
-foreach name {DB REPORTS KIT_DIR LIBERTY_DIR} {
+foreach name {DB REPORTS KIT_DIR} {
     if {![info exists ::env($name)]} {
         error "ir_grid_only: $name is not set"
     }
@@ -28,18 +26,18 @@ set tile_utilization 0.58
 set supply 0.63
 set share_pct 1.8
 
-foreach file [kit_liberty slow LVT] {
-    read_liberty $file
-}
-foreach file $macro_libs {
-    read_liberty $file
-}
+# The solver takes the current of a cell that has a Liberty power model from the timer at default
+# activity and drops the estimate set below, so only the tile view, which has no power, is read
+# for the command units.
+read_liberty $tile_views/${tile_master}_SS.lib
 read_db $::env(DB)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # resistance
-# M8 and M9 have none in the platform's tables, so they take the figure that the sign-off uses.
+# M8 and M9 have none in the platform's tables, so they take the sign-off's figure. The value is in
+# kohm per um of a minimum-width (0.04 um) wire, which the solver scales by width, so 0.01 is
+# 0.4 ohm a square.
 source $kit_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
@@ -131,30 +129,57 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
     set_pdnsim_net_voltage -net $net -voltage $volts
     analyze_power_grid -net $net -vsrc $sources -voltage_file $reports/ir_$net.csv
 
-    # worst node from the voltage file: layer, x, y, volts
-    set worst 0.0
+    # worst node of each kind of load from the voltage file
+    # A node outside the supply range means a broken model, not a drop, so it stops the run.
+    array unset worst
+    foreach kind {tile sram cell} {
+        set worst($kind) {0.0 none}
+    }
     set nodes 0
     set file [open $reports/ir_$net.csv]
+    gets $file header
+    if {![string match "Instance,*Voltage" $header]} {
+        error "ir_grid_only: unexpected header in $reports/ir_$net.csv: $header"
+    }
     while {[gets $file line] >= 0} {
         set fields [split $line ,]
-        if {[llength $fields] < 4 || ![string is double -strict [string trim [lindex $fields end]]]} {
-            continue
+        set node_volts [lindex $fields end]
+        if {[llength $fields] != 6 || ![string is double -strict $node_volts]} {
+            error "ir_grid_only: unreadable line in $reports/ir_$net.csv: $line"
         }
-        set node_volts [string trim [lindex $fields end]]
+        if {$node_volts < -1e-6 || $node_volts > $supply + 1e-6} {
+            error "ir_grid_only: $net node of [lindex $fields 0] at [lindex $fields 3], [lindex $fields 4] um is at $node_volts V"
+        }
+        set inst [$block findInst [lindex $fields 0]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [lindex $fields 0]]]
+        }
+        if {$inst eq "NULL"} {
+            error "ir_grid_only: no instance [lindex $fields 0] in the database"
+        }
+        set master [[$inst getMaster] getName]
+        set kind [expr {$master eq $tile_master ? "tile" : $master eq $sram_master ? "sram" : "cell"}]
         set drop [expr {abs($node_volts - $volts)}]
-        set worst [expr {max($worst, $drop)}]
+        if {$drop > [lindex $worst($kind) 0]} {
+            set worst($kind) [list $drop "[lindex $fields 0] [lindex $fields 3] [lindex $fields 4]"]
+        }
         incr nodes
     }
     close $file
     if {!$nodes} {
         error "ir_grid_only: no node voltages in $reports/ir_$net.csv"
     }
-    set pct [expr {100.0 * $worst / $supply}]
+    set highest [lindex [lsort -real -index 0 -decreasing [list $worst(tile) $worst(sram) $worst(cell)]] 0]
+    set pct [expr {100.0 * [lindex $highest 0] / $supply}]
     if {$pct > $share_pct} {
         set failed 1
     }
-    lappend lines [format "%s bumps %d nodes %d worst_drop_mv %.2f worst_drop_pct %.3f limit_pct %.1f %s" \
-        $net $count $nodes [expr {1000 * $worst}] $pct $share_pct [expr {$pct > $share_pct ? "FAIL" : "pass"}]]
+    lappend lines [format "%s bumps %d nodes %d worst_drop_mv %.2f worst_drop_pct %.3f limit_pct %.1f %s at %s" \
+        $net $count $nodes [expr {1000 * [lindex $highest 0]}] $pct $share_pct [expr {$pct > $share_pct ? "FAIL" : "pass"}] \
+        [lindex $highest 1]]
+    foreach kind {tile sram cell} {
+        lappend lines [format "%s %s_drop_mv %.2f at %s" $net $kind [expr {1000 * [lindex $worst($kind) 0]}] [lindex $worst($kind) 1]]
+    }
 }
 set file [open $reports/ir_grid_only.txt w]
 puts $file [join $lines \n]

@@ -8,18 +8,18 @@ set macro_lefs {}
 set macro_libs {}
 source flow/$block_name/setup.tcl
 
-# kit and macro views, with every corner loaded
-proc load_kit {} {
+# kit and macro views, by default with the slow and fast corners loaded
+proc load_kit {{corners {slow fast}}} {
     read_lef $::kit_tech_lef
     foreach lef [concat $::kit_cell_lefs $::macro_lefs] {
         read_lef $lef
     }
-    define_corners slow fast
+    define_corners {*}$corners
     set flavours {LVT RVT}
     if {$::use_slvt} {
         lappend flavours SLVT
     }
-    foreach corner {slow fast} {
+    foreach corner $corners {
         foreach flavour $flavours {
             foreach file [kit_liberty $corner $flavour] {
                 # RVT gives only the RTL's clock gates and the ports' driving cells
@@ -29,8 +29,10 @@ proc load_kit {} {
                 read_liberty -corner $corner $file
             }
         }
-        foreach file $::macro_libs {
-            read_liberty -corner $corner $file
+        if {[dict exists $::macro_libs $corner]} {
+            foreach file [dict get $::macro_libs $corner] {
+                read_liberty -corner $corner $file
+            }
         }
     }
 }

@@ -6,7 +6,7 @@ orinoco_spmv_SDC := constraints/orinoco_spmv.sdc
 
 # The tile's abstract comes from its own placed or routed database.
 export TILE_VIEWS ?= $(BUILD_ROOT)/orinoco_tile/views
-orinoco_spmv_MACRO_FILES := $(TILE_VIEWS)/orinoco_tile.lef
+orinoco_spmv_MACRO_FILES := $(TILE_VIEWS)/orinoco_tile.lef $(foreach code,SS FF TT,$(TILE_VIEWS)/orinoco_tile_$(code).lib)
 
 TOP_DIR := $(BUILD_ROOT)/orinoco_spmv
 

@@ -25,6 +25,12 @@ set column_grid 0.576
 set tile_pitch [expr {ceil(($tile_width + $channel_min_um) / $column_grid) * $column_grid}]
 set channel_width [expr {$tile_pitch - $tile_width}]
 set die_width [expr {3 * $tile_pitch + $tile_width}]
+
+# The spine takes the height that brings the outline to its aspect ratio, in whole row pairs, and
+# never less than the track demand at the bank group needs.
+set row_pair [expr {2 * $row_height}]
+set spine_height_um [expr {$row_pair * round(($die_width / $aspect_ratio - 2 * $tile_height) / $row_pair)}]
+set spine_height_um [expr {max($spine_height_um, $row_pair * ceil($spine_min_um / $row_pair - 1e-6))}]
 set die_height [expr {2 * $tile_height + $spine_height_um}]
 set spine_bottom $tile_height
 set spine_top [expr {$tile_height + $spine_height_um}]
@@ -146,9 +152,11 @@ set_io_pin_constraint -region top:[channel_range 2 $tile_pitch $channel_width] \
     -pin_names [port_names [concat rst_n reg_* scan_en $top_chains]]
 
 # The clock pin is fixed at the middle of the north edge, over the central channel, where the trunk starts.
+# The location is the pin's centre, so it stands half a pin length below the edge to stay inside the die.
 set clock_x [expr {0.016 + round(($die_width / 2 - 0.016) / 0.064) * 0.064}]
-place_pin -pin_name clk -layer M7 -location [list $clock_x $die_height] -pin_size {0.064 0.512} \
-    -force_to_die_boundary
+set clock_length 0.512
+place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $clock_length / 2}]] \
+    -pin_size [list 0.064 $clock_length]
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -min_distance 1 -min_distance_in_tracks

@@ -16,11 +16,16 @@ add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -of
 
 # mesh over the whole outline
 # Straps of the widest M8 and M9 width (2 um) with the 1 um spacing that long edges need give the
-# densest mesh the rules allow, a third of each layer per rail. The offset puts a VSS strap on
-# the die edge and VDD one strap further, which bumps.tcl assumes.
+# densest mesh the rules allow, a third of each layer per rail. The M9 offset puts a VSS strap on
+# the west edge and VDD one strap further, which bumps.tcl assumes. The M8 straps are centred on
+# the die height instead, because a strap on the south edge joins the M7 pins of the mirrored
+# tiles with vias whose M7 enclosure ends below the die.
 set mesh_pitch [expr {2 * ($mesh_width_um + $mesh_spacing_um)}]
+set mesh_step [expr {$mesh_pitch / 2}]
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+set m8_margin [expr {($die_height - $mesh_width_um - $mesh_step * floor(($die_height - $mesh_width_um - 2 * $mesh_spacing_um) / $mesh_step)) / 2}]
 add_pdn_stripe -grid spine -layer M8 -width $mesh_width_um -spacing $mesh_spacing_um \
-    -pitch $mesh_pitch -offset [expr {$mesh_width_um / 2}] -extend_to_boundary
+    -pitch $mesh_pitch -offset [expr {$m8_margin + $mesh_width_um / 2}] -extend_to_boundary
 add_pdn_stripe -grid spine -layer M9 -width $mesh_width_um -spacing $mesh_spacing_um \
     -pitch $mesh_pitch -offset [expr {$mesh_width_um / 2}] -extend_to_boundary
 
@@ -39,10 +44,12 @@ define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -gr
 add_pdn_connect -grid tiles -layers {M7 M8}
 
 # pointer window
-# Denser M5 straps cross each bank, so that every supply pin on its M4 is reached.
+# Denser M5 straps cross each bank, so that every supply pin on its M4 is reached. They are wide,
+# because the bank's whole current runs along them to the spine's M6 straps, and at 0.12 um they
+# gave the worst drop of the top.
 define_pdn_grid -name banks -macro -cells $sram_master -voltage_domains CORE \
     -halo [list $macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um] -grid_over_boundary
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 0.6
+add_pdn_stripe -grid banks -layer M5 -width 0.504 -spacing 0.846 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

@@ -2,9 +2,12 @@ source flow/lib/flow.tcl
 load_stage 3_place
 estimate_parasitics -placement
 
-# The route may end congested, and the track count below is what this run is for.
+# The route may end congested, and the track count below is what this run is for. The router
+# writes the congestion report only when there is overflow.
+set congestion_report $build/reports/route_budget_congestion.rpt
+file delete $congestion_report
 global_route -congestion_iterations 50 -verbose -allow_congestion \
-    -congestion_report_file $build/reports/route_budget_congestion.rpt
+    -congestion_report_file $congestion_report
 write_guides $build/route_budget.guide
 save_stage 4_1_route_budget
 
@@ -14,23 +17,27 @@ save_stage 4_1_route_budget
 # M4 are blocked.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set banks {}
-set tiles_top 0
+set spine_bottom 0
+set spine_top [$die yMax]
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
+    set box [$inst getBBox]
     if {$name eq $sram_master} {
-        lappend banks [$inst getBBox]
+        lappend banks $box
     } elseif {$name eq $tile_master && [$inst getOrient] eq "MX"} {
-        set tiles_top [expr {max($tiles_top, [[$inst getBBox] yMax])}]
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    } elseif {$name eq $tile_master} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
     }
 }
-if {[llength $banks] != 4 || !$tiles_top} {
-    error "route_budget: the database has no bank group or south tile row"
+if {[llength $banks] != 4 || !$spine_bottom || $spine_top == [$die yMax]} {
+    error "route_budget: the database has no bank group or no tile rows"
 }
 set group_left [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set group_right [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
 set bank [lindex [lsort -integer -index 0 [lmap box $banks {list [$box xMin] $box}]] 0 1]
-set spine_bottom $tiles_top
-set spine_top [expr {$tiles_top + round($spine_height_um * $micron)}]
 set cuts [list west [expr {$group_left - $micron}] bank [expr {([$bank xMin] + [$bank xMax]) / 2}]]
 set pitches {M2 0.045 M4 0.048 M6 0.064}
 
@@ -70,6 +77,49 @@ foreach {cut x} $cuts {
     }
     lappend lines [format "%s all guides %d tracks %.0f use_pct %.1f" $cut $demand $capacity [expr {100.0 * $demand / $capacity}]]
 }
+
+# overflow by region
+# Each congested gcell of the report is counted in the first region that holds its centre. The
+# west cut is the 20 um of spine next to the bank group.
+set regions [list \
+    bank_row [list $group_left [$bank yMin] $group_right [$bank yMax]] \
+    west_cut [list [expr {$group_left - 20 * $micron}] $spine_bottom $group_left $spine_top] \
+    spine [list [$die xMin] $spine_bottom [$die xMax] $spine_top] \
+    north_row [list [$die xMin] $spine_top [$die xMax] [$die yMax]] \
+    south_row [list [$die xMin] [$die yMin] [$die xMax] $spine_bottom]]
+foreach {region box} $regions {
+    set overflow($region) 0
+}
+set gcells 0
+set total_overflow 0
+set file [open [expr {[file exists $congestion_report] ? $congestion_report : "/dev/null"}]]
+while {[gets $file line] >= 0} {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+        set pending $amount
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {![info exists pending]} {
+            error "route_budget: a congestion box without its overflow in the report"
+        }
+        set x [expr {round(($x0 + $x1) / 2 * $micron)}]
+        set y [expr {round(($y0 + $y1) / 2 * $micron)}]
+        foreach {region box} $regions {
+            lassign $box left bottom right top
+            if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                incr overflow($region) $pending
+                break
+            }
+        }
+        incr gcells
+        incr total_overflow $pending
+        unset pending
+    }
+}
+close $file
+lappend lines "congested_gcells $gcells overflow $total_overflow"
+foreach {region box} $regions {
+    lappend lines "overflow_$region $overflow($region)"
+}
+
 set file [open $build/reports/route_budget.txt w]
 puts $file [join $lines \n]
 close $file
