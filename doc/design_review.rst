@@ -66,9 +66,10 @@ are defined in the verification document.
      - At 200 to 250 mW, thin M8 and M9 coverage gives 2.6 to 3.3% of drop
        at the top, against its 1.8% share.
      - serious
-     - M8 and M9 cover at least 40% of each layer per rail with full via
-       arrays; a grid-only IR run of the placed top checks the share.
-     - Grid-only IR run of the placed top (runs/).
+     - M8 and M9 are a dense mesh with full via arrays; a grid-only IR run
+       of the placed top checks the share. The kit's spacing and width
+       rules allow 33% of each layer per rail, not the 40% first planned.
+     - Run 006: 1.32% VDD and 1.38% VSS at the top on the 250 mW estimate.
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate
@@ -88,14 +89,15 @@ are defined in the verification document.
      - moderate
      - The SRAMs stand in one row on the spine centre line, and the spine is
        sized at that cut (see DR-12 for the orientation).
-     - First global route of the top, congestion map at the SRAM row.
+     - Run 005: no overflow; the busiest layer at the SRAM cut is 54.5%
+       used.
    * - DR-11
      - A tile sized at 58% of the synthesized area lands at 63 to 72% after
        routing.
      - moderate
      - The tile core is sized from the synthesized area times the growth
        measured at the first placement.
-     - Measured growth and utilization of the placed tile (runs/).
+     - Run 002: growth 1.071, placed utilization 58.0%.
    * - DR-12
      - The plan turned the SRAMs by 90 degrees, which turns their gates;
        ASAP7 allows one gate direction only. Unrotated, each macro blocks
@@ -103,7 +105,7 @@ are defined in the verification document.
      - serious
      - SRAMs are placed R0, R180, MX or MY only. The spine height is
        derived with 42 um of M4 blocked at the SRAM group.
-     - Floorplan check of the placed top (macro orientation).
+     - Floorplan check of the placed top (macro orientation), run 004.
    * - DR-13
      - Ports timed against the block's own mean clock arrival miss the
        neighbours' 600 ps insertion: an input path with zero slack fails
@@ -113,7 +115,8 @@ are defined in the verification document.
      - Core-clock ports are constrained as if the outside clock arrives at
        600 ps (input maximum raised and output minimum lowered by the
        difference to the mean arrival).
-     - Port timing of the placed top at SS and FF.
+     - Constraints of the top; port paths of the placed top at SS in run
+       004 (FF and the measured arrival after the clock tree not yet run).
    * - DR-14
      - After a core reset in mid-load, the held pointer beat is taken as
        beat 0 of the next block.

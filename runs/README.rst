@@ -20,3 +20,63 @@ cell area in um^2.
      - Overflow
      - DRC
      - Area
+   * - 001-tile-synth
+     - tile
+     - d203f86
+     - synthesis, floorplan
+     - +0.085
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,847 (synthesized)
+   * - 002-tile-place
+     - tile
+     - d203f86
+     - detailed placement
+     - -0.004
+     - -0.004
+     - not run
+     - not run
+     - not run
+     - 7,332
+   * - 003-top-first-place
+     - top, stand-in tile
+     - 74108c5
+     - detailed placement, global route
+     - -0.300
+     - -33.8
+     - not run
+     - 228
+     - not run
+     - estimate only
+   * - 004-top-place
+     - top
+     - 409dac1
+     - detailed placement
+     - +0.007
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,518 (spine cells)
+   * - 005-top-route-budget
+     - top
+     - 409dac1
+     - global route
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not run
+     - 8,518 (spine cells)
+   * - 006-top-ir-grid
+     - top
+     - 409dac1
+     - grid-only IR on the placement
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1.32% VDD, 1.38% VSS drop (estimate)
