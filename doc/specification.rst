@@ -272,22 +272,250 @@ sixteen ``clk`` chains and one ``reg_clk`` chain. A chain holds at most 1,000
 flops, never mixes clocks and needs no lockup latch. Chains are stitched by
 placement. The scan ports are declared in the RTL with the outputs tied low.
 
+Floorplan
+---------
+
+Tile floorplan
+~~~~~~~~~~~~~~
+
+The tile core is sized from the synthesized cell area times the growth
+measured at the first placement, at 58% utilization: 6,847.1 um^2 x 1.071 /
+0.58 gives a core of 158.22 x 79.92 um inside a die of 160.38 x 82.08 um
+(run 002). Every signal pin is on the south edge, on M3 and M5, with the
+gather inputs in the west half, ``clk`` and ``rst_n`` at the middle and the
+work, probe, pointer, result, fix-up and scan groups in the east half. The
+tile routes signals on M2 to M6. Its grid has M1 and M2 rails, M5 and M6
+straps at a 5.4 um pitch with one more strap between each two over the
+middle third of the core, where the lanes sit, and M7 straps of 0.544 um at
+a 10.8 um pitch that are the tile's supply pins.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top level ``orinoco_spmv`` is a rectangle of two tile rows with a horizontal
+spine between them. The north row holds ``u_tile_0`` to ``u_tile_3`` from west
+to east in R0, and the south row ``u_tile_4`` to ``u_tile_7`` mirrored (MX), so
+that the pin edge of every tile faces the spine. The spine holds the top's own
+logic and the four pointer banks, which sit in one row on its centre line. The
+outline is derived from the tile abstract by ``flow/orinoco_spmv/floorplan.tcl``,
+which places every macro and pin by query.
+
+Outline
+~~~~~~~
+
+The die width is four tiles and three channels, and the height two tiles and the
+spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Size
+     - Value
+     - Derivation
+   * - Tile
+     - 160.38 x 82.08 um
+     - Abstract of the placed tile
+   * - Tile pitch
+     - 170.496 um
+     - Tile width plus at least 10 um, rounded up to 0.576 um
+   * - Channel width
+     - 10.116 um
+     - Tile pitch less the tile width, within the 12 um limit
+   * - Spine height
+     - 104.76 um
+     - Die width over 2.5 less two tiles, in whole row pairs (388 rows)
+   * - Die
+     - 671.868 x 268.92 um
+     - 3 tile pitches plus one tile, by 2 tiles plus the spine
+   * - Aspect ratio
+     - 2.50
+     -
+
+The figures move with the tile abstract. The tile columns lie on a 0.576 um
+grid, a common multiple of the M3, M5 and M7 pitches, so that the pins of every copy stay on the top's
+tracks. The tile height must be a whole number of 0.27 um rows, so that the spine
+rows line up with both tile rows.
+
+Spine height
+~~~~~~~~~~~~
+
+Every horizontal signal of the top runs in the spine, because the tiles own M1 to
+M6 and M7 is vertical. The worst cut is just west of the bank group, because the
+banks block M1 to M4 over 42 um of the spine height. FinFET gates can't be
+rotated, so the banks are placed in R0 and MY only. The signals that cross this
+cut are counted from the tile ports and the spine's structure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15
+
+   * - Signals across the cut
+     - Count
+   * - Gather beats and valids of the four eastern tiles (4 x 193)
+     - 772
+   * - Gather credits of the eastern tiles
+     - 4
+   * - Results and valids of the four western tiles (4 x 65)
+     - 260
+   * - Result credits of the western tiles
+     - 4
+   * - Pointer writes from the west-edge loader (data, address, valid, odd)
+     - 138
+   * - Pointer words, word and probe valids of the western tiles (4 x 66)
+     - 264
+   * - Pointer credits and probes of the western tiles (4 x 13)
+     - 52
+   * - Work bus of the western tiles (shared field and data, 4 valids)
+     - 39
+   * - Splits of the western tiles (4 x 13)
+     - 52
+   * - Claim port
+     - 66
+   * - Fix-up pieces of the western tiles (4 x 35)
+     - 140
+   * - Resets of the western tiles and scan enable
+     - 5
+   * - Total
+     - 1,796
+
+The horizontal layers offer 22.2 tracks a micron on M2 (six signal tracks a row),
+20.8 on M4 and 14.5 on M6 once the M6 straps are taken off, 57.5 in all. Over the
+banks only M6 is open. At 60% track use the cut needs 1,796 / 0.6 = 2,993 tracks,
+so 57.5 (H - 42) + 14.5 x 42 >= 2,993, which gives H >= 83.6 um, or 84.24 um in
+whole row pairs. M2 is counted because the spine holds few cells.
+
+The outline sets a taller spine. Four tiles and three channels make the die
+671.868 um wide, so a 2.5:1 outline needs 268.8 um of height and a spine of
+104.76 um, which the floorplan script takes, with the track demand as its
+floor. The first global route of the placed top has no overflow, and the
+busiest layer at the bank cut is 54% used (run 005).
+
+The bank group is centred on the die. From west to east it holds bank 0 in MY, a
+20 um strip, bank 1 in R0, bank 2 in MY abutting bank 1, a second 20 um strip and
+bank 3 in R0. The pin edges of each pair face their strip, which holds the
+arbiter, the read registers and the hold buffers that the SRAM inputs need. Rows
+within 1.08 um of a macro are cut.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Edge
+     - Ports
+     - Layers
+     - Pins
+   * - West
+     - ``gather_*``, ``ptr_*``, ``claim_*``, within the spine band
+     - M4, M6
+     - 1,748
+   * - East
+     - ``result_*``, within the spine band
+     - M4, M6
+     - 528
+   * - North
+     - ``clk``, ``rst_n``, ``reg_*``, ``scan_*``, over the channels
+     - M5, M7
+     - 238
+
+The north pins lie over the channels, because the tiles block M5 and M6
+elsewhere. The chains of tiles 0, 1, 4 and 5 use the west channel, those of
+tiles 2, 3, 6 and 7 the east channel, and the clock, reset, register port and
+the top's own chains the central channel. ``clk`` is fixed on M7 at the middle of
+the north edge, where the clock trunk starts, and lies wholly inside the die. The channel rows on the north and south edges are removed, because a rail on the die edge loses its vias.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 18 18 32
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch per rail
+     - Reach
+   * - M1, M2
+     - rails
+     - 0.018 um
+     - 0.54 um
+     - spine and channel rows
+   * - M5
+     - straps
+     - 0.12 um
+     - 10.8 um
+     - spine and channels
+   * - M5
+     - straps
+     - 0.504 um
+     - 2.7 um
+     - over each bank, joined to its M4 supply pins
+   * - M6
+     - straps
+     - 0.288 um
+     - 10.8 um
+     - spine and channels
+   * - M7
+     - straps
+     - 0.544 um
+     - 10.8 um
+     - spine and channels
+   * - M8
+     - straps
+     - 2.0 um
+     - 6.0 um
+     - whole outline, joined to the tiles' M7 supply pins
+   * - M9
+     - straps
+     - 2.0 um
+     - 6.0 um
+     - whole outline
+
+M8 and M9 carry nothing but power and are covered as densely as the rules allow.
+A strap is at most 2 um wide, and long parallel edges on these layers need 1 um of
+spacing, so alternating 2 um straps at a 3 um pitch cover a third of each layer
+for each rail (33.2% and 32.3% on M8, 33.3% and 32.9% on M9 for VDD and VSS). The
+40% per rail that the drop estimate assumed can't be drawn in this PDK. The
+M6 to M7 cuts are placed at 0.34 by 0.08 um and the M8 to M9 cuts at 0.114 um,
+because the generated arrays break the cut spacing rules. The M9 straps start
+with VSS on the west edge. The M8 straps are centred on the die height instead,
+because a strap on the south edge joins the M7 pins of the mirrored tiles with
+vias whose M7 enclosure ends below the die.
+
+The straps over the banks are wide, because each bank's current runs along
+them to the spine's M6 straps. At 0.12 um they gave the largest drop of the top
+(10.1 mV at the banks, run 006).
+
+Bumps
+~~~~~
+
+VDD and VSS bumps alternate in one checkerboard array of 50 um pitch, centred on
+the outline with every 20 um pad inside it. The 671.9 x 268.9 um outline takes 14
+by 5 bumps, 35 for each rail. The feed points for the sign-off lie on the centre
+line of every M9 strap of the bump's net under its pad, every 4 um, which gives
+585 points for each rail. ``flow/orinoco_spmv/bumps.tcl`` prints them for a
+given die size, and the grid-only drop analysis checks that each one lies on a
+strap of its own net.
+
 Power and IR budget
 -------------------
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the
 power-virus current is 2.4% at the workload current. The tile takes 0.6%
 (from its M7 supply pins) and the top 1.8% (from the bumps to the tile pins
-and the spine cells), both at SS. The tile grid has M1 and M2 rails, M5 and
-M6 straps, and M7 straps that are its supply pins, with the M5 and M6
-straps denser over the lane datapath in the middle of the tile. The top has
-M1 and M2 rails and M5 to M7 straps in the spine, and an M8 and M9 mesh over
-the whole outline with at least 40% of each layer for each rail. VDD and
-VSS bumps alternate in one 50 um array over the whole outline, each landing
-on an M9 pad 20 um across, so each rail has a bump every 5,000 um^2. The
-sign-off feed points are the M9 straps under each pad.
+and the spine cells), both at SS. The grids of both levels are given under
+Floorplan. Each rail has a bump every 5,000 um^2, and the spreading
+resistance of M8 and M9 between bumps is the largest part of the top's
+drop, so those layers carry nothing but power. A grid-only analysis of the
+placed top with 250 mW (run 006, an estimate) gives 1.32% on VDD and 1.38%
+on VSS against the share of 1.8%.
 
 The power-virus workload runs every tile at full rate on rows of exactly
 three nonzeros with random operands, and all four SRAMs read every cycle.
 Each SRAM counts 6 mW at full read rate (an estimate). The first estimate
-of the block's power is 200 to 250 mW, about 2 W/mm^2.
+of the block's power is 200 to 250 mW, about 1.4 W/mm^2 on the
+671.9 x 268.9 um outline.
