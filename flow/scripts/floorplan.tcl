@@ -7,5 +7,9 @@ set_routing_layers -signal M2-$max_routing_layer
 replace_scan_flops
 source flow/$block_name/pdn.tcl
 
+# a floating strap or an unconnected supply stops the flow here
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 report_stage $stage
 save_stage $stage
