@@ -9,37 +9,48 @@ unit for rows split between tiles, a register port and a March C- memory
 test. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
 Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
-![placed tile](runs/pictures/tile_place.png)
+![placed top level: eight tiles around the spine with the four SRAM banks](runs/pictures/top_place.png)
 
 The design is not signed off. It is at the trial-netlist stage: both levels
-are synthesized at full size and placed, and nothing is routed yet.
+are synthesized at full size and placed at 1.0 GHz, and nothing has a clock
+tree or routing yet.
 
 ## Targets and results
 
-Every figure names the run (under `runs/`) and the commit that produced it.
-Figures at placement have ideal clocks and no extracted parasitics, so they
-are estimates of the routed result.
+Every figure names the run (a record under `runs/`) and the commit that
+produced it. Placement figures have ideal clocks and no extracted
+parasitics, and the top's figures rest on a tile view written from the
+placed tile, so all of them are estimates of the routed result.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, 8e1efc3 |
 | Tile setup slack at SS, placed | not below -50 ps at this stage | -4.0 ps | 002-tile-place, d203f86 |
+| Top setup slack at SS, placed | not below -50 ps at this stage | +7.0 ps | 004-top-place, 409dac1 |
 | Tile utilization | 58% | 58.0% placed | 002-tile-place, d203f86 |
-| Tile cells (synthesized, LANES = 3) | 48,000 planned x 1.5 | 58,021 | 001-tile-synth, d203f86 |
-| Top setup slack at SS, placed | not below -50 ps at this stage | open | |
-| Clock insertion, skew | 600 ps, 100 ps | open: no clock tree yet | |
-| Static IR drop at 1.25 x virus current | 3% (tile 0.6%, top 1.8% at workload current) | open | |
-| SLVT share | at most 32% of cells | 0% (tile, placed) | 002-tile-place, d203f86 |
+| Channels between tiles | at most 12 um | 10.116 um | 004-top-place, 409dac1 |
+| Outline | about 2.5:1 | 671.868 x 268.920 um, 2.50:1 | 004-top-place, 409dac1 |
+| Top global route | no overflow | 0 | 005-top-route-budget, 409dac1 |
+| Top static IR at workload current | 1.8% (top share) | 1.32% VDD, 1.38% VSS, grid only, 250 mW estimate | 006-top-ir-grid, 409dac1 |
+| Scan chains | at most 1,000 flops | tile 950, top 747 | 002, 004 |
+| SLVT share | at most 32% of cells | 0% (SLVT not used yet) | 002, 004 |
+| Tile cells, synthesized | 72,000 (1.5 x 48,000) | 58,021 | 001-tile-synth, d203f86 |
+| Clock insertion, skew | 600 ps, 100 ps over both levels | open: no clock tree | |
+| Static IR at 1.25 x virus current | 3% over both levels | open: no routed level | |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`), the
-reference model and its cases, the full RTL of both levels, and a testbench
-whose nine runs pass through the sign-off command.
+reference model and its cases, the full RTL of both levels (LANES = 3), a
+testbench of twelve runs that passes at both levels through the sign-off
+command, mutants (28 of 30 and 18 of 20 caught), coverage, placement of both
+levels within 50 ps of the period at SS, and the three budget runs of the
+review (DR-7, DR-10, DR-11).
 
-Open: the top's placement with the real tile, clock trees, routing, the
-hand-off views, the IR maps and every sign-off check after `bench`. The
-list of misses with their figures is `signoff/pending`.
+Open: clock trees, routing, the hand-off views, IR maps from the routed
+levels, the project's own scripts for flat timing, insertion and skew, scan
+shift and the four-state reset simulation, and every sign-off check after
+`bench`. The list of misses with their figures is `signoff/pending`.
 
 ## Using the repository
 
