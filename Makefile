@@ -105,7 +105,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block),$($(block)_NAME))))
 
 all: $(foreach block,$(BLOCKS),$($(block)_NAME)-place)
 
-ci: ci-function ci-top-early $(foreach block,$(CI_BLOCKS),ci-$($(block)_NAME))
+ci: ci-function ci-top-early ci-scan $(foreach block,$(CI_BLOCKS),ci-$($(block)_NAME))
 
 FORCE:
 

@@ -369,3 +369,137 @@ catch them:
   ``distributor.sv``. The flags are then computed in every cycle, but
   their inputs do not change between the plan of a block and the search of
   the next, and the fix-up unit reads them only in that time.
+
+Own scripts
+-----------
+
+Two scripts make checks that the sign-off command does not make. Each prints
+one PASS or FAIL line per check and exits with a non-zero status when a check
+fails, and also when a file or tool is missing, a compile fails, an output
+line cannot be read or a run times out. Their work files go to
+``build/own/``.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/reset_sim/run_reset_sim.py`` compiles the files of
+``design.json``, ``sim/fakeram_256x64.sv``, a behavioural model of the kit
+cell ``ICGx1_ASAP7_75t_R`` and the testbench
+``scripts/reset_sim/reset_sim_tb.sv`` with Icarus Verilog 13
+(``-g2012 -gsupported-assertions``), then runs it twice. Icarus cannot
+elaborate the concurrent assertions of the pointer arbiter and the result
+stage, so only the immediate assertions take part. Every register starts
+unknown. Both clocks run at their functional periods, ``rst_n`` and
+``reg_rst_n`` are held low for 24 ``clk`` cycles and released together, and
+the run ends at least 200 cycles after the core window below has opened. In
+the pass ``quiet`` every valid and ready input is low throughout. In the
+pass ``busy_reset`` they are high through the reset and the first cycle
+after it, and low from then on. A ready held high can clear an unreset register that a
+low one leaves unknown, and the reverse, so both passes must pass.
+
+The register accesses start in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises, while the core is still in reset, so the first one is
+held until the core reset ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ``gather_ready``, ``ptr_ready``, ``claim_valid``, ``result_valid``,
+       ``scan_out``
+     - No bit is unknown at any falling ``clk`` edge from 64 cycles after
+       ``rst_n`` rises to the end of the run. The 64 cycles cover the two
+       synchronizer stages, the 32-cycle stretch and a reset pipeline of up
+       to 16 stages.
+   * - ``reg_ack``, ``reg_rdata``
+     - No bit is unknown at any falling ``clk`` edge from the release of
+       ``reg_rst_n`` to the end of the run.
+   * - ``read_rows``
+     - ROWS written with 0x5A5 and read back gives 0x000005A5.
+   * - ``read_id``, ``read_status``, ``read_first_row``
+     - ID reads 0x53500803, STATUS and FIRST_ROW read 0.
+
+A request that waits 2,000 ``reg_clk`` cycles for its acknowledge, or a run
+past 100 us of simulated time, fails the run. The script takes about two
+seconds. On the current RTL both passes pass, and every checked output is
+known from 6 ns on, long before the resets are released.
+
+The check sees the outputs only. Icarus takes an unknown ``if`` or ``case``
+condition as false, so an unreset register whose value reaches an output
+only through such a condition is not found. Registers that are loaded at the
+start of a block, such as the head and carry flags of the distributor and of
+the merge control, stay unknown while the block is idle, and the check
+allows that.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``python3 scripts/scan_sim/run_scan_sim.py`` writes the netlists of
+``build/orinoco_tile/3_place.odb`` and ``build/orinoco_spmv/3_place.odb``
+with ``write_verilog`` and simulates shift mode in Icarus with
+``scan_en`` at 1 and both clock ports at 100 MHz. ``--stage`` selects a later
+database of both levels. The kit's cell models are not in Verilog form, so
+``scripts/scan_sim/cells.sv`` holds shift-mode models of the cells that the
+chains, the scan enable and the clocks pass through in these netlists:
+``SDFHx1_ASAP7_75t_L``, ``ICGx1_ASAP7_75t_R`` and nine buffer sizes from
+``BUFx2`` to ``BUFx24``. Every other master becomes an empty module with
+inputs only. In shift mode each SDFH takes SI and a clock gate with SE high
+ignores its enable, so the function of those cells does not matter. Before it simulates,
+the script follows every net back from the SI, SE and CLK pins of the scan
+flops, the CLK and SE pins of the clock gates and the checked scan outputs,
+and fails if one of them is not an input port and is not driven by a
+modelled cell. A path through an empty module would also show x at
+``scan_out``, because such a module drives nothing.
+
+Each chain is given a single one followed by 1,099 zeros, then 1,100
+pseudo-random bits seeded by the chain number. ``scan_in`` changes 2 ns after
+the rising edge and ``scan_out`` is read at the falling edge. The flops start
+unknown, so a chain of n flops shows x at ``scan_out`` for exactly n cycles,
+and n is taken as the measured length. Every later bit must equal the bit
+shifted in n cycles earlier, inverted when n is odd, because each SDFH passes
+its QN to the next. A chain passes when it has no wrong bit, its length
+equals the length in the flow's ``reports/scan_chains.txt`` of its level and
+it holds at most 1,000 flops. The measured chains of a level must also hold
+every scan flop of its netlist.
+
+The top is simulated with the eight tiles as empty modules, so it checks the
+top's own chains 64 to 80. ``--with-tiles`` puts the tile netlist in every
+tile place and checks all 81 chains through the top, which takes about four
+minutes and 3.2 GB. The default run takes about one minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - Chains
+     - Flops each
+     - Clock
+   * - Tile
+     - 0, 2, 4, 6
+     - 952
+     - ``clk``
+   * - Tile
+     - 1, 3, 5, 7
+     - 953
+     - ``clk``
+   * - Top
+     - 64
+     - 746
+     - ``clk``
+   * - Top
+     - 65 to 79
+     - 747
+     - ``clk``
+   * - Top
+     - 80
+     - 78
+     - ``reg_clk``
+
+These are the lengths of the placed databases of the current build (7,620
+scan flops in the tile and 12,029 in the top's own logic), and they match the
+flow's reports. The netlists hold no clock tree or hold buffers yet, and
+the script has not been run on a routed database. Capture mode and the
+timing of the shift path are not simulated.

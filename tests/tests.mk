@@ -3,6 +3,7 @@ SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
 test:
 	python3 -m pytest -q tests/test_model.py
+	python3 scripts/reset_sim/run_reset_sim.py
 	signoff run signoff/orinoco_spmv.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_top
 	signoff run signoff/orinoco_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_tile
 
@@ -12,4 +13,15 @@ ci-function:
 ci-top-early: $(BUILD_ROOT)/orinoco_spmv/1_synth.v
 	signoff run signoff/orinoco_spmv.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early
 
-.PHONY: test ci-function ci-top-early
+# scan shift through every chain of the placed tile
+ci-scan: $(BUILD_ROOT)/orinoco_tile/3_place.odb
+	python3 scripts/scan_sim/run_scan_sim.py --level tile --stage 3_place --out $(BUILD_ROOT)/own/scan_tile
+
+# scan shift through all 81 chains, the top with its tile netlists
+scan-sim: $(BUILD_ROOT)/orinoco_tile/3_place.odb $(BUILD_ROOT)/orinoco_spmv/3_place.odb
+	python3 scripts/scan_sim/run_scan_sim.py --level all --with-tiles --out $(BUILD_ROOT)/own/scan_all
+
+reset-sim:
+	python3 scripts/reset_sim/run_reset_sim.py
+
+.PHONY: test ci-function ci-top-early ci-scan scan-sim reset-sim

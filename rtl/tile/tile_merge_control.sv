@@ -135,7 +135,9 @@ module tile_merge_control #(
   end
 
   always_ff @(posedge clk) begin
-    queue <= queue_next;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      queue[i] <= queue_next[i];
+    end
     beat_end <= beat_end_new;
     positions_left <= positions_left_new;
     head_within <= queue_next[0] <= beat_end_new;

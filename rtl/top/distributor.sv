@@ -111,7 +111,7 @@ module distributor
   always_comb begin
     next_count = '0;
     for (int index = 0; index < TILES; index++) begin
-      next_count = next_count | (position[index][COUNT_BITS-1:0] & {COUNT_BITS{claim_next[index]}});
+      next_count = next_count | (COUNT_BITS'(position[index]) & {COUNT_BITS{claim_next[index]}});
     end
   end
 

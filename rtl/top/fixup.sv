@@ -141,7 +141,7 @@ module fixup
       carry_piece = carry_piece | (carry_value[index] & {32{tile[index]}});
       tile_start_row = tile_start_row | (start_row[index] & {ROW_BITS{tile[index]}});
     end
-    after_tile = tile[TILES-1] ? IDLE : HEAD;
+    after_tile = state_t'(tile[TILES-1] ? IDLE : HEAD);
   end
 
   logic        piece_present;
