@@ -30,6 +30,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 BLOCKS :=
 include $(wildcard flow/*/block.mk)
 include tests/tests.mk
+include flow/stages_late.mk
 
 # run STAGE of BLOCK with a log, its run time and peak memory
 define run_stage
@@ -48,7 +49,7 @@ STAMP = flow/scripts/stamp.sh
 # stage rules of one block: $(1) block, $(2) short name for the targets
 define block_rules
 $(1)_DIR := $(BUILD_ROOT)/$(1)
-$(1)_COMMON := $(FLOW_LIB) $(sort $(wildcard $(foreach step,setup floorplan pdn clock eco,flow/$(1)/$(step).tcl))) $($(1)_SDC) $($(1)_MACRO_FILES)
+$(1)_COMMON := $(FLOW_LIB) $(sort $(wildcard $(foreach step,setup floorplan pdn,flow/$(1)/$(step).tcl))) $($(1)_SDC) $($(1)_MACRO_FILES)
 
 $(2)-synth: $$($(1)_DIR)/1_synth.v
 $(2)-floorplan: $$($(1)_DIR)/2_floorplan.odb

@@ -80,3 +80,13 @@ cell area in um^2.
      - not run
      - not run
      - 1.32% VDD, 1.38% VSS drop (estimate)
+   * - 007-tile-route-trial
+     - tile
+     - working tree, not a commit
+     - detailed route, GDS
+     - -0.028
+     - -0.434
+     - -0.0137 (FF)
+     - 0
+     - 0 router violations
+     - 7,774

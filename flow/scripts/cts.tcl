@@ -1,0 +1,56 @@
+source flow/lib/flow.tcl
+load_stage 3_place
+source flow/$block_name/clock.tcl
+
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# scan_en is held constant in both modes, so the repairs at placement left its net of every scan
+# flop unbuffered. It is freed here for one repair that gives it a tree within the load limits.
+unset_case_analysis [get_ports scan_en]
+repair_design
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_ndr
+set_propagated_clock [all_clocks]
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+# port delays count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage ${stage}_before_repair
+
+repair_timing -setup -repair_tns 100
+
+# Hold is repaired with scan_en free, so that the shift paths into SI get their buffers in the
+# same pass. scan_en itself is held constant in both modes and needs none.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+save_stage $stage
+
+# figures in the functional mode
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_stage $stage
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input fanout} -digits 1 > $build/reports/${stage}_hold.txt
+report_cts -out_file $build/reports/${stage}_tree.txt
+set hold_lines [list \
+    [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene fast min]]] \
+    [format "hold_tns_fast_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd fast min]]]]
+
+# insertion at SS without the derates
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+report_clock_latency -scenes slow -digits 1 > $build/reports/${stage}_clock_latency.txt
+write_report ${stage}_clock [concat $hold_lines \
+    [list [format "insertion_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]]]

@@ -1,0 +1,49 @@
+set ::clock_tree_built 1
+source flow/lib/flow.tcl
+load_stage 5_route
+
+# fill, with each flavour's fillers, because a gap takes the implant of the cells beside it
+set fillers {}
+foreach flavour {L SL R} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+save_stage $stage
+write_def $build/$stage.def
+
+# GDS from the DEF and the kit's cell layouts, with the layer map of the kit's KLayout technology.
+# The technology's own LEF path counts from the DEF's folder, so the LEFs are named here.
+set stream $build/stream.py
+set file [open $stream w]
+puts $file {
+import pya
+
+technology = pya.Technology()
+technology.load(lyt)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = lefs.split()
+cells = []
+for path in cell_gds.split():
+    cell_layout = pya.Layout()
+    cell_layout.read(path)
+    cells.append(cell_layout)
+options.lefdef_config.macro_layouts = cells
+
+layout = pya.Layout()
+layout.read(def_file, options)
+layout.write(gds_file)
+}
+close $file
+
+set gds_files {}
+foreach flavour {L SL R} {
+    lappend gds_files $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+exec klayout -zz -r $stream -rd lyt=$kit_dir/KLayout/asap7.lyt \
+    -rd lefs=[join [concat $kit_tech_lef $kit_cell_lefs $macro_lefs]] -rd cell_gds=[join $gds_files] \
+    -rd def_file=$build/$stage.def -rd gds_file=$build/$stage.gds >@ stdout 2>@ stderr
+if {![file exists $build/$stage.gds] || [file size $build/$stage.gds] == 0} {
+    error "finish: KLayout wrote no $build/$stage.gds"
+}

@@ -1,0 +1,58 @@
+set ::clock_tree_built 1
+source flow/lib/flow.tcl
+load_stage 4_cts
+source flow/$block_name/clock.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -clock $clock_layers
+
+# global route
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+pin_access
+tee -file $build/reports/${stage}_overflow.txt {
+    global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $build/reports/${stage}_congestion.rpt
+}
+estimate_parasitics -global_routing
+report_stage ${stage}_global
+
+# The router takes 8 threads while the machine is lightly loaded, else the flow's own count.
+set file [open /proc/loadavg]
+set load [lindex [read $file] 0]
+close $file
+if {$load < 6} {
+    set_thread_count 8
+}
+set drc_file $build/reports/${stage}_drc.rpt
+file delete $drc_file
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+set_thread_count $::env(THREADS)
+
+# violations left by the router
+if {![file exists $drc_file]} {
+    error "route: the router wrote no $drc_file"
+}
+set file [open $drc_file]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+write_report ${stage}_drc [list "drc_violations $violations"]
+save_stage $stage
+
+# timing on extracted wires, read for each corner
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/$stage.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+}
+report_stage $stage
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap input fanout} -digits 1 > $build/reports/${stage}_hold.txt
+set hold_lines [list \
+    [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene fast min]]] \
+    [format "hold_tns_fast_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd fast min]]]]
+
+# insertion at SS without the derates
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+report_clock_latency -scenes slow -digits 1 > $build/reports/${stage}_clock_latency.txt
+write_report ${stage}_clock [concat $hold_lines \
+    [list [format "insertion_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]]]

@@ -1,0 +1,25 @@
+# clock tree and routing, for every block with clock settings. This file is read ahead of the
+# early stages' rules, so the folders are spelt out and the rest is left to the recipes.
+define late_rules
+$(2)-cts: $(BUILD_ROOT)/$(1)/4_cts.odb
+$(2)-route: $(BUILD_ROOT)/$(1)/5_route.odb
+$(2)-finish: $(BUILD_ROOT)/$(1)/6_final.gds
+.PHONY: $(2)-cts $(2)-route $(2)-finish
+
+$(BUILD_ROOT)/$(1)/stamps/cts: FORCE $(BUILD_ROOT)/$(1)/3_place.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/3_place.odb flow/scripts/cts.tcl $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+$(BUILD_ROOT)/$(1)/4_cts.odb: $(BUILD_ROOT)/$(1)/stamps/cts
+	$$(call run_stage,$(1),4_cts,$$(OPENROAD_RUN) flow/scripts/cts.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/route: FORCE $(BUILD_ROOT)/$(1)/4_cts.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/4_cts.odb flow/scripts/route.tcl $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+$(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/stamps/route
+	$$(call run_stage,$(1),5_route,$$(OPENROAD_RUN) flow/scripts/route.tcl)
+
+$(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb flow/scripts/finish.tcl $$($(1)_COMMON) $$(wildcard flow/$(1)/clock.tcl flow/$(1)/eco.tcl)
+$(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/stamps/finish
+	$$(call run_stage,$(1),6_final,$$(OPENROAD_RUN) flow/scripts/finish.tcl)
+endef
+
+$(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$(eval $(call late_rules,$(block),$($(block)_NAME)))))
