@@ -287,8 +287,10 @@ module orinoco_tile #(
 
   logic [DESCRIPTOR_BITS-1:0] descriptor;
   logic [DESCRIPTOR_BITS-1:0] tree_descriptor;
+  logic [DESCRIPTOR_BITS-1:0] read_descriptor;
   logic [DESCRIPTOR_BITS-1:0] accumulate_descriptor;
   logic                       tree_valid;
+  logic                       read_valid;
   logic                       accumulate_valid;
 
   assign descriptor = {before_lanes, after_lanes, before_add, before_slot, row_bank, closing,
@@ -304,13 +306,24 @@ module orinoco_tile #(
     .out   (tree_descriptor)
   );
 
+  // the accumulator reads its slot one cycle ahead of the step
   tile_delay #(
     .WIDTH (DESCRIPTOR_BITS),
-    .DEPTH (TREE_STAGES)
-  ) u_accumulate_descriptor (
+    .DEPTH (TREE_STAGES - 1)
+  ) u_read_descriptor (
     .clk   (clk),
     .rst_n (reset_n),
     .in    (tree_descriptor),
+    .out   (read_descriptor)
+  );
+
+  tile_delay #(
+    .WIDTH (DESCRIPTOR_BITS),
+    .DEPTH (1)
+  ) u_accumulate_descriptor (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .in    (read_descriptor),
     .out   (accumulate_descriptor)
   );
 
@@ -327,12 +340,23 @@ module orinoco_tile #(
 
   tile_delay #(
     .WIDTH (1),
-    .DEPTH (TREE_STAGES),
+    .DEPTH (TREE_STAGES - 1),
+    .RESET (1'b1)
+  ) u_read_valid (
+    .clk   (clk),
+    .rst_n (reset_n),
+    .in    (tree_valid),
+    .out   (read_valid)
+  );
+
+  tile_delay #(
+    .WIDTH (1),
+    .DEPTH (1),
     .RESET (1'b1)
   ) u_accumulate_valid (
     .clk   (clk),
     .rst_n (reset_n),
-    .in    (tree_valid),
+    .in    (read_valid),
     .out   (accumulate_valid)
   );
 
@@ -358,6 +382,9 @@ module orinoco_tile #(
   logic [LANES-1:0] accumulate_before_lanes;
   logic [LANES-1:0] accumulate_after_lanes;
   logic             accumulate_before_add;
+  logic             read_add;
+  logic [1:0]       read_before_slot;
+  logic [1:0]       read_row_bank;
   logic [1:0]       accumulate_before_slot;
   logic [1:0]       accumulate_row_bank;
   logic             accumulate_closing;
@@ -368,11 +395,17 @@ module orinoco_tile #(
 
   assign {accumulate_before_lanes, accumulate_after_lanes, accumulate_before_add, accumulate_before_slot,
           accumulate_row_bank, accumulate_closing, accumulate_close_info} = accumulate_descriptor;
+  assign read_add = read_valid && read_descriptor[DESCRIPTOR_BITS-1 -: LANES] != '0 && read_descriptor[8];
+  assign read_before_slot = read_descriptor[7:6];
+  assign read_row_bank = read_descriptor[5:4];
 
   tile_accumulator u_accumulator (
     .clk            (clk),
     .rst_n          (reset_n),
     .scan_en        (scan_en),
+    .read_add       (read_add),
+    .read_slot      (read_before_slot),
+    .read_bank      (read_row_bank),
     .step_valid     (accumulate_valid),
     .before_present (accumulate_before_lanes != '0),
     .after_present  (accumulate_after_lanes != '0),

@@ -2,6 +2,9 @@ module tile_accumulator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        read_add,
+  input  logic [1:0]  read_slot,
+  input  logic [1:0]  read_bank,
   input  logic        step_valid,
   input  logic        before_present,
   input  logic        after_present,
@@ -75,12 +78,22 @@ module tile_accumulator (
 
   clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (step_valid || add_valid != '0),
+    .enable      (read_add || step_valid || add_valid != '0),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
-  assign slot_value = slots[row_bank][before_slot];
+  // The slot for the next step's add is read a cycle early, so an add result that lands in
+  // this cycle is forwarded. An assignment never lands on that slot, as checked below.
+  logic        read_landing;
+  logic [31:0] read_value;
+
+  assign read_landing = write_back && add_bank[STAGES-1] == read_bank && add_slot[STAGES-1] == read_slot;
+  assign read_value = read_landing ? add_sum : slots[read_bank][read_slot];
+
+  always_ff @(posedge slot_clk) begin
+    slot_value <= read_value;
+  end
 
   fp32_add u_add (
     .clk (slot_clk),
@@ -163,6 +176,10 @@ module tile_accumulator (
     if (rst_n) begin
       assert (!(write_back && assign_before && add_bank[STAGES-1] == row_bank && add_slot[STAGES-1] == before_slot))
         else $error("accumulator slot written twice");
+      assert (!(read_add && assign_before && row_bank == read_bank && before_slot == read_slot))
+        else $error("accumulator slot assigned in the cycle before its add");
+      assert (!(read_add && assign_after && next_bank == read_bank && read_slot == 2'd0))
+        else $error("accumulator slot assigned in the cycle before its add");
     end
   end
 

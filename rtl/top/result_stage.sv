@@ -24,7 +24,9 @@ module result_stage
   localparam int PLACE_BITS = $clog2(RESULT_DEPTH);
 
   logic [TILES-1:0] taken;
-  logic [TILES-1:0] port_done;
+  logic [TILES-1:0] last_held;
+  logic [TILES-1:0] finish_if_ready;
+  logic [TILES-1:0] finish_if_stalled;
 
   assign taken = result_valid & result_ready;
 
@@ -70,10 +72,26 @@ module result_stage
     logic                          output_free;
     logic                          load_slot;
     logic                          load_place;
+    logic                          valid_if_ready;
+    logic                          valid_if_stalled;
+    logic [PLACE_BITS:0]           filled_if_ready;
+    logic [PLACE_BITS:0]           filled_if_stalled;
 
     assign output_free = !result_valid[tile] || taken[tile];
     assign load_slot = output_free && slot_valid;
     assign load_place = output_free && !slot_valid && filled != 0;
+
+    // The next values that follow are prepared for a transfer and for a stall, so that
+    // result_ready only selects between them and its path from the input port stays short.
+    assign valid_if_ready = released && (slot_valid || filled != 0);
+    assign valid_if_stalled = released && (result_valid[tile] || slot_valid || filled != 0);
+
+    // The fill count is selected with gates rather than a multiplexer, because synthesis
+    // would otherwise share the two adders and put result_ready in front of the adder.
+    assign filled_if_ready = filled + (PLACE_BITS + 1)'(arrive_valid)
+                           - (PLACE_BITS + 1)'(!slot_valid && filled != 0);
+    assign filled_if_stalled = filled + (PLACE_BITS + 1)'(arrive_valid)
+                             - (PLACE_BITS + 1)'(!result_valid[tile] && !slot_valid && filled != 0);
 
     // place pointers are one-hot, and the fix-up slot goes first
     always_comb begin
@@ -118,14 +136,15 @@ module result_stage
         if (load_place) begin
           read_place <= {read_place[RESULT_DEPTH-2:0], read_place[RESULT_DEPTH-1]};
         end
-        filled <= filled + (PLACE_BITS + 1)'(arrive_valid) - (PLACE_BITS + 1)'(load_place);
+        filled <= (filled_if_ready & {(PLACE_BITS + 1){result_ready[tile]}})
+                | (filled_if_stalled & {(PLACE_BITS + 1){!result_ready[tile]}});
         if (fixup_valid[tile]) begin
           slot_valid <= 1'b1;
         end else if (load_slot) begin
           slot_valid <= 1'b0;
         end
         credit <= load_place;
-        result_valid[tile] <= released && (load_slot || load_place || !output_free);
+        result_valid[tile] <= result_ready[tile] ? valid_if_ready : valid_if_stalled;
       end
     end
 
@@ -159,43 +178,60 @@ module result_stage
 
     // rows still to leave this port
     logic [ROW_BITS-1:0] rows_left;
+    logic [ROW_BITS-1:0] rows_if_ready;
+    logic [ROW_BITS-1:0] rows_if_stalled;
+    logic                last_if_ready;
+    logic                last_if_stalled;
+
+    assign rows_if_ready = plan_valid ? expected_rows[tile] : rows_left - ROW_BITS'(result_valid[tile]);
+    assign rows_if_stalled = plan_valid ? expected_rows[tile] : rows_left;
+    assign last_if_ready = rows_if_ready == ROW_BITS'(1) && valid_if_ready;
+    assign last_if_stalled = rows_if_stalled == ROW_BITS'(1) && valid_if_stalled;
+    assign finish_if_ready[tile] = rows_if_ready == '0 || last_if_ready;
+    assign finish_if_stalled[tile] = rows_if_stalled == '0 || last_if_stalled;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         rows_left <= '0;
-      end else if (plan_valid) begin
-        rows_left <= expected_rows[tile];
-      end else if (taken[tile]) begin
-        rows_left <= rows_left - 1'b1;
+        last_held[tile] <= 1'b0;
+      end else if (result_ready[tile]) begin
+        rows_left <= rows_if_ready;
+        last_held[tile] <= last_if_ready;
+      end else begin
+        rows_left <= rows_if_stalled;
+        last_held[tile] <= last_if_stalled;
       end
     end
-
-    assign port_done[tile] = rows_left == 0 || (rows_left == 1 && taken[tile]);
 
     assert property (@(posedge clk) disable iff (reset) !(taken[tile] && rows_left == 0));
   end
 
   // The block is done in the cycle of its last transfer, so ACTIVE falls at
   // that edge. With no rows it is done once the distribution has finished.
+  // ports_finishing is set once the distribution has finished and every port has
+  // no row left or holds its last row in the output register.
   logic counting;
   logic distributed;
+  logic distributed_next;
+  logic ports_finishing;
 
-  assign block_done = counting && distributed && (&port_done);
+  assign block_done = counting && ports_finishing && (&(~last_held | result_ready));
+  assign distributed_next = distribution_done || (distributed && !plan_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       counting <= 1'b0;
       distributed <= 1'b0;
+      ports_finishing <= 1'b0;
     end else begin
       if (plan_valid) begin
         counting <= 1'b1;
-        distributed <= 1'b0;
       end else if (block_done) begin
         counting <= 1'b0;
       end
-      if (distribution_done) begin
-        distributed <= 1'b1;
-      end
+      distributed <= distributed_next;
+      ports_finishing <= distributed_next
+                         && (&((finish_if_ready & result_ready) | (finish_if_stalled & ~result_ready)));
     end
   end
 
