@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below is a
-failing case worked through the plan. A second round of cases came in later
-from a reading of the plan and the requirements, and is listed as DR-12 to
-DR-17. The last column names the run or test that shows each case; the runs
-are defined in the verification document.
+The plan was reviewed before design work against the requirements alone.
+Each finding below is a failing case worked through the plan. A second set
+of cases, DR-12 to DR-17, came from a later reading of the plan and the
+requirements. The last column names the run or test that shows each case;
+the bench runs are described in the verification document and the layout
+runs under ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -46,3 +46,15 @@ floorplan 10 s, global placement 293 s, detailed placement 53 s, peak
 memory 905 MB.
 
 Not checked here: clock tree, routing, hold and shift-mode timing.
+
+Rerun at commit 9ef83aa, after the accumulator's slot read moved a cycle
+earlier: the path above is gone, and the tile places at +10.6 ps after
+repair (7,620 flops, 56,034 cells, 7,322.8 um^2, utilization 57.9%,
+growth 1.069). Its worst path now runs from the segment tree's root node
+into the first stage of the accumulator's adder, 24 levels. The eight
+chains hold 952 or 953 flops, and the scan shift simulation measured the
+same lengths::
+
+    stage 3_place
+    setup_wns_ps 10.6
+    setup_tns_ps 0.0

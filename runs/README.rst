@@ -90,3 +90,13 @@ cell area in um^2.
      - 0
      - 0 router violations
      - 7,774
+   * - 002-tile-place (rerun)
+     - tile
+     - 9ef83aa
+     - detailed placement
+     - +0.011
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,323

@@ -25,14 +25,14 @@ placed tile, so all of them are estimates of the routed result.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, 8e1efc3 |
-| Tile setup slack at SS, placed | not below -50 ps at this stage | -4.0 ps | 002-tile-place, d203f86 |
+| Tile setup slack at SS, placed | not below -50 ps at this stage | +10.6 ps | 002-tile-place (rerun), 9ef83aa |
 | Top setup slack at SS, placed | not below -50 ps at this stage | +7.0 ps | 004-top-place, 409dac1 |
-| Tile utilization | 58% | 58.0% placed | 002-tile-place, d203f86 |
+| Tile utilization | 58% | 57.9% placed | 002-tile-place (rerun), 9ef83aa |
 | Channels between tiles | at most 12 um | 10.116 um | 004-top-place, 409dac1 |
 | Outline | about 2.5:1 | 671.868 x 268.920 um, 2.50:1 | 004-top-place, 409dac1 |
 | Top global route | no overflow | 0 | 005-top-route-budget, 409dac1 |
 | Top static IR at workload current | 1.8% (top share) | 1.32% VDD, 1.38% VSS, grid only, 250 mW estimate | 006-top-ir-grid, 409dac1 |
-| Scan chains | at most 1,000 flops | tile 950, top 747 | 002, 004 |
+| Scan chains | at most 1,000 flops | tile 953, top 747, shifted in simulation | 002 (rerun), 004 |
 | SLVT share | at most 32% of cells | 0% (SLVT not used yet) | 002, 004 |
 | Tile cells, synthesized | 72,000 (1.5 x 48,000) | 58,021 | 001-tile-synth, d203f86 |
 | Clock insertion, skew | 600 ps, 100 ps over both levels | open: no clock tree | |
@@ -43,14 +43,18 @@ placed tile, so all of them are estimates of the routed result.
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the full RTL of both levels (LANES = 3), a
 testbench of twelve runs that passes at both levels through the sign-off
-command, mutants (28 of 30 and 18 of 20 caught), coverage, placement of both
-levels within 50 ps of the period at SS, and the three budget runs of the
-review (DR-7, DR-10, DR-11).
+command, coverage and mutants (28 of 30 and 19 of 20 caught, CI at
+9ef83aa), placement of both levels within 50 ps of the period at SS, the
+three budget runs of the review (DR-7, DR-10, DR-11), the four-state reset
+simulation and the scan shift simulation of every chain of the placed
+netlists.
 
 Open: clock trees, routing, the hand-off views, IR maps from the routed
-levels, the project's own scripts for flat timing, insertion and skew, scan
-shift and the four-state reset simulation, and every sign-off check after
-`bench`. The list of misses with their figures is `signoff/pending`.
+levels, flat timing, insertion and skew over both levels, and every
+sign-off check after `bench`. A first clock tree and route of the tile
+(run 007) routes with no violation but misses the tile's 220 ps insertion
+budget by about 65 ps and hold at FF by 13.7 ps. The list of misses with
+their figures is `signoff/pending`.
 
 ## Using the repository
 
@@ -61,8 +65,10 @@ Python 3.11 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts at
 
 | Command | What it does |
 |---|---|
-| `make test` | model unit tests, then the testbench of both levels through `signoff run --only lock,design,bench` |
+| `make test` | model unit tests, the four-state reset simulation, then the testbench of both levels through `signoff run --only lock,design,bench` |
+| `make reset-sim`, `make scan-sim` | four-state reset simulation in Icarus; scan shift through all 81 chains of the placed netlists |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of a level; a stage is redone only when its inputs change |
-| `make ci` | what CI runs: mutants and coverage, the tile through global placement with the floorplan check and `signoff run --early`, and the top's early check on its netlist |
+| `make tile-cts`, `make tile-route`, `make tile-finish` | clock tree, routing and GDS of the tile (first trial, run 007) |
+| `make ci` | what CI runs: mutants and coverage, the tile through placement with the floorplan check, `signoff run --early` and the scan shift of its chains, and the top's early check on its netlist |
 
 The test command is `make test`. Build results go to `build/`.
