@@ -69,7 +69,7 @@ runs under ``runs/``.
      - M8 and M9 are a dense mesh with full via arrays; a grid-only IR run
        of the placed top checks the share. The kit's spacing and width
        rules allow 33% of each layer per rail, not the 40% first planned.
-     - Run 006: 1.32% VDD and 1.38% VSS at the top on the 250 mW estimate.
+     - Run 006: 1.45% VDD and 1.33% VSS at the top on the 250 mW estimate.
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate

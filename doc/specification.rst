@@ -279,9 +279,9 @@ Tile floorplan
 ~~~~~~~~~~~~~~
 
 The tile core is sized from the synthesized cell area times the growth
-measured at the first placement, at 58% utilization: 6,847.1 um^2 x 1.071 /
-0.58 gives a core of 158.22 x 79.92 um inside a die of 160.38 x 82.08 um
-(run 002). Every signal pin is on the south edge, on M3 and M5, with the
+measured at the first placement, at 58% utilization: about 6,850 um^2 x
+1.071 / 0.58 gives a core of about 158.4 x 79.9 um inside a die of
+160.542 x 82.08 um (run 002). Every signal pin is on the south edge, on M3 and M5, with the
 gather inputs in the west half, ``clk`` and ``rst_n`` at the middle and the
 work, probe, pointer, result, fix-up and scan groups in the east half. The
 tile routes signals on M2 to M6. Its grid has M1 and M2 rails, M5 and M6
@@ -314,19 +314,19 @@ spine.
      - Value
      - Derivation
    * - Tile
-     - 160.38 x 82.08 um
+     - 160.542 x 82.08 um
      - Abstract of the placed tile
    * - Tile pitch
-     - 170.496 um
+     - 171.072 um
      - Tile width plus at least 10 um, rounded up to 0.576 um
    * - Channel width
-     - 10.116 um
+     - 10.530 um
      - Tile pitch less the tile width, within the 12 um limit
    * - Spine height
-     - 104.76 um
-     - Die width over 2.5 less two tiles, in whole row pairs (388 rows)
+     - 105.30 um
+     - Die width over 2.5 less two tiles, in whole row pairs (390 rows)
    * - Die
-     - 671.868 x 268.92 um
+     - 673.758 x 269.46 um
      - 3 tile pitches plus one tile, by 2 tiles plus the spine
    * - Aspect ratio
      - 2.50
@@ -386,10 +386,10 @@ so 57.5 (H - 42) + 14.5 x 42 >= 2,993, which gives H >= 83.6 um, or 84.24 um in
 whole row pairs. M2 is counted because the spine holds few cells.
 
 The outline sets a taller spine. Four tiles and three channels make the die
-671.868 um wide, so a 2.5:1 outline needs 268.8 um of height and a spine of
-104.76 um, which the floorplan script takes, with the track demand as its
+673.758 um wide, so a 2.5:1 outline needs 269.5 um of height and a spine of
+105.30 um, which the floorplan script takes, with the track demand as its
 floor. The first global route of the placed top has no overflow, and the
-busiest layer at the bank cut is 54% used (run 005).
+busiest layer at the bank cut is 55% used (run 005).
 
 The bank group is centred on the die. From west to east it holds bank 0 in MY, a
 20 um strip, bank 1 in R0, bank 2 in MY abutting bank 1, a second 20 um strip and
@@ -494,7 +494,7 @@ Bumps
 ~~~~~
 
 VDD and VSS bumps alternate in one checkerboard array of 50 um pitch, centred on
-the outline with every 20 um pad inside it. The 671.9 x 268.9 um outline takes 14
+the outline with every 20 um pad inside it. The 673.8 x 269.5 um outline takes 14
 by 5 bumps, 35 for each rail. The feed points for the sign-off lie on the centre
 line of every M9 strap of the bump's net under its pad, every 4 um, which gives
 585 points for each rail. ``flow/orinoco_spmv/bumps.tcl`` prints them for a
@@ -511,11 +511,11 @@ and the spine cells), both at SS. The grids of both levels are given under
 Floorplan. Each rail has a bump every 5,000 um^2, and the spreading
 resistance of M8 and M9 between bumps is the largest part of the top's
 drop, so those layers carry nothing but power. A grid-only analysis of the
-placed top with 250 mW (run 006, an estimate) gives 1.32% on VDD and 1.38%
+placed top with 250 mW (run 006, an estimate) gives 1.45% on VDD and 1.33%
 on VSS against the share of 1.8%.
 
 The power-virus workload runs every tile at full rate on rows of exactly
 three nonzeros with random operands, and all four SRAMs read every cycle.
 Each SRAM counts 6 mW at full read rate (an estimate). The first estimate
 of the block's power is 200 to 250 mW, about 1.4 W/mm^2 on the
-671.9 x 268.9 um outline.
+673.8 x 269.5 um outline.

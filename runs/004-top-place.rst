@@ -71,3 +71,15 @@ change with the measured arrival.
 ``signoff run --early`` on this database passes lock, placement (taps),
 exceptions, constrained and sdc. Not checked: hold, the FF corner, shift
 mode and anything after the clock tree.
+
+Rerun at commit 9ef83aa, after the result stage was changed so that
+``result_ready`` only selects between prepared values, with the tile views
+of the rerun of run 002. The tile abstract is 160.542 x 82.08 um, so the
+die is 673.758 x 269.460 um (2.500:1) with channels of 10.530 um, and the
+floorplan check passes. Synthesis gives 47,195 cells and 12,042 flops.
+Global placement -0.5 ps, detailed placement before repair +10.3 ps, after
+repair +11.4 ps, TNS 0, 53,469 cells::
+
+    stage 3_place
+    setup_wns_ps 11.4
+    setup_tns_ps 0.0

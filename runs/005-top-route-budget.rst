@@ -53,3 +53,12 @@ The route script reads the overflow per region from the router's congestion
 report, which the router writes only when something overflows; a missing
 report is therefore read as zero overflow. The figure above rests on the
 router's own table, not on that reading.
+
+Rerun at commit 9ef83aa on the rerun of run 004: no overflow on any layer
+(M2 31.3%, M4 28.3%, M6 12.9% used in all). At the cut west of the SRAM
+group 36.2% of the tracks are used, and through bank 0 47.5%, with M2 the
+busiest at 54.9%::
+
+    congested_gcells 0 overflow 0
+    west all guides 2238 tracks 6179 use_pct 36.2
+    bank all guides 2074 tracks 4371 use_pct 47.5

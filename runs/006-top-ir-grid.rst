@@ -59,3 +59,12 @@ at most 2 um. The drop stays inside the share at 33%.
 Unchecked: the solver reports 246 mW of the 250 mW assigned, and the
 missing 4 mW was not traced. Each tile is lumped at its M7 pins, so the
 tile's own grid is not in the figure.
+
+Rerun at commit 9ef83aa on the rerun of run 004, same estimate::
+
+    VDD bumps 35 nodes 54753 worst_drop_mv 9.13 worst_drop_pct 1.449 limit_pct 1.8 pass
+    VSS bumps 35 nodes 54753 worst_drop_mv 8.39 worst_drop_pct 1.331 limit_pct 1.8 pass
+
+The worst VDD node is now a spine cell between the banks (9.13 mV), and
+the worst VSS node is at bank 1 (8.39 mV); the tiles see 2.40 mV (VDD) and
+4.19 mV (VSS) at their M7 pins.

@@ -100,3 +100,33 @@ cell area in um^2.
      - not run
      - not run
      - 7,323
+   * - 004-top-place (rerun)
+     - top
+     - 9ef83aa
+     - detailed placement
+     - +0.011
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,563 (spine cells)
+   * - 005-top-route-budget (rerun)
+     - top
+     - 9ef83aa
+     - global route
+     - not timed
+     - not timed
+     - not run
+     - 0
+     - not run
+     - 8,563 (spine cells)
+   * - 006-top-ir-grid (rerun)
+     - top
+     - 9ef83aa
+     - grid-only IR on the placement
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 1.45% VDD, 1.33% VSS drop (estimate)

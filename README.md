@@ -26,12 +26,12 @@ placed tile, so all of them are estimates of the routed result.
 |---|---|---|---|
 | Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, 8e1efc3 |
 | Tile setup slack at SS, placed | not below -50 ps at this stage | +10.6 ps | 002-tile-place (rerun), 9ef83aa |
-| Top setup slack at SS, placed | not below -50 ps at this stage | +7.0 ps | 004-top-place, 409dac1 |
+| Top setup slack at SS, placed | not below -50 ps at this stage | +11.4 ps | 004-top-place (rerun), 9ef83aa |
 | Tile utilization | 58% | 57.9% placed | 002-tile-place (rerun), 9ef83aa |
-| Channels between tiles | at most 12 um | 10.116 um | 004-top-place, 409dac1 |
-| Outline | about 2.5:1 | 671.868 x 268.920 um, 2.50:1 | 004-top-place, 409dac1 |
-| Top global route | no overflow | 0 | 005-top-route-budget, 409dac1 |
-| Top static IR at workload current | 1.8% (top share) | 1.32% VDD, 1.38% VSS, grid only, 250 mW estimate | 006-top-ir-grid, 409dac1 |
+| Channels between tiles | at most 12 um | 10.530 um | 004-top-place (rerun), 9ef83aa |
+| Outline | about 2.5:1 | 673.758 x 269.460 um, 2.50:1 | 004-top-place (rerun), 9ef83aa |
+| Top global route | no overflow | 0 | 005-top-route-budget (rerun), 9ef83aa |
+| Top static IR at workload current | 1.8% (top share) | 1.45% VDD, 1.33% VSS, grid only, 250 mW estimate | 006-top-ir-grid (rerun), 9ef83aa |
 | Scan chains | at most 1,000 flops | tile 953, top 747, shifted in simulation | 002 (rerun), 004 |
 | SLVT share | at most 32% of cells | 0% (SLVT not used yet) | 002, 004 |
 | Tile cells, synthesized | 72,000 (1.5 x 48,000) | 58,021 | 001-tile-synth, d203f86 |
