@@ -343,9 +343,10 @@ files of ``design.json``. A build outside sign-off also needs a model of
 the kit cell ``ICGx1_ASAP7_75t_R``. The twelve runs together take about
 2.5 seconds on the RTL.
 
-The mutant check of sign-off repeats these runs on each mutant. Four of
-the mutants drawn on the top survive them, and no test of the results can
-catch them:
+The mutant check of sign-off repeats these runs on each mutant. The mutants
+below survived them in one of the runs of the check on the top (the last
+run, at the commit that moved the accumulator's slot read, had the second,
+third and fourth), and no test of the results can catch them:
 
 * ``busy != '0`` stuck at 1 in the clock-gate enable of a multiply lane
   (``tile_multiply_lanes.sv``). The gate stays open and the lane is clocked
