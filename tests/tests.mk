@@ -1,9 +1,8 @@
 # project tests: reference model, testbench through sign-off, mutants and coverage
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-test:
+test: reset-sim
 	python3 -m pytest -q tests/test_model.py
-	python3 scripts/reset_sim/run_reset_sim.py
 	signoff run signoff/orinoco_spmv.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_top
 	signoff run signoff/orinoco_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_tile
 

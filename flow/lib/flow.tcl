@@ -108,6 +108,23 @@ proc report_stage {name} {
         -fields {slew cap input fanout} -digits 1 > $::build/reports/${name}_setup.txt
 }
 
+# a stage with a built tree: also hold at FF and the insertion at SS without derates,
+# which leaves the derates off
+proc report_clocked_stage {name} {
+    report_stage $name
+    report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+        -fields {slew cap input fanout} -digits 1 > $::build/reports/${name}_hold.txt
+    set hold_lines [list \
+        [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene fast min]]] \
+        [format "hold_tns_fast_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd fast min]]]]
+
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    report_clock_latency -scenes slow -digits 1 > $::build/reports/${name}_clock_latency.txt
+    write_report ${name}_clock [concat $hold_lines \
+        [list [format "insertion_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]]]
+}
+
 proc core_area {} {
     set core [ord::get_db_core]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]

@@ -40,17 +40,5 @@ save_stage $stage
 # figures in the functional mode
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_stage $stage
-report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap input fanout} -digits 1 > $build/reports/${stage}_hold.txt
+report_clocked_stage $stage
 report_cts -out_file $build/reports/${stage}_tree.txt
-set hold_lines [list \
-    [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene fast min]]] \
-    [format "hold_tns_fast_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd fast min]]]]
-
-# insertion at SS without the derates
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-report_clock_latency -scenes slow -digits 1 > $build/reports/${stage}_clock_latency.txt
-write_report ${stage}_clock [concat $hold_lines \
-    [list [format "insertion_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]]]

@@ -43,16 +43,4 @@ write_spef $build/$stage.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
 }
-report_stage $stage
-report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew cap input fanout} -digits 1 > $build/reports/${stage}_hold.txt
-set hold_lines [list \
-    [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene fast min]]] \
-    [format "hold_tns_fast_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd fast min]]]]
-
-# insertion at SS without the derates
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-report_clock_latency -scenes slow -digits 1 > $build/reports/${stage}_clock_latency.txt
-write_report ${stage}_clock [concat $hold_lines \
-    [list [format "insertion_mean_slow_ps %.1f" [mean_clock_arrival clk slow]]]]
+report_clocked_stage $stage
