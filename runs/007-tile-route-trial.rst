@@ -88,3 +88,14 @@ Left for the next pass: the tree structure (shallower gated subtrees and an
 ungated tree that lines up with them, or SLVT clock buffers) to meet 220 ps,
 hold and setup repair after routing, the accumulator path above, the M2
 share of the global route, and every sign-off check on the routed tile.
+
+The tree stage was rerun through make at commit 2bace4d, from the committed RTL
+(placement +10.6 ps as in the rerun of run 002). After the tree and its
+repair: setup -1.4 ps (TNS -2.5 ps) at SS, hold +0.4 ps at FF, mean
+insertion 247.9 ps at SS without derates, utilization 61.0%, 59,036 cells,
+154 s. Routing was not rerun::
+
+    stage 4_cts
+    setup_wns_ps -1.4
+    hold_wns_fast_ps 0.4
+    insertion_mean_slow_ps 247.9

@@ -130,3 +130,13 @@ cell area in um^2.
      - not run
      - not run
      - 1.45% VDD, 1.33% VSS drop (estimate)
+   * - 007-tile-route-trial (tree rerun)
+     - tile
+     - 2bace4d
+     - clock tree
+     - -0.001
+     - -0.003
+     - +0.0004 (FF)
+     - not run
+     - not run
+     - 7,724
