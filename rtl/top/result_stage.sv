@@ -101,8 +101,8 @@ module result_stage
       end
     end
 
-    // Every place, the fix-up slot and the output register have their own
-    // clock gate, which replaces a load multiplexer on each of their flops.
+    // Every place and the fix-up slot have their own clock gate, which
+    // replaces a load multiplexer on each of their flops.
     for (genvar place = 0; place < RESULT_DEPTH; place++) begin : g_place
       logic        place_clk;
       logic [63:0] word;
@@ -149,7 +149,6 @@ module result_stage
     end
 
     logic        slot_clk;
-    logic        output_clk;
     logic [63:0] output_word;
 
     clock_gate u_slot_gate (
@@ -159,19 +158,17 @@ module result_stage
       .gated_clk   (slot_clk)
     );
 
-    clock_gate u_output_gate (
-      .clk         (clk),
-      .enable      (load_slot || load_place),
-      .test_enable (scan_en),
-      .gated_clk   (output_clk)
-    );
-
     always_ff @(posedge slot_clk) begin
       slot_data <= fixup_data;
     end
 
-    always_ff @(posedge output_clk) begin
-      output_word <= head_word;
+    // The output register loads through a multiplexer and not a clock gate. Its load
+    // follows result_ready, which arrives late from the port, and a gate's clock comes
+    // about 150 ps ahead of the registers that it drives.
+    always_ff @(posedge clk) begin
+      if (load_slot || load_place) begin
+        output_word <= head_word;
+      end
     end
 
     assign result_data[tile*64 +: 64] = output_word;
