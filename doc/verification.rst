@@ -374,8 +374,10 @@ third and fourth), and no test of the results can catch them:
 Own scripts
 -----------
 
-Two scripts make checks that the sign-off command does not make. Each prints
-one PASS or FAIL line per check and exits with a non-zero status when a check
+Five scripts make checks that the sign-off command does not make: the
+four-state reset simulation, the scan shift simulation, flat timing over both
+levels, the drop maps at 1.25 times the virus current and the final layout
+figures. Each prints one PASS or FAIL line per check and exits with a non-zero status when a check
 fails, and also when a file or tool is missing, a compile fails, an output
 line cannot be read or a run times out. Their work files go to
 ``build/own/``.
@@ -504,3 +506,131 @@ scan flops in the tile and 12,029 in the top's own logic), and they match the
 flow's reports. The netlists hold no clock tree or hold buffers yet, and
 the script has not been run on a routed database. Capture mode and the
 timing of the shift path are not simulated.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` (``python3 scripts/flat_timing/run_flat_timing.py``)
+times the top with the tile netlist in all eight tile places. The sign-off
+command times each level alone and sees the tile only through its Liberty
+view, so this is the only check of paths and clock arrivals across the tile
+boundary. The script writes the netlists of both ``6_final.odb`` files with
+``write_verilog`` and reads them in OpenSTA with the top's ``6_final.spef``
+and the tile's ``6_final.spef`` once for each copy (``read_spef -path
+u_tile_N``). The kit's Liberty is read as the flow loads it, and the SRAM
+has its typical view with the derate of the SDC. Each corner gets a session
+of its own, because a session with several corners mixes their clock
+latencies. Both sessions read the top's SDC in mode ``func`` with the clock
+tree taken as built, so the port delays follow the flat mean arrival, and
+every clock is propagated. Insertion is measured without derates as the late
+arrival of the rising ``clk`` edge at every register clock pin and at the
+four SRAM clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure (``build/flat_timing/report.txt``)
+     - Corner
+     - Limit
+   * - ``setup_wns``, ``hold_wns``
+     - SS and FF
+     - at least 0 ps
+   * - ``setup_tile``, ``setup_top``, ``setup_crossing``
+     - SS
+     - worst of the three equals ``setup_wns`` within 0.1 ps
+   * - ``hold_tile``, ``hold_top``, ``hold_crossing``
+     - FF
+     - worst of the three equals ``hold_wns`` within 0.1 ps
+   * - ``insertion_max``
+     - SS
+     - at most 600 ps
+   * - ``skew`` (max less min over all sinks)
+     - SS
+     - at most 100 ps
+   * - Insertion min, mean, max and skew of the spine and of each tile
+     - SS and FF
+     - for information
+   * - Drivers without parasitics, partly annotated drivers
+     - SS and FF
+     - 0
+   * - Sinks without a ``clk`` arrival
+     - SS and FF
+     - 0
+
+A path is tile-internal when it starts and ends in one tile, top-internal
+when it starts and ends in the top's own cells or ports, and crossing when
+it passes a port of a tile. A path that leaves a tile and returns to it is
+counted in two classes. Clock-tree dummy loads drive no net and are counted
+apart. The run also fails when an input is missing, a tile pin of the top
+is not a port of the tile netlist, a cell other than a tap, filler or decap
+has no timing view, OpenSTA prints an error or a warning other than the
+kit Liberty's output-port timing groups, a result line cannot be read, or
+a tool run passes 40 minutes. A corner takes about 10 minutes and 9.4 GB
+with four threads. A missing SPEF and a renamed tile pin were each seen to
+fail the run.
+
+IR maps
+~~~~~~~
+
+``make ir-maps`` draws the static drop of both levels at 1.25 times the
+power-virus current. For each level, ``scripts/ir_map/geometry.tcl`` writes
+the die, the core and the outline of every macro of the final database to a
+small table. ``scripts/ir_map/ir_map.py`` then reads the node voltages that
+the ir check of the sign-off leaves in ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv`` of that level's sign-off folder. On VDD the drop of a
+node is 0.63 V less its voltage, and on VSS it is the voltage itself. Static
+drop is linear in current, so each drop is multiplied by 1.25. It is given in
+percent of 0.63 V.
+
+Each map shows the largest drop in every bin of a 200-bin grid along the
+longer die side, with the die, tile and SRAM outlines, in ``VDD.png`` and
+``VSS.png``. ``ir_map.txt`` holds the worst drop of each rail with its place
+and instance. ``hot_spots.tsv`` lists the five worst bins that lie at least 8%
+of the longer die side apart. Each comes with what lies there (an SRAM, the
+spine, a channel, or a part of a tile or of the tile core) and the instance at
+its worst node. The top's run also reads the tile's ``ir_map.txt`` and adds
+the tile's worst drop to its own on each rail. That sum is held to 3%. It is
+conservative, because the two worst points need not lie one above the other.
+
+The script fails on a missing voltage file or column, a line that does not
+parse, a value that is not a number, a file without nodes, a node outside the
+supply range or outside the die, and a tile report without the figure it
+needs. Each of these was seen to fail once on a damaged copy. The pictures
+are drawn with the KLayout Python module, which needs no display.
+
+Final layout figures
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-final`` runs ``scripts/check_final.tcl`` in OpenROAD on the final
+databases of the tile and the top. The paths are taken from ``TILE_DB`` and
+``TOP_DB``, and a missing database stops the script. Cells are the standard
+cells without fill, decap (both of LEF class CORE SPACER) and taps. The
+threshold flavour of a cell is the suffix of its name (``_SL``, ``_L``,
+``_R``). The shares of each level are printed for information. The number of
+tile copies is counted in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - Rule
+   * - ``design_slvt_pct``
+     - SLVT cells of all tile copies and of the top's own logic over all
+       their cells, at most 32%
+   * - ``tile_utilization_pct``
+     - Cells, taps and macros over the tile core, as the sign-off placement
+       check counts them, within ``utilization_band`` of the tile setup
+       (53 to 63% around the target of 58%)
+   * - ``channel_width_um``
+     - Gap between neighbouring tiles of each row, at most
+       ``channel_max_um`` of the top setup (12 um)
+   * - ``aspect_ratio``
+     - Die width over die height, within ``aspect_band`` of the top setup
+       (2.4 to 2.6)
+
+The script prints one PASS or FAIL line per figure and exits with a non-zero
+status when a figure fails. A missing database, a tile database given as the
+top, a tile moved 5 um and a tile with most cells swapped to SLVT were each
+seen to fail it.

@@ -40,7 +40,7 @@ module ICGx1_ASAP7_75t_R (
 
 endmodule
 
-// buffers
+// buffers of every flavour, which the tree, the hold repair and the threshold swaps use
 module BUFx2_ASAP7_75t_L (input A, output Y);
   assign Y = A;
 endmodule
@@ -49,11 +49,23 @@ module BUFx3_ASAP7_75t_L (input A, output Y);
   assign Y = A;
 endmodule
 
+module BUFx4_ASAP7_75t_L (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx4f_ASAP7_75t_L (input A, output Y);
+  assign Y = A;
+endmodule
+
 module BUFx5_ASAP7_75t_L (input A, output Y);
   assign Y = A;
 endmodule
 
 module BUFx6f_ASAP7_75t_L (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx8_ASAP7_75t_L (input A, output Y);
   assign Y = A;
 endmodule
 
@@ -74,5 +86,101 @@ module BUFx16f_ASAP7_75t_L (input A, output Y);
 endmodule
 
 module BUFx24_ASAP7_75t_L (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx2_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx3_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx4_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx4f_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx5_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx6f_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx8_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx10_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx12_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx12f_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx16f_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx24_ASAP7_75t_SL (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx2_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx3_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx4_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx4f_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx5_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx6f_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx8_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx10_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx12_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx12f_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx16f_ASAP7_75t_R (input A, output Y);
+  assign Y = A;
+endmodule
+
+module BUFx24_ASAP7_75t_R (input A, output Y);
   assign Y = A;
 endmodule

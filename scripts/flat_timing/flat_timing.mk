@@ -1,0 +1,10 @@
+# flat timing of the top with the tile netlist in its eight places
+FLAT_TIMING_ARGS ?=
+
+flat-timing: | $(LIBERTY)
+	python3 scripts/flat_timing/run_flat_timing.py \
+	  --top-odb $(BUILD_ROOT)/orinoco_spmv/6_final.odb --top-spef $(BUILD_ROOT)/orinoco_spmv/6_final.spef \
+	  --tile-odb $(BUILD_ROOT)/orinoco_tile/6_final.odb --tile-spef $(BUILD_ROOT)/orinoco_tile/6_final.spef \
+	  --out $(BUILD_ROOT)/flat_timing $(FLAT_TIMING_ARGS)
+
+.PHONY: flat-timing
