@@ -31,6 +31,9 @@ BLOCKS :=
 include $(wildcard flow/*/block.mk)
 include tests/tests.mk
 include flow/stages_late.mk
+include flow/handoff.mk
+include scripts/own.mk
+include scripts/flat_timing/flat_timing.mk
 
 # run STAGE of BLOCK with a log, its run time and peak memory
 define run_stage

@@ -1,4 +1,4 @@
-include = "signoff/orinoco_spmv.limits.toml"
+include = ["signoff/orinoco_spmv.limits.toml", "signoff/orinoco_spmv.power.toml"]
 design = "design.json"
 
 [files]

@@ -8,6 +8,7 @@ test: reset-sim
 
 ci-function:
 	signoff run signoff/orinoco_spmv.toml --only coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
+	signoff run signoff/orinoco_tile.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function_tile
 
 ci-top-early: $(BUILD_ROOT)/orinoco_spmv/1_synth.v
 	signoff run signoff/orinoco_spmv.toml --early $< -j $(THREADS) --out $(SIGNOFF_OUT)/ci_top_early

@@ -8,6 +8,7 @@ set sram_master fakeram_256x64
 set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/orinoco_tile/views"}]
 set platform [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 lappend macro_lefs $platform/lef/$sram_master.lef $tile_views/$tile_master.lef
+set macro_gds [expr {[info exists ::env(TILE_GDS)] ? $::env(TILE_GDS) : "build/orinoco_tile/6_final.gds"}]
 # the SRAM has a typical view only, which every corner takes
 foreach {corner code} {slow SS fast FF typical TT} {
     dict set macro_libs $corner [list $platform/lib/NLDM/$sram_master.lib $tile_views/${tile_master}_$code.lib]
@@ -44,4 +45,5 @@ set scan_excluded {*u_core_sync* *u_reg_sync* *u_request_sync* *u_acknowledge_sy
 # placement
 set place_density 0.45
 set place_repair_timing 1
-set use_slvt 0
+# SLVT is open to the clock tree and to every repair; its share of cells is reported per stage
+set use_slvt 1

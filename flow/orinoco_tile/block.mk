@@ -4,3 +4,6 @@ orinoco_tile_NAME := tile
 orinoco_tile_RTL ?= rtl/orinoco_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
 orinoco_tile_BLACKBOXES :=
 orinoco_tile_SDC := constraints/orinoco_tile.sdc
+
+# the views that the top reads come from the finished tile
+orinoco_tile_VIEWS_SOURCE := 6_final

@@ -1,6 +1,6 @@
-# tree
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# tree, in SLVT, which took about 27 ps off the insertion of an LVT tree
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 40
 set clock_cluster_diameter 50
 
@@ -12,5 +12,7 @@ set clock_layers M4-M6
 # No crosstalk is analysed at sign-off, so the clock nets keep the default width and spacing.
 set clock_ndr none
 
-# repair after the tree
+# repair after the tree, with room for the setup lost between placement and extracted wires
+# (about 25 ps in the first route of the tile)
+set cts_setup_margin 15
 set cts_hold_margin 6

@@ -22,4 +22,5 @@ set scan_excluded {}
 # placement
 set place_density 0.65
 set place_repair_timing 1
-set use_slvt 0
+# SLVT is open to the clock tree and to every repair; its share of cells is reported per stage
+set use_slvt 1

@@ -10,9 +10,14 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_ndr
+# a block with a clock structure of its own builds it in build_clock_tree of its clock.tcl
+if {[info procs build_clock_tree] ne ""} {
+    build_clock_tree
+} else {
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr $clock_ndr
+}
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement
@@ -24,7 +29,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage ${stage}_before_repair
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 
 # Hold is repaired with scan_en free, so that the shift paths into SI get their buffers in the
 # same pass. scan_en itself is held constant in both modes and needs none.

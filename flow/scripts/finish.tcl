@@ -1,6 +1,6 @@
 set ::clock_tree_built 1
 source flow/lib/flow.tcl
-load_stage 5_route
+load_stage 5_eco
 
 # fill, with each flavour's fillers, because a gap takes the implant of the cells beside it
 set fillers {}
@@ -12,6 +12,11 @@ global_connect
 check_placement -verbose
 save_stage $stage
 write_def $build/$stage.def
+write_verilog $build/$stage.v
+
+# extraction drops the router's patches, so it comes after the database is written
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/$stage.spef
 
 # GDS from the DEF and the kit's cell layouts, with the layer map of the kit's KLayout technology.
 # The technology's own LEF path counts from the DEF's folder, so the LEFs are named here.
@@ -40,6 +45,10 @@ close $file
 set gds_files {}
 foreach flavour {L SL R} {
     lappend gds_files $kit_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+# hardened blocks; the SRAM model has no layout and keeps its LEF outline
+if {[info exists macro_gds]} {
+    lappend gds_files {*}$macro_gds
 }
 exec klayout -zz -r $stream -rd lyt=$kit_dir/KLayout/asap7.lyt \
     -rd lefs=[join [concat $kit_tech_lef $kit_cell_lefs $macro_lefs]] -rd cell_gds=[join $gds_files] \

@@ -1,7 +1,12 @@
 read_db $::env(DB)
 
-# cells, macros and pins under the supply mesh
-foreach layer {V1 M2 V2 V3 V4 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad} {
+# cells, macros and pins under the supply mesh, or the signal wires of a routed block
+if {[info exists ::env(IMAGE_HIDDEN)]} {
+    set hidden $::env(IMAGE_HIDDEN)
+} else {
+    set hidden {V1 M2 V2 V3 V4 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad}
+}
+foreach layer $hidden {
     gui::set_display_controls "Layers/$layer" visible false
 }
 gui::set_display_controls "Nets/Power" visible false

@@ -29,7 +29,14 @@ set sdc $views/${block_name}_views.sdc
 set file [open $sdc w]
 puts $file [join $kept \n]
 close $file
+# after the tree the port delays follow its mean arrival
+if {$::env(VIEWS_SOURCE) ni {2_floorplan 3_1_place_gp 3_place}} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $kit_dir/setRC.tcl
 
 # parasitics from the routed wires where there are any, else from placement

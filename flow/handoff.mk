@@ -1,0 +1,27 @@
+# hand-off views of each finished level, gathered under build/handoff/<level>
+HANDOFF_DIR := $(BUILD_ROOT)/handoff
+
+define handoff_rules
+$(2)-handoff: $(2)-views $(BUILD_ROOT)/$(1)/6_final.gds
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(BUILD_ROOT)/$(1)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(BUILD_ROOT)/$(1)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(BUILD_ROOT)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	cp $(BUILD_ROOT)/$(1)/views/$(1).lef $(foreach code,SS FF TT,$(BUILD_ROOT)/$(1)/views/$(1)_$(code).lib) $(HANDOFF_DIR)/$(1)/
+	cp $($(1)_SDC) $(HANDOFF_DIR)/$(1)/
+	ls -l $(HANDOFF_DIR)/$(1)
+.PHONY: $(2)-handoff
+endef
+
+$(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$(eval $(call handoff_rules,$(block),$($(block)_NAME)))))
+
+handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(block)_NAME)-handoff))
+
+# every level from its sources to GDS, each level's full sign-off, then the project's own scripts
+signoff: handoff
+	signoff run signoff/orinoco_tile.toml -j $(THREADS)
+	signoff run signoff/orinoco_spmv.toml -j $(THREADS)
+	$(MAKE) scan-sim reset-sim flat-timing ir-maps check-final
+
+.PHONY: handoff signoff

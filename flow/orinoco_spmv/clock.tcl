@@ -1,0 +1,441 @@
+# tree, in SLVT as in the tile
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 40
+set clock_cluster_diameter 50
+
+# The tree is sized for M5 as in the tile, and routed on M4 to M7, the top's upper signal layers.
+set clock_wire_layer M5
+set clock_layers M4-M7
+set clock_ndr none
+
+# repair after the tree
+set cts_setup_margin 15
+set cts_hold_margin 6
+
+# Mean insertion from the tile's clk pin to its flops at SS without derates, as the routed tile
+# reports it (217 to 284 ps). It is kept here, because a tile view written before the tile's
+# clock tree has no usable clock tree path arcs.
+set tile_insertion_ps 216
+
+# A repeater every 125 um at most on the trunk and the tree arms. Shorter segments cost more in
+# buffer delay than they save on the wire.
+set clock_segment_um 125.0
+
+# registers on one buffer behind a clock gate
+set gate_group_size 32
+
+# delay chain and trims
+set delay_buffer BUFx12_ASAP7_75t_SL
+set delay_rounds 4
+set delay_tolerance_ps 20
+
+# The nearest legal site to a point, as a lower-left corner in DBU and the row's orientation.
+# Rows are already cut around the tiles, the banks and their halos.
+proc legal_site {master x y} {
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {[ord::microns_to_dbu $x] - $width / 2}]
+    set y [expr {[ord::microns_to_dbu $y] - $height / 2}]
+    set best {}
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set last [expr {[$box xMin] + ([$box xMax] - [$box xMin] - $width) / $site * $site}]
+        if {$last < [$box xMin]} {
+            continue
+        }
+        set left [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+        set left [expr {min(max($left, [$box xMin]), $last)}]
+        set distance [expr {abs($left - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $left [$box yMin] [$row getOrient]]
+        }
+    }
+    if {$best eq {}} {
+        error "clock: no row can take [$master getName] near $x $y"
+    }
+    return $best
+}
+
+# A clock buffer at the legal site nearest to (x, y) um, driven by input and driving a new net
+# of its own name.
+proc clock_buffer {name cell x y input} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [legal_site $master $x $y] left bottom orient
+    $inst setOrient $orient
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Puts count delay buffers in front of the input of inst, in a row to its west.
+proc delay_in_front {inst count} {
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [$inst getName]
+    $input disconnect
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set index [incr ::delay_stages($name)]
+        set net [clock_buffer ${name}_delay_$index $::delay_buffer [expr {$x - 1.5 * $index}] $y $net]
+    }
+    $input connect $net
+}
+
+# Repeaters from (x0, y0) to (x1, y1), along x first and then y, in equal segments. Returns the
+# net that reaches the far end.
+proc clock_arm {name cell net x0 y0 x1 y1} {
+    set across [expr {abs($x1 - $x0)}]
+    set length [expr {$across + abs($y1 - $y0)}]
+    set segments [expr {max(1, int(ceil($length / $::clock_segment_um)))}]
+    for {set index 1} {$index < $segments} {incr index} {
+        set distance [expr {$length * $index / $segments}]
+        if {$distance <= $across} {
+            set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - $across)}]
+        }
+        set net [clock_buffer ${name}_repeater_$index $cell $x $y $net]
+    }
+    return $net
+}
+
+# Every clock gate drives one buffer beside it, which drives a buffer at the centre of each 32
+# registers, taken from west to east. The gate (x1, from the RTL) is then loaded by one input
+# alone, and every gated branch has the same depth, so that a tap of gates can be trimmed as
+# one. Returns the registers' clock pins.
+proc gate_driver {gate} {
+    set loads {}
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads [list {*}[center [[$iterm getInst] getBBox]] $iterm]
+            $iterm disconnect
+        }
+    }
+    set loads [lsort -real -index 0 $loads]
+    lassign [center [$gate getBBox]] x y
+    set beside [clock_buffer clock_gate_[incr ::gate_drivers] $::clock_root_buffer $x $y $gated]
+    set groups [expr {int(ceil([llength $loads] / double($::gate_group_size)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $group {
+            lassign $load x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set net [clock_buffer clock_gate_[incr ::gate_drivers] $::clock_root_buffer \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $beside]
+        foreach load $group {
+            [lindex $load 2] connect $net
+        }
+    }
+    return [lmap load $loads {lindex $load 2}]
+}
+
+proc arrival_ps {pin} {
+    get_property [sta::find_pin $pin] arrival_max_rise
+}
+
+proc mean_arrival_ps {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival_ps $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc center {box} {
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc build_clock_tree {} {
+    set block [ord::get_db_block]
+    set root_cell $::clock_root_buffer
+    set tap_cell [lindex $::clock_buffers 1]
+
+    # sinks of the core clock
+    set clock_port [$block findBTerm clk]
+    set clock_net [$clock_port getNet]
+    set tile_pins {}
+    set bank_pins {}
+    set gate_pins {}
+    set flop_pins {}
+    foreach iterm [$clock_net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::tile_master} {
+            lappend tile_pins $iterm
+        } elseif {[$master getName] eq $::sram_master} {
+            lappend bank_pins $iterm
+        } elseif {[string match ICG* [$master getName]]} {
+            lappend gate_pins $iterm
+        } else {
+            lappend flop_pins $iterm
+        }
+    }
+    if {[llength $tile_pins] != 8 || [llength $bank_pins] != 4} {
+        error "clock: expected 8 tile and 4 bank clock pins on clk, found [llength $tile_pins] and [llength $bank_pins]"
+    }
+    foreach iterm [concat $tile_pins $bank_pins $gate_pins $flop_pins] {
+        $iterm disconnect
+    }
+
+    # spine and bank group from the macros
+    set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
+    set spine_bottom 0.0
+    set spine_top $die_top
+    foreach iterm $tile_pins {
+        set box [[$iterm getInst] getBBox]
+        if {[ord::dbu_to_microns [$box yMin]] > $die_top / 2} {
+            set spine_top [expr {min($spine_top, [ord::dbu_to_microns [$box yMin]])}]
+        } else {
+            set spine_bottom [expr {max($spine_bottom, [ord::dbu_to_microns [$box yMax]])}]
+        }
+    }
+    set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+    set bank_top 0.0
+    set bank_x 0.0
+    foreach iterm $bank_pins {
+        set bank_top [expr {max($bank_top, [ord::dbu_to_microns [[[$iterm getInst] getBBox] yMax]])}]
+        set bank_x [expr {$bank_x + [lindex [center [$iterm getBBox]] 0] / [llength $bank_pins]}]
+    }
+
+    # tile columns, west to east, each with its north and south tile pin
+    set columns {}
+    foreach iterm $tile_pins {
+        lassign [center [$iterm getBBox]] x y
+        dict lappend columns [format %.3f $x] $iterm
+    }
+    set columns [lsort -real -index 0 -stride 2 $columns]
+    set column_x [dict keys $columns]
+    if {[llength $column_x] != 4} {
+        error "clock: the tile clock pins stand in [llength $column_x] columns, not 4"
+    }
+    set halves [list [lrange $column_x 0 1] [lrange $column_x 2 3]]
+
+    # trunk from the north pin down the central channel to the root, which sits above the banks
+    set clock_x [lindex [center [[lindex [$clock_port getBPins] 0] getBBox]] 0]
+    set trunk_y [expr {$die_top - 1.0}]
+    set root_y [expr {($bank_top + $spine_top) / 2}]
+    set trunk [clock_buffer clock_trunk $root_cell $clock_x $trunk_y $clock_net]
+    set trunk [clock_arm clock_trunk $root_cell $trunk $clock_x $trunk_y $clock_x $root_y]
+    set root [clock_buffer clock_root $root_cell $clock_x $root_y $trunk]
+
+    # Tile tree: an arm to each half of the spine along the root's row, one down to the spine's
+    # centre line at each column, and a driver at each tile pin.
+    foreach side {west east} pair $halves {
+        set branch_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+        set arm [clock_arm clock_tile_$side $root_cell $root $clock_x $root_y $branch_x $root_y]
+        set branch [clock_buffer clock_tile_$side $root_cell $branch_x $root_y $arm]
+        foreach x $pair {
+            set index [lsearch $column_x $x]
+            set arm [clock_arm clock_tile_column_$index $root_cell $branch $branch_x $root_y $x $spine_middle]
+            set column [clock_buffer clock_tile_column_$index $root_cell $x $spine_middle $arm]
+            foreach iterm [dict get $columns $x] {
+                set tile [[$iterm getInst] getName]
+                if {[ord::dbu_to_microns [[$iterm getBBox] yMin]] > $spine_middle} {
+                    set driver_y [expr {$spine_top - 1.5}]
+                } else {
+                    set driver_y [expr {$spine_bottom + 1.5}]
+                }
+                $iterm connect [clock_buffer clock_${tile} $root_cell $x $driver_y $column]
+            }
+        }
+    }
+
+    # register tree, the same shape 1.5 um lower, behind the delay chain at the root
+    set offset 1.5
+    set register_y [expr {$root_y - $offset}]
+    set register_middle [expr {$spine_middle - $offset}]
+    set register_root [clock_buffer clock_register $root_cell $clock_x $register_y $root]
+    set register_columns {}
+    set register_branches {}
+    foreach side {west east} pair $halves {
+        set branch_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+        set arm [clock_arm clock_register_$side $root_cell $register_root $clock_x $register_y $branch_x $register_y]
+        set branch [clock_buffer clock_register_$side $root_cell $branch_x $register_y $arm]
+        foreach x $pair {
+            dict set register_branches [lsearch $column_x $x] [list $branch $branch_x $register_y]
+        }
+        foreach x $pair {
+            set index [lsearch $column_x $x]
+            set arm [clock_arm clock_register_column_$index $root_cell $branch $branch_x $register_y $x $register_middle]
+            dict set register_columns $index \
+                [clock_buffer clock_register_column_$index $root_cell $x $register_middle $arm]
+        }
+    }
+
+    # Taps: flops and clock gates apart in each quarter of each column. The gated branches are
+    # deeper, so their taps hang one level higher, on the branch of their half.
+    set boundaries {}
+    foreach west [lrange $column_x 0 end-1] east [lrange $column_x 1 end] {
+        lappend boundaries [expr {($west + $east) / 2}]
+    }
+    set groups {}
+    foreach kind {flops gates} pins [list $flop_pins $gate_pins] {
+        foreach iterm $pins {
+            lassign [center [[$iterm getInst] getBBox]] x y
+            set index 0
+            foreach boundary $boundaries {
+                if {$x > $boundary} {
+                    incr index
+                }
+            }
+            set half [expr {$y > $spine_middle ? "north" : "south"}]
+            set side [expr {$x > [lindex $column_x $index] ? "east" : "west"}]
+            dict lappend groups "${kind}_${index}_${half}_$side" $iterm
+        }
+    }
+    foreach group [dict keys $groups] {
+        set sibling [string map {_east _west _west _east} $group]
+        if {[llength [dict get $groups $group]] < $::clock_cluster_size && [dict exists $groups $sibling]} {
+            dict lappend groups $sibling {*}[dict get $groups $group]
+            dict unset groups $group
+        }
+    }
+    set taps {}
+    set tree_nets {}
+    foreach group [lsort [dict keys $groups]] {
+        set pins [dict get $groups $group]
+        lassign [split $group _] kind index
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+            lassign [center [[$iterm getInst] getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set tap_x [expr {$sum_x / [llength $pins]}]
+        set tap_y [expr {$sum_y / [llength $pins]}]
+        set name clock_tap_$group
+        if {$kind eq "flops"} {
+            set source [list [dict get $register_columns $index] [lindex $column_x $index] $register_middle]
+        } else {
+            set source [dict get $register_branches $index]
+        }
+        set arm [clock_arm $name $root_cell {*}$source $tap_x $tap_y]
+        set net [clock_buffer $name $tap_cell $tap_x $tap_y $arm]
+        set measured {}
+        foreach iterm $pins {
+            $iterm connect $net
+            if {$kind eq "flops"} {
+                lappend measured [iterm_name $iterm]
+                continue
+            }
+            foreach load [gate_driver [$iterm getInst]] {
+                lappend measured [iterm_name $load]
+            }
+        }
+        lappend tree_nets [$net getName]
+        dict set taps $name $measured
+    }
+    lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
+
+    # Leaf clusters under the taps and on reg_clk. The tree builder splits the names at white
+    # space, so they go in as one string and keep their escapes.
+    clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
+        -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
+        -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr $::clock_ndr
+
+    # The banks join the register tree only now, because the tree builder would put them on a
+    # macro tree of their own, clocked well ahead of the flops. Each pair of facing clock pins
+    # gets a driver between them.
+    set bank_net [clock_buffer clock_tap_banks $tap_cell $bank_x [expr {$bank_top + $offset}] $register_root]
+    set bank_pins [lsort -command {apply {{a b} {
+        expr {[lindex [center [$a getBBox]] 0] < [lindex [center [$b getBBox]] 0] ? -1 : 1}
+    }}} $bank_pins]
+    foreach {west east} $bank_pins side {west east} {
+        set x [expr {([lindex [center [$west getBBox]] 0] + [lindex [center [$east getBBox]] 0]) / 2}]
+        set net [clock_buffer clock_banks_$side $root_cell $x [expr {$bank_top + $offset}] $bank_net]
+        $west connect $net
+        $east connect $net
+    }
+    dict set taps clock_tap_banks [lmap iterm $bank_pins {iterm_name $iterm}]
+
+    # Taps are delayed until their sinks meet the tile flops, at the tile pins' mean arrival plus
+    # the tile's insertion. Arrivals are compared without derates, which the stage restores when
+    # it reads the SDC again.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_propagated_clock [all_clocks]
+    set tile_names [lmap iterm $tile_pins {iterm_name $iterm}]
+
+    # Each round puts what every tap lacks into the shared chain and the rest in front of the
+    # taps, then measures the delay of a stage from what was added. The first guess is long, so
+    # that the first round never overshoots.
+    set stage_ps 25.0
+    set added {}
+    for {set round 0} {$round <= $::delay_rounds} {incr round} {
+        estimate_parasitics -placement
+        set tile_mean [mean_arrival_ps $tile_names]
+        set target [expr {$tile_mean + $::tile_insertion_ps}]
+        set means [dict map {tap pins} $taps {mean_arrival_ps $pins}]
+        puts [format "clock: round %d, tile pins %.1f ps, target %.1f ps" $round $tile_mean $target]
+        dict for {tap mean} $means {
+            puts [format "clock:   %-30s %5d sinks %7.1f ps" $tap [llength [dict get $taps $tap]] $mean]
+        }
+
+        set gain 0.0
+        set stages 0
+        dict for {tap count} $added {
+            set gain [expr {$gain + [dict get $means $tap] - [dict get $previous $tap]}]
+            incr stages $count
+        }
+        if {$stages > 0} {
+            set stage_ps [expr {$gain / $stages}]
+            puts [format "clock: %.1f ps a delay stage" $stage_ps]
+        }
+        set previous $means
+        if {$round == $::delay_rounds} {
+            break
+        }
+
+        set counts [dict map {tap mean} $means {expr {max(0, int(round(($target - $mean) / $stage_ps)))}}]
+        set common [tcl::mathfunc::min {*}[dict values $counts]]
+        if {$common > 0} {
+            delay_in_front [$block findInst clock_register] $common
+        }
+        set added {}
+        dict for {tap count} $counts {
+            if {$count > $common} {
+                delay_in_front [$block findInst $tap] [expr {$count - $common}]
+            }
+            if {$count > 0} {
+                dict set added $tap $count
+            }
+        }
+    }
+
+    # final arrivals
+    foreach name $tile_names {
+        puts [format "clock:   %-30s %7.1f ps" $name [arrival_ps $name]]
+    }
+    set arrivals [lmap pin [concat {*}[dict values $taps]] {arrival_ps $pin}]
+    puts [format "clock: spine sinks %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    dict for {tap mean} $means {
+        if {abs($mean - $target) > $::delay_tolerance_ps} {
+            error [format "clock: %s arrives at %.1f ps, %.1f ps from the tile flops" $tap $mean [expr {$mean - $target}]]
+        }
+    }
+}

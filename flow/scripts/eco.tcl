@@ -1,0 +1,153 @@
+set ::clock_tree_built 1
+source flow/lib/flow.tcl
+load_stage 5_route
+source flow/$block_name/clock.tcl
+source flow/$block_name/eco.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# timing on the route stage's extraction, because extracting here would drop the router's
+# patches from the database that this stage saves
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_route.spef
+}
+report_clocked_stage ${stage}_before
+
+# the report takes the derates off, so the constraints are read again
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# pins of every signal net and place of every cell before the repair
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    lsort $pins
+}
+proc signal_nets {} {
+    lmap net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set net
+    }
+}
+set pins_before [dict create]
+foreach net [signal_nets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+set places_before [dict create]
+foreach inst [$block getInsts] {
+    dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
+# that no net changes its pins. The resizer's buffering moves need a global route of every net,
+# which a routed database does not keep (RSZ-0074).
+global_route -congestion_iterations 50
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100
+
+# hold with scan_en free, as after the tree, so that the shift paths are repaired too
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+# A new cell keeps a site clear on each side, because one that abuts a held cell can leave a
+# pin of that cell without an access point for the router.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The resizer takes the wires off every net whose pins it changes. A net also loses them here
+# if a cell on it has moved or changed, because the router leaves old wires standing.
+set rerouted 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+set unrouted 0
+foreach net [signal_nets] {
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "eco: $rerouted nets lose their wires here, $unrouted signal nets to route"
+global_route -end_incremental
+
+set file [open /proc/loadavg]
+set load [lindex [read $file] 0]
+close $file
+if {$load < 6} {
+    set_thread_count 8
+}
+# The router can stop on a pin without an access point (DRT-1231) on a cell that the repair did
+# not touch. Every signal net is then routed again on the same guides, as in the route stage.
+set route_log $build/logs/${stage}_route.log
+if {[catch {tee -file $route_log {detailed_route -verbose 1}} message]} {
+    if {![string match *DRT-1231* $message]} {
+        error $message
+    }
+    set freed 0
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    puts "eco: the incremental route stopped on a pin without access, all $freed routed nets are routed again"
+    set route_log $build/logs/${stage}_route_full.log
+    tee -file $route_log {detailed_route -verbose 1}
+}
+set_thread_count $::env(THREADS)
+
+# violations left by the router, from its last iteration
+set file [open $route_log]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $file]]
+close $file
+if {$counts eq {}} {
+    error "eco: no violation count in $route_log"
+}
+set violations [lindex $counts end]
+write_report ${stage}_drc [list "routed_nets $unrouted" "drc_violations $violations"]
+save_stage $stage
+
+# figures on the extracted wires after the repair
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/$stage.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/$stage.spef
+}
+report_clocked_stage $stage
