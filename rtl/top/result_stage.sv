@@ -162,13 +162,17 @@ module result_stage
       slot_data <= fixup_data;
     end
 
-    // The output register loads through a multiplexer and not a clock gate. Its load
-    // follows result_ready, which arrives late from the port, and a gate's clock comes
-    // about 150 ps ahead of the registers that it drives.
+    // The output register has no clock gate, because a gate's clock comes about 150 ps
+    // ahead of its registers and result_ready arrives late from the port. Its next word is
+    // prepared for a transfer and for a stall, and result_ready only selects between them.
+    logic [63:0] word_if_ready;
+    logic [63:0] word_if_stalled;
+
+    assign word_if_ready = (slot_valid || filled != 0) ? head_word : output_word;
+    assign word_if_stalled = (!result_valid[tile] && (slot_valid || filled != 0)) ? head_word : output_word;
+
     always_ff @(posedge clk) begin
-      if (load_slot || load_place) begin
-        output_word <= head_word;
-      end
+      output_word <= result_ready[tile] ? word_if_ready : word_if_stalled;
     end
 
     assign result_data[tile*64 +: 64] = output_word;
