@@ -337,9 +337,19 @@ module ptr_arbiter
     end
   end
 
+  // The round trip is checked from the first reset on, because the flops of a netlist run
+  // start random and the reset reaches the arbiter a few cycles after time zero.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_round_trip
     localparam int RETURN_CYCLES = OUTER_TILES[tile] ? 3 : 2;
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset || !reset_seen)
       $past(probe_alone[tile], RETURN_CYCLES) -> probe_data_valid[tile]);
   end
 
