@@ -44,17 +44,24 @@ foreach inst [$block getInsts] {
     dict set places_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
-# that no net changes its pins. The resizer's buffering moves need a global route of every net,
-# which a routed database does not keep (RSZ-0074).
+# The global route takes the route stage's settings. Without the layer adjustment its guides
+# fill M2, and the router was left with about 130 shorts and spacing errors that no iteration
+# removed.
+set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
+pin_access
 global_route -congestion_iterations 50
 global_route -start_incremental
+
+# Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
+# that no net changes its pins. The resizer's buffering moves stopped on the routed database
+# (RSZ-0074, a global route that reaches only some pins of a net).
 repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100
 
 # hold with scan_en free, as after the tree, so that the shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
+
 # only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
