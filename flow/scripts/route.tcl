@@ -12,7 +12,11 @@ tee -file $build/reports/${stage}_overflow.txt {
     global_route -congestion_iterations 50 -verbose \
         -congestion_report_file $build/reports/${stage}_congestion.rpt
 }
+# The port delays follow the mean clock arrival, which needs the clock nets' parasitics, so the
+# constraints are read again once there are any.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_stage ${stage}_global
 
 # The router takes 8 threads while the machine is lightly loaded, else the flow's own count.
@@ -43,4 +47,6 @@ write_spef $build/$stage.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$stage.spef
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_clocked_stage $stage
