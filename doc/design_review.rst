@@ -70,6 +70,8 @@ runs under ``runs/``.
        of the placed top checks the share. The kit's spacing and width
        rules allow 33% of each layer per rail, not the 40% first planned.
      - Run 006: 1.45% VDD and 1.33% VSS at the top on the 250 mW estimate.
+       The tile's own drop at its simulated workload power is in its
+       sign-off record (run 008).
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate
@@ -97,7 +99,9 @@ runs under ``runs/``.
      - moderate
      - The tile core is sized from the synthesized area times the growth
        measured at the first placement.
-     - Run 002: growth 1.071, placed utilization 58.0%.
+     - Run 002: growth 1.071, placed utilization 58.0%. Run 008: the
+       routed tile after its ECO is at 61.6% (60,059 cells), inside the
+       53 to 63% band but above 58%.
    * - DR-12
      - The plan turned the SRAMs by 90 degrees, which turns their gates;
        ASAP7 allows one gate direction only. Unrotated, each macro blocks

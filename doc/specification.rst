@@ -261,7 +261,35 @@ output minimum is -(600 - m) ps, both against the mean arrival. The output
 maximum stays 420 ps, which is the tighter side.
 
 Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, one for
-each lane pipeline and each FIFO, with ``scan_en`` on the test enable.
+each lane pipeline and each FIFO, with ``scan_en`` on the test enable. A
+register whose load follows a core-clock input from outside, such as the
+result output register behind ``result_ready``, has no clock gate, because
+a gate's clock arrives about 150 ps ahead of its registers and the input's
+delay is fixed against the mean arrival.
+
+Tree structure
+~~~~~~~~~~~~~~
+
+Both trees use SLVT buffers (BUFx12, BUFx16f and BUFx24), which took about
+20 ps off the tile's insertion against LVT, and are sized for M5 wires and
+routed on M4 to M6 in the tile and M4 to M7 at the top. The tile's tree is
+built by the tool from the ``clk`` pin with sinks clustered 40 to a buffer.
+
+The top's tree is placed by ``flow/orinoco_spmv/clock.tcl``. A trunk runs
+from the ``clk`` pin at the middle of the north edge down the central
+channel to a root buffer above the bank group, with a repeater at most every
+125 um. From the root an H-tree runs along the spine: two arms to the west
+and east halves, a buffer on the spine centre line under each tile column,
+and one BUFx24 for each tile clock pin, 1.5 um inside the spine. The spine
+registers hang on a second H-tree of the same shape behind a shared delay
+chain, with one tap buffer for each quarter of a column and one for each
+group of clock gates. The taps are trimmed in rounds until each arrives
+within 20 ps of the tile pins' mean arrival plus the tile's mean insertion,
+so that the spine flops line up with the tile flops and not with the tile
+pins. Each clock gate drives a BUFx24 beside it and one BUFx24 for every 32
+registers behind it. The SRAM clock pins are connected after the tool has
+built the leaf clusters, and hang on the register tree through one BUFx24
+between each facing pair of banks. ``reg_clk`` has its own small tree.
 
 Scan
 ----
@@ -336,6 +364,32 @@ The figures move with the tile abstract. The tile columns lie on a 0.576 um
 grid, a common multiple of the M3, M5 and M7 pitches, so that the pins of every copy stay on the top's
 tracks. The tile height must be a whole number of 0.27 um rows, so that the spine
 rows line up with both tile rows.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outlines below are those of the frozen RTL, and are meant to join the
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 15 40
+
+   * - Level
+     - Die
+     - Area
+     - Derivation
+   * - ``orinoco_tile``
+     - 160.542 x 82.080 um
+     - 13,177 um^2
+     - Core 158.382 x 79.920 um (12,658 um^2) inside a 1.08 um margin,
+       from 6,850 um^2 of synthesized cells x 1.071 growth / 0.58.
+       Routed at 61.6% utilization (run 008).
+   * - ``orinoco_spmv``
+     - 673.758 x 269.460 um
+     - 181,551 um^2
+     - Four tiles at a 171.072 um pitch with 10.530 um channels, two tile
+       rows and a 105.30 um spine, 2.50:1.
 
 Spine height
 ~~~~~~~~~~~~

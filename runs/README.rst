@@ -140,3 +140,24 @@ cell area in um^2.
      - not run
      - not run
      - 7,724
+
+   * - 008-tile-full-pass
+     - tile
+     - da6e5e8
+     - GDS, views, sign-off
+     - -0.0002
+     - -0.0002
+     - +0.0005 (FF)
+     - 0
+     - 0 (sign-off routing check; router's own count 133)
+     - 7,799
+   * - 010-tile-eco-rerun
+     - tile
+     - 0a69e3f
+     - ECO on the route of 008
+     - +0.006
+     - 0
+     - +0.0011 (FF)
+     - 0
+     - 0
+     - 7,799

@@ -337,12 +337,18 @@ module ptr_arbiter
     end
   end
 
-  // The round trip is checked from the first reset on, because the flops of a netlist run
-  // start random and the reset reaches the arbiter a few cycles after time zero.
-  bit reset_seen = 1'b0;
+  // The round trip is checked once a reset of at least eight cycles has been seen. The
+  // flops of a netlist run start random, so the reset pipeline can pulse before the real
+  // reset reaches the arbiter.
+  bit [3:0] reset_cycles = '0;
+  bit       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
