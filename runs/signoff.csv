@@ -11,7 +11,7 @@ orinoco_tile,excepted_endpoints,0
 orinoco_tile,exceptions,1
 orinoco_tile,hold_slack_ns,0.000526
 orinoco_tile,period_ns,1
-orinoco_tile,power_mw,9.36686
+orinoco_tile,power_mw,26.5907
 orinoco_tile,setup_slack_ns,-0.000192
 orinoco_tile,synth_cells,58063
 orinoco_tile,timed_endpoints,30768

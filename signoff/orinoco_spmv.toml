@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# power over the stream phase of the workload run, where every tile runs at full rate
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

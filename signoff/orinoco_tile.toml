@@ -42,3 +42,8 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# power over the stream phase of the workload run, where every tile runs at full rate
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
