@@ -140,7 +140,30 @@ The misses:
        reached the arbiter, since the netlist's flops start random; the
        assertion now waits for the first reset (commit f20a968)
 
-Left open: the misses above, the latest tile flops at 259.4 ps against the
+Power and IR over the stream phase
+----------------------------------
+
+The first power check averaged the whole workload run (1,339.5 ns), which
+holds the pointer load, the search and the drain, and gave 9.37 mW. The
+power-virus load is the stream phase alone, so the configuration now names
+the run's ``stream_start_ns`` and ``stream_end_ns`` as the window
+(``signoff run --only power,ir``, flow commit da6e5e8)::
+
+    power  total: 26.59 mW on the run test=workload,case=workload, mode func, corner SS
+    power  note: activity is counted from 850.5 to 1112.5 ns of the run's 1339.5
+    ir     drop/VDD: 0.71762 % (at most 0.6), 4.52 mV at clkbuf_2_0__f_u_input_buffer.storage_clk (25.326, 9.99)
+    ir     drop/VSS: 0.48603 % (at most 0.6), 3.06 mV at clkbuf_2_0__f_u_input_buffer.storage_clk (25.326, 10.26)
+
+At 1.25 times that current the drop map (``make ir-maps``) gives 0.897% on
+VDD and 0.608% on VSS. The five worst spots of each rail sit on clock
+buffers (``runs/tile_hot_spots.tsv``); the worst is the root buffer of the
+input buffer's gated clock tree in the south-west corner, next to the
+gather pins, and not the lane datapath at the tile centre, where the straps
+are denser. No strap, via or buffer change has been made for it yet.
+
+.. image:: pictures/tile_ir_vdd.png
+
+Left open: the misses above, the tile's VDD drop, the latest tile flops at 259.4 ps against the
 220 ps budget of the plan, and the record row of the full run.
 
 .. image:: pictures/tile_final.png
