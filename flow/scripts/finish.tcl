@@ -1,6 +1,11 @@
 set ::clock_tree_built 1
 source flow/lib/flow.tcl
-load_stage 5_eco
+# a trial may finish the routed database without its ECO
+if {[info exists ::env(FINISH_SOURCE)]} {
+    load_stage $::env(FINISH_SOURCE)
+} else {
+    load_stage 5_eco
+}
 
 # fill, with each flavour's fillers, because a gap takes the implant of the cells beside it
 set fillers {}

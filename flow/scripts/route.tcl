@@ -28,7 +28,13 @@ if {$load < 6} {
 }
 set drc_file $build/reports/${stage}_drc.rpt
 file delete $drc_file
-detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+# A trial can stop the router after a given number of iterations, to see a level whose route
+# does not converge through the later stages.
+set route_limit {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+    set route_limit [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1 {*}$route_limit
 set_thread_count $::env(THREADS)
 
 # violations left by the router
