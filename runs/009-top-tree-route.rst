@@ -83,4 +83,33 @@ instead of 480 ps and the same paths at -271.6 ps. The stage now reads the
 constraints again after each parasitic update (commit fdb225a); the
 figures above come from the tree stage, which already did.
 
-ROUTE_RESULT
+Routing
+-------
+
+Through make, the detailed route fell from 21,899 markers after its first
+iteration to 668 after its 16th and then stopped falling (669, 668), at
+about 2.5 minutes an iteration with most markers on M4 to M6 (end-of-line
+keep-out, shorts and cut spacing). That run was stopped. The stage was then
+run again by hand from the same tree database with ``ROUTE_END_ITERATION=6``
+so that the top could go on to the later stages. It took 2,671 s and 14.3 GB
+and saved a database with 1,327 router markers::
+
+    stage 5_route
+    setup_wns_ps -201.8
+    setup_tns_ps -176231.7
+    hold_wns_fast_ps -69.2
+    hold_tns_fast_ps -18479.4
+    insertion_mean_slow_ps 324.0
+    drc_violations 1327
+
+On the extracted wires the worst setup paths start at ``claim_ready`` and
+the worst hold paths end at the SRAM inputs (``u_ptr_arbiter.write_data``
+to ``g_bank[1].u_sram.u_macro``, -69.2 ps at FF). The extracted clock
+latency at the tile pins reads 130.4 ps against 278 to 280 ps after the
+tree, so the extracted clock nets of the top, and the mean arrival that the
+port delays follow, need to be checked before any of these figures is
+trusted; that was not done in this pass.
+
+Not run on the top: the ECO stage, fill and GDS, the views, its sign-off,
+flat timing over both levels, its scan simulation on a routed netlist and
+its drop map. The router's markers were not located.

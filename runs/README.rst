@@ -161,3 +161,13 @@ cell area in um^2.
      - 0
      - 0
      - 7,799
+   * - 009-top-tree-route
+     - top
+     - da6e5e8
+     - detailed route stopped after 6 iterations (trial)
+     - -0.202 (extracted; -0.072 after the tree)
+     - -176.2
+     - -0.069 (FF)
+     - 0
+     - 1,327 (router markers)
+     - 9,619 (spine cells)
