@@ -10,6 +10,7 @@ export BUILD_ROOT ?= build
 export LIBERTY_DIR := build/kit/liberty
 export TMPDIR := /tmp
 export THREADS := 4
+export ROUTE_THREADS := 8
 
 YOSYS ?= yosys
 OPENROAD ?= openroad

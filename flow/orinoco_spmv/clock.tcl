@@ -60,8 +60,9 @@ proc legal_site {master x y} {
     return $best
 }
 
-# A clock buffer at the legal site nearest to (x, y) um, driven by input and driving a new net
-# of its own name.
+# A clock buffer at the legal site nearest to (x, y) um, driven by input and driving a new net.
+# The net must not share the buffer's name: the parasitics reader takes a node such as
+# clock_root:12 for a pin of the instance clock_root and drops the net's wires (run 009).
 proc clock_buffer {name cell x y input} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
@@ -71,7 +72,7 @@ proc clock_buffer {name cell x y input} {
     $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     return $net

@@ -131,7 +131,34 @@ proc channel_range {index pitch width} {
 
 set band [format "%.3f-%.3f" [expr {$spine_bottom + 1.0}] [expr {$spine_top - 1.0}]]
 set_io_pin_constraint -region left:$band -pin_names [port_names {gather_* ptr_* claim_*}]
-set_io_pin_constraint -region right:$band -pin_names [port_names {result_*}]
+
+# Each result port's pins stay together, with its handshake in the middle of its data, so that
+# result_ready reaches the 64 output registers that it selects over a few microns. The west
+# pins fill 94% of their slots and are left to the pin placer.
+proc port_group {prefix data_bits first handshake} {
+    set half [expr {$data_bits / 2}]
+    set names {}
+    for {set bit 0} {$bit < $half} {incr bit} {
+        lappend names ${prefix}_data\[[expr {$first + $bit}]\]
+    }
+    lappend names {*}$handshake
+    for {set bit $half} {$bit < $data_bits} {incr bit} {
+        lappend names ${prefix}_data\[[expr {$first + $bit}]\]
+    }
+    set names [port_names $names]
+    set_io_pin_constraint -group -order -pin_names $names
+    return $names
+}
+set result_bits [expr {[llength [get_ports result_data*]] / 8}]
+
+# The east band is cut into one slice for each result port, from tile 0 at the top, so that the
+# output registers spread over the whole band instead of crowding its middle.
+set slice [expr {($spine_height_um - 2.0) / 8}]
+for {set tile 0} {$tile < 8} {incr tile} {
+    set names [port_group result $result_bits [expr {$tile * $result_bits}] [list result_valid\[$tile\] result_ready\[$tile\]]]
+    set top [expr {$spine_top - 1.0 - $tile * $slice}]
+    set_io_pin_constraint -region right:[format "%.3f-%.3f" [expr {$top - $slice}] $top] -pin_names $names
+}
 
 set west_chains {}
 set east_chains {}
@@ -158,5 +185,7 @@ set clock_length 0.512
 place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - $clock_length / 2}]] \
     -pin_size [list 0.064 $clock_length]
 
+# Pins on neighbouring tracks left the router about 1,300 markers at the west and east edges
+# (run 009), so every pin keeps one free track beside it.
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance 1 -min_distance_in_tracks
+    -min_distance 2 -min_distance_in_tracks

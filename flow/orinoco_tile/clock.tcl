@@ -1,7 +1,8 @@
 # tree, in SLVT, which took about 27 ps off the insertion of an LVT tree
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cluster_size 40
+# Clusters of 40 left 7 clock pins at 60.9 ps of slew at TT (run 008), over the 60 ps limit.
+set clock_cluster_size 32
 set clock_cluster_diameter 50
 
 # The kit's clock wire estimate of 51 ohm/um suits the thin layers and M5 has 19, so the tree

@@ -8,21 +8,18 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M5 and M6 straps at 5.4 um, with one more pair between each two over the middle third of
-# the core, where the lane datapath draws the most current
+# M5 straps at 2.7 um over the whole core. At 5.4 um the worst drop of run 008 (4.5 mV) lay on
+# an M1 and M2 rail midway between two M5 straps under a clock buffer, so the rails carry
+# current over half the distance now. M6 keeps 5.4 um, with one more pair between each two over
+# the middle third of the core, where the lane datapath draws the most current.
 set core [ord::get_db_core]
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
-set core_width [expr {double([$core dx]) / $micron}]
 set core_height [expr {double([$core dy]) / $micron}]
 set strap_pitch 5.4
-set dense_x [expr {$strap_pitch * round($core_width / 3 / $strap_pitch)}]
 set dense_y [expr {$strap_pitch * round($core_height / 3 / $strap_pitch)}]
-set dense_columns [expr {int(round($core_width / 3 / $strap_pitch))}]
 set dense_rows [expr {int(round($core_height / 3 / $strap_pitch))}]
 
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
-    -offset [expr {$dense_x + 0.3 + $strap_pitch / 2}] -number_of_straps $dense_columns
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_pitch / 2}] -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch \
     -offset [expr {$dense_y + 0.513 + $strap_pitch / 2}] -number_of_straps $dense_rows

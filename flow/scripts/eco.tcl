@@ -52,6 +52,9 @@ pin_access
 global_route -congestion_iterations 50
 global_route -start_incremental
 
+# Slew and capacitance first. Its buffers get new nets, which are routed below with the rest.
+repair_design -slew_margin 5 -cap_margin 5
+
 # Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
 # that no net changes its pins. The resizer's buffering moves stopped on the routed database
 # (RSZ-0074, a global route that reaches only some pins of a net).
@@ -112,12 +115,8 @@ foreach net [signal_nets] {
 puts "eco: $rerouted nets lose their wires here, $unrouted signal nets to route"
 global_route -end_incremental
 
-set file [open /proc/loadavg]
-set load [lindex [read $file] 0]
-close $file
-if {$load < 6} {
-    set_thread_count 8
-}
+# The router has a thread count of its own, fixed so that a route repeats exactly.
+set_thread_count $::env(ROUTE_THREADS)
 # The router can stop on a pin without an access point (DRT-1231) on a cell that the repair did
 # not touch. Every signal net is then routed again on the same guides, as in the route stage.
 set route_log $build/logs/${stage}_route.log

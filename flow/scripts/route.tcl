@@ -19,13 +19,8 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 report_stage ${stage}_global
 
-# The router takes 8 threads while the machine is lightly loaded, else the flow's own count.
-set file [open /proc/loadavg]
-set load [lindex [read $file] 0]
-close $file
-if {$load < 6} {
-    set_thread_count 8
-}
+# The router has a thread count of its own, fixed so that a route repeats exactly.
+set_thread_count $::env(ROUTE_THREADS)
 set drc_file $build/reports/${stage}_drc.rpt
 file delete $drc_file
 # A trial can stop the router after a given number of iterations, to see a level whose route
