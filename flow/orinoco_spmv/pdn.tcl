@@ -54,3 +54,25 @@ add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
+
+# The spine's M6 straps stop 1 um short of the west and east edges. The pin placer does not see
+# them, and in run 011 the pins on their tracks left 95 shorts and spacing errors against them.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set edge_keep [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
+                continue
+            }
+            if {[$box xMin] > [$die xMin] && [$box xMax] < [$die xMax]} {
+                continue
+            }
+            set left [expr {max([$box xMin], [$die xMin] + $edge_keep)}]
+            set right [expr {min([$box xMax], [$die xMax] - $edge_keep)}]
+            odb::dbSBox_create $swire [$box getTechLayer] $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+        }
+    }
+}
