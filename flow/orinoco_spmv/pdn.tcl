@@ -71,8 +71,22 @@ foreach net_name {VDD VSS} {
             }
             set left [expr {max([$box xMin], [$die xMin] + $edge_keep)}]
             set right [expr {min([$box xMax], [$die xMax] - $edge_keep)}]
-            odb::dbSBox_create $swire [$box getTechLayer] $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
+            if {$right > $left} {
+                odb::dbSBox_create $swire [$box getTechLayer] $left [$box yMin] $right [$box yMax] [$box getWireShapeType]
+            }
             odb::dbSBox_destroy $box
+        }
+    }
+}
+# pdngen marks each strap end on the edge as a supply pin, which the trimmed strap no longer
+# reaches. The top is fed from its M9 bumps, so those pins go.
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set layers [lsort -unique [lmap box [$bpin getBoxes] {[$box getTechLayer] getName}]]
+            if {$layers eq "M6"} {
+                odb::dbBPin_destroy $bpin
+            }
         }
     }
 }
