@@ -78,14 +78,15 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-# pdngen marks each strap end on the edge as a supply pin, which the trimmed strap no longer
-# reaches. The top is fed from its M9 bumps, so those pins go.
+# pdngen marks each strap end on the edge as a shape of the supply pin, which the trimmed strap
+# no longer reaches. The top is fed from its M9 bumps, so those shapes go.
 foreach net_name {VDD VSS} {
     foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach bpin [$bterm getBPins] {
-            set layers [lsort -unique [lmap box [$bpin getBoxes] {[$box getTechLayer] getName}]]
-            if {$layers eq "M6"} {
-                odb::dbBPin_destroy $bpin
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] eq "M6"} {
+                    odb::dbBox_destroy $box
+                }
             }
         }
     }
