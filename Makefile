@@ -41,7 +41,7 @@ define run_stage
 mkdir -p $(BUILD_ROOT)/$(1)/logs $(BUILD_ROOT)/$(1)/reports
 echo "$(1) $(2)"
 env BLOCK=$(1) STAGE=$(2) BUILD_DIR=$(BUILD_ROOT)/$(1) RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" \
-  SDC_FILE=$($(1)_SDC) SIGNOFF_MODE=func \
+  SDC_FILE=$($(1)_SDC) SIGNOFF_MODE=func ROUTE_THREADS=$(or $($(1)_ROUTE_THREADS),$(ROUTE_THREADS)) \
   /usr/bin/time -f "$(2): %e s elapsed, %M kB peak" -o $(BUILD_ROOT)/$(1)/logs/$(2).time \
   $(3) > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || { tail -n 40 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
 cat $(BUILD_ROOT)/$(1)/logs/$(2).time
