@@ -171,3 +171,23 @@ cell area in um^2.
      - 0
      - 1,327 (router markers)
      - 9,619 (spine cells)
+   * - 011-top-edge-pins
+     - top
+     - e9aebe7
+     - detailed route, stopped at about 40 iterations
+     - -0.042 after the tree, -0.060 at global route
+     - -1.46
+     - +0.0032 (FF, after the tree)
+     - 0
+     - 103 to about 200 (router markers, edge pins on M6 straps)
+     - 9,754 (spine cells)
+   * - 012-tile-straps
+     - tile
+     - e9aebe7
+     - GDS, views, sign-off
+     - +0.0024
+     - 0
+     - +0.0005 (FF)
+     - 0
+     - 0
+     - 7,724

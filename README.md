@@ -12,8 +12,9 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 ![placed top level: eight tiles around the spine with the four SRAM banks](runs/pictures/top_place.png)
 
 The design is not signed off. The tile has been taken through clock tree,
-routing, ECO and GDS and through a full `signoff run`. The top has its clock
-tree; its routing has not converged yet.
+routing, ECO and GDS, and its full `signoff run` of run 012 gives SIGNOFF
+PASS. The top has its clock tree; its detailed route has not converged yet,
+so it has no finished database and no sign-off run.
 
 ## Targets and results
 
@@ -25,22 +26,22 @@ tile's inside or the SRAM's timing matters.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, CI at a9b450d |
-| Tile setup at SS, routed, sign-off | at least 0 | -0.2 ps on 1 of 15,249 endpoints | 008, da6e5e8 (ECO of run 010: +6.0 ps, flow 0a69e3f) |
-| Tile hold at FF, sign-off | at least 0 | +0.5 ps | 008, da6e5e8 |
-| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 189.6 min, 215.6 mean, 259.4 max; skew 69.7 ps | 008, da6e5e8 |
-| Top setup at SS, after the tree | at least 0 | -71.8 ps, all on `result_ready` to the output registers | 009, da6e5e8 |
-| Top hold at FF, after the tree | at least 0 | +3.0 ps | 009, da6e5e8 |
-| Clock insertion over both levels | at most 600 ps | about 540 ps, estimate from the two levels' reports (tile pins 278 to 280 ps plus the tile's 190 to 260 ps; spine flops 480 to 510 ps) | 009 and 008; flat timing not run |
-| Skew over both levels | at most 100 ps | about 72 ps, same estimate | 009 and 008; flat timing not run |
-| Tile utilization | 58% | 61.6% routed (57.9% placed) | 008, da6e5e8 |
+| Tile setup at SS, routed, sign-off | at least 0 | +2.4 ps | 012, e9aebe7 |
+| Tile hold at FF, sign-off | at least 0 | +0.5 ps | 012, e9aebe7 |
+| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 188.5 min, 213.2 mean, 232.2 max; skew 43.7 ps | 012, e9aebe7 |
+| Top setup at SS, after the tree | at least 0 | -41.7 ps (scan inputs into the tiles timed in functional mode, `claim_ready`, register crossing paths); -60.3 ps at global route | 011, e9aebe7 |
+| Top hold at FF, after the tree | at least 0 | +3.2 ps | 011, e9aebe7 |
+| Clock insertion over both levels | at most 600 ps | about 530 ps, estimate from the two levels' reports (tile pins at 269 ps after the top's tree plus the tile's 190 to 260 ps of run 008; spine flops up to 509 ps) | 011 and 008; flat timing not run |
+| Skew over both levels | at most 100 ps | about 70 ps, same estimate | 011 and 008; flat timing not run |
+| Tile utilization | 58% | 61.4% routed (57.9% placed) | 012, e9aebe7 |
 | Channels between tiles | at most 12 um | 10.530 um | 009, da6e5e8 |
 | Outline | about 2.5:1 | 673.758 x 269.460 um, 2.50:1 | 009, da6e5e8 |
-| Tile static IR at workload current | 0.6% (tile share) | VDD 0.718%, VSS 0.486% at 26.6 mW | 008 sign-off, f969f5c |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | tile alone 0.897% VDD, 0.608% VSS; top not run | 008 drop map |
-| Scan chains | at most 1,000 flops | tile 8 x 952/953 shifted on the finished netlist; top 16 x 747 + 78 placed | 008; 004 |
-| SLVT share | at most 32% of cells | tile 0.6%, top 2.0% after the tree | 008, 009 |
-| Tile sign-off | SIGNOFF PASS | OPEN: 22 checks pass; open IR, slack, clocks (slew at TT), electrical | 008, f969f5c |
-| Top detailed route | no router marker | 668 after 16 iterations, not converging | 009, da6e5e8 |
+| Tile static IR at workload current | 0.6% (tile share) | VDD 0.406% at 27.4 mW | 012 sign-off, e9aebe7 |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | tile alone 0.507% VDD, 0.419% VSS; top not run | 012 drop map |
+| Scan chains | at most 1,000 flops | tile 8 x 952/953 shifted on the finished netlist; top 16 x 747 + 78 placed | 012; 004 |
+| SLVT share | at most 32% of cells | tile 0.6%, top 2.0% after the tree | 012, 011 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +2.4 ps, hold +0.5 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 012, e9aebe7 |
+| Top detailed route | no router marker | 103 to about 200 markers from the fourth iteration on, all at edge pins on the spine's M6 straps; the strap trim of run 013 not finished | 011, e9aebe7 |
 | Top sign-off | SIGNOFF PASS | not run: no finished top | 009 |
 
 ## What is closed and what is open
@@ -48,23 +49,24 @@ tile's inside or the SRAM's timing matters.
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the RTL of both levels (frozen, see below),
 a testbench of twelve runs that passes at both levels, coverage of both
-levels and mutants in CI, the tile from placement through clock tree,
-routing, ECO, fill and GDS with its hand-off views, and a full sign-off run
-of the tile in which routing, DRC, LVS, grid, power, equivalence, gate-level
-simulation, crossings and the timing constraints pass. The four-state reset
-simulation and the scan shift through every chain of the finished tile
-pass.
+levels and mutants in CI, and the tile from placement through clock tree,
+routing, ECO, fill and GDS with its hand-off views. The tile of run 012
+passes every check of its `signoff run`. Its worst drop of run 008 (a rail
+midway between two M5 straps under a clock buffer, 0.718% at workload
+current) is cleared by M5 straps at 2.7 um over the whole core, and its
+clock slew and slew misses by smaller clock clusters and a slew repair in
+the ECO (run 012). The four-state reset simulation and the scan shift
+through every chain of the finished tile of run 008 pass; the scan shift
+has not been repeated on the tile of run 012.
 
-Open: the tile's VDD drop at its gated input-buffer clock tree (0.718%
-against 0.6%), its last 0.2 ps of setup (the ECO of run 010 closes it on the
-same route but is not yet the tile of record), 7 clock pins 0.88 ps over the
-60 ps slew limit at TT and 3 data pins over the slew limit. At the top, the
-`result_ready` paths to the output registers (-71.8 ps after the tree) and
-a detailed route that stalls at about 670 markers (run 009; a trial stopped
-after six iterations left 1,327 markers, setup -201.8 ps and hold -69.2 ps
-on extracted wires whose clock latency still needs checking); so the top has
-no finished database, no sign-off run and no drop map yet, and flat timing
-over both levels has not been run. The list of misses with their figures is
+Open: the top. Its edge pins now keep a free track beside them and its
+clock nets are extracted (run 011), but its detailed route still stops at
+about 100 markers where the pin placer puts pins on the tracks of the
+spine's M6 supply straps; run 013 stops those straps short of the edges
+and was not finished. The top built so far uses the tile views of run 008
+and must be rebuilt on the tile of run 012. So the top has no finished
+database, no sign-off run and no drop map yet, and flat timing over both
+levels has not been run. The list of misses with their figures is
 `signoff/pending`.
 
 ## RTL freeze
