@@ -191,3 +191,13 @@ cell area in um^2.
      - 0
      - 0
      - 7,724
+   * - 013-top-strap-trim
+     - top
+     - 582587c
+     - detailed route
+     - -0.045 (extracted)
+     - -0.077
+     - -0.051 (FF)
+     - 0
+     - 0 (router markers)
+     - 9,754 (spine cells)

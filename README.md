@@ -13,8 +13,8 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
 The design is not signed off. The tile has been taken through clock tree,
 routing, ECO and GDS, and its full `signoff run` of run 012 gives SIGNOFF
-PASS. The top has its clock tree; its detailed route has not converged yet,
-so it has no finished database and no sign-off run.
+PASS. The top is routed with no marker (run 013) but has not been through its
+ECO, fill and GDS, and has no sign-off run.
 
 ## Targets and results
 
@@ -41,7 +41,7 @@ tile's inside or the SRAM's timing matters.
 | Scan chains | at most 1,000 flops | tile 8 x 952/953 shifted on the finished netlist; top 16 x 747 + 78 placed | 012; 004 |
 | SLVT share | at most 32% of cells | tile 0.6%, top 2.0% after the tree | 012, 011 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +2.4 ps, hold +0.5 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 012, e9aebe7 |
-| Top detailed route | no router marker | 103 to about 200 markers from the fourth iteration on, all at edge pins on the spine's M6 straps; the strap trim of run 013 not finished | 011, e9aebe7 |
+| Top detailed route | no router marker | 0 markers after 5 iterations, with the M6 straps clear of the edge pins; setup -45.2 ps, hold -51.4 ps extracted, before the ECO | 013, 582587c |
 | Top sign-off | SIGNOFF PASS | not run: no finished top | 009 |
 
 ## What is closed and what is open
@@ -59,12 +59,11 @@ the ECO (run 012). The four-state reset simulation and the scan shift
 through every chain of the finished tile of run 008 pass; the scan shift
 has not been repeated on the tile of run 012.
 
-Open: the top. Its edge pins now keep a free track beside them and its
-clock nets are extracted (run 011), but its detailed route still stops at
-about 100 markers where the pin placer puts pins on the tracks of the
-spine's M6 supply straps; run 013 stops those straps short of the edges
-and was not finished. The top built so far uses the tile views of run 008
-and must be rebuilt on the tile of run 012. So the top has no finished
+Open: the top. With a free track beside each edge pin, its clock nets
+named apart from their buffers (run 011) and the spine's M6 straps clear of
+the edge pins, its detailed route finishes with no marker (run 013), at
+-45.2 ps setup and -51.4 ps hold before the ECO stage. The top built so far
+uses the tile views of run 008 and must be rebuilt on the tile of run 012. So the top has no finished
 database, no sign-off run and no drop map yet, and flat timing over both
 levels has not been run. The list of misses with their figures is
 `signoff/pending`.
