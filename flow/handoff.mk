@@ -22,6 +22,7 @@ handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(
 signoff: handoff
 	signoff run signoff/orinoco_tile.toml -j $(THREADS)
 	signoff run signoff/orinoco_spmv.toml -j $(THREADS)
-	$(MAKE) scan-sim reset-sim flat-timing ir-maps check-final
+	$(MAKE) scan-sim SCAN_STAGE=6_final
+	$(MAKE) reset-sim flat-timing ir-maps check-final
 
 .PHONY: handoff signoff

@@ -17,9 +17,10 @@ ci-top-early: $(BUILD_ROOT)/orinoco_spmv/1_synth.v
 ci-scan: $(BUILD_ROOT)/orinoco_tile/3_place.odb
 	python3 scripts/scan_sim/run_scan_sim.py --level tile --stage 3_place --out $(BUILD_ROOT)/own/scan_tile
 
-# scan shift through all 81 chains, the top with its tile netlists
-scan-sim: $(BUILD_ROOT)/orinoco_tile/3_place.odb $(BUILD_ROOT)/orinoco_spmv/3_place.odb
-	python3 scripts/scan_sim/run_scan_sim.py --level all --with-tiles --out $(BUILD_ROOT)/own/scan_all
+# scan shift through all 81 chains, the top with its tile netlists, from the placed or the finished databases
+SCAN_STAGE ?= 3_place
+scan-sim: $(BUILD_ROOT)/orinoco_tile/$(SCAN_STAGE).odb $(BUILD_ROOT)/orinoco_spmv/$(SCAN_STAGE).odb
+	python3 scripts/scan_sim/run_scan_sim.py --level all --with-tiles --stage $(SCAN_STAGE) --out $(BUILD_ROOT)/own/scan_all_$(SCAN_STAGE)
 
 reset-sim:
 	python3 scripts/reset_sim/run_reset_sim.py

@@ -135,15 +135,15 @@ set_io_pin_constraint -region left:$band -pin_names [port_names {gather_* ptr_* 
 # Each result port's pins stay together, with its handshake in the middle of its data, so that
 # result_ready reaches the 64 output registers that it selects over a few microns. The west
 # pins fill 94% of their slots and are left to the pin placer.
-proc port_group {prefix data_bits first handshake} {
+proc result_group {data_bits first handshake} {
     set half [expr {$data_bits / 2}]
     set names {}
     for {set bit 0} {$bit < $half} {incr bit} {
-        lappend names ${prefix}_data\[[expr {$first + $bit}]\]
+        lappend names result_data\[[expr {$first + $bit}]\]
     }
     lappend names {*}$handshake
     for {set bit $half} {$bit < $data_bits} {incr bit} {
-        lappend names ${prefix}_data\[[expr {$first + $bit}]\]
+        lappend names result_data\[[expr {$first + $bit}]\]
     }
     set names [port_names $names]
     set_io_pin_constraint -group -order -pin_names $names
@@ -155,7 +155,7 @@ set result_bits [expr {[llength [get_ports result_data*]] / 8}]
 # output registers spread over the whole band instead of crowding its middle.
 set slice [expr {($spine_height_um - 2.0) / 8}]
 for {set tile 0} {$tile < 8} {incr tile} {
-    set names [port_group result $result_bits [expr {$tile * $result_bits}] [list result_valid\[$tile\] result_ready\[$tile\]]]
+    set names [result_group $result_bits [expr {$tile * $result_bits}] [list result_valid\[$tile\] result_ready\[$tile\]]]
     set top [expr {$spine_top - 1.0 - $tile * $slice}]
     set_io_pin_constraint -region right:[format "%.3f-%.3f" [expr {$top - $slice}] $top] -pin_names $names
 }

@@ -57,11 +57,14 @@ pdngen
 
 # The spine's M6 straps stop 1 um short of the west and east edges. The pin placer does not see
 # them, and in run 011 the pins on their tracks left 95 shorts and spacing errors against them.
+# pdngen also marks each strap end on the edge as a shape of the supply pin, which the trimmed
+# strap no longer reaches. The top is fed from its M9 bumps, so those shapes go.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set edge_keep [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} {
                 continue
@@ -77,11 +80,7 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $box
         }
     }
-}
-# pdngen marks each strap end on the edge as a shape of the supply pin, which the trimmed strap
-# no longer reaches. The top is fed from its M9 bumps, so those shapes go.
-foreach net_name {VDD VSS} {
-    foreach bterm [[$block findNet $net_name] getBTerms] {
+    foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 if {[[$box getTechLayer] getName] eq "M6"} {
