@@ -84,3 +84,9 @@ edge pins and the spine's M6 supply straps, which run to both edges and on
 whose tracks the pin placer puts pins, and 8 on M5 beside them. The next
 run (013) stops the M6 straps 1 um short of both edges and removes the M6
 supply pins that pdngen draws at their ends.
+
+Correction (run 014). The stage reports list the 20 worst paths of each
+path group, so the register crossing paths (group ``path delay``) and the
+``reg_clk`` group appear in them whether they fail or not. At the tree of
+run 014 they have +742 ps and +1,773 ps. They were wrongly named above as
+misses. The misses of this run were those of the ``clk`` group.

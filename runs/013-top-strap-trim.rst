@@ -62,3 +62,9 @@ Not run: the ECO stage, fill and GDS, the views, the top's sign-off, flat
 timing over both levels, the drop map and the scan simulation of the top.
 The tile views used here are those of run 008, so the top must be rebuilt
 on the tile of run 012 before any of these.
+
+Correction (run 014). The crossing paths named above as setup misses were
+read from the stage report's ``path delay`` group, which lists its worst
+paths whether they fail or not. At the tree of run 014 that group has
++742 ps. The database of this run is gone, so its own worst paths were not
+read again.

@@ -29,7 +29,7 @@ tile's inside or the SRAM's timing matters.
 | Tile setup at SS, routed, sign-off | at least 0 | +2.4 ps | 012, e9aebe7 |
 | Tile hold at FF, sign-off | at least 0 | +0.5 ps | 012, e9aebe7 |
 | Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 188.5 min, 213.2 mean, 232.2 max; skew 43.7 ps | 012, e9aebe7 |
-| Top setup at SS, after the tree | at least 0 | -41.7 ps (scan inputs into the tiles timed in functional mode, `claim_ready`, register crossing paths); -60.3 ps at global route | 011, e9aebe7 |
+| Top setup at SS, after the tree | at least 0 | -41.7 ps (scan inputs into the tiles timed in functional mode, `claim_ready`); -60.3 ps at global route | 011, e9aebe7 |
 | Top hold at FF, after the tree | at least 0 | +3.2 ps | 011, e9aebe7 |
 | Clock insertion over both levels | at most 600 ps | about 530 ps, estimate from the two levels' reports (tile pins at 269 ps after the top's tree plus the tile's 190 to 260 ps of run 008; spine flops up to 509 ps) | 011 and 008; flat timing not run |
 | Skew over both levels | at most 100 ps | about 70 ps, same estimate | 011 and 008; flat timing not run |
@@ -96,7 +96,7 @@ arrival.
 | `make tile-views`, `make top-views` | LEF and one Liberty file per corner, each written in its own session from the finished level |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | every level from its sources to GDS, `signoff run` of each level, then the own scripts |
-| `make reset-sim`, `make scan-sim` | four-state reset simulation in Icarus; scan shift through all 81 chains |
+| `make reset-sim`, `make scan-sim` | four-state reset simulation in Icarus; scan shift through all 81 chains of the placed levels (`SCAN_STAGE=6_final` for the finished ones, as `make signoff` does) |
 | `make flat-timing`, `make ir-maps`, `make check-final` | flat timing over both levels, drop maps at 1.25 times the virus current, SLVT share, utilization, channels and aspect |
 | `make ci` | what CI runs: coverage of both levels and the top's mutants, the tile through placement with the floorplan check, `signoff run --early` and the scan shift of its chains, and the top's early check on its netlist |
 
