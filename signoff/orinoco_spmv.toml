@@ -1,5 +1,7 @@
 include = ["signoff/orinoco_spmv.limits.toml", "signoff/orinoco_spmv.power.toml"]
 design = "design.json"
+# eight tiles in the layout: the deck and extraction take several times a tile's run
+patience = 4
 
 [files]
 synth = "build/orinoco_spmv/1_synth.v"

@@ -55,8 +55,11 @@ foreach flavour {L SL R} {
 if {[info exists macro_gds]} {
     lappend gds_files {*}$macro_gds
 }
+# KLayout takes a relative LEF path from the DEF's folder, and a block whose LEF it does not find
+# becomes an empty cell at a wrong place, so every path is made absolute.
+set lefs [lmap path [concat $kit_tech_lef $kit_cell_lefs $macro_lefs] {file normalize $path}]
 exec klayout -zz -r $stream -rd lyt=$kit_dir/KLayout/asap7.lyt \
-    -rd lefs=[join [concat $kit_tech_lef $kit_cell_lefs $macro_lefs]] -rd cell_gds=[join $gds_files] \
+    -rd lefs=[join $lefs] -rd cell_gds=[join [lmap path $gds_files {file normalize $path}]] \
     -rd def_file=$build/$stage.def -rd gds_file=$build/$stage.gds >@ stdout 2>@ stderr
 if {![file exists $build/$stage.gds] || [file size $build/$stage.gds] == 0} {
     error "finish: KLayout wrote no $build/$stage.gds"
