@@ -23,10 +23,18 @@ $(BUILD_ROOT)/$(1)/stamps/eco: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
 $(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco
 	$$(call run_stage,$(1),5_eco,$$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
-$(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/5_eco.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco.odb flow/scripts/finish.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl
+# a second round of the same repair, on the first round's route and extraction
+$(BUILD_ROOT)/$(1)/stamps/eco_2: FORCE $(BUILD_ROOT)/$(1)/5_eco.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco.odb flow/scripts/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+$(BUILD_ROOT)/$(1)/5_eco_2.odb: $(BUILD_ROOT)/$(1)/stamps/eco_2
+	$$(call run_stage,$(1),5_eco_2,env ECO_SOURCE=5_eco $$(OPENROAD_RUN) flow/scripts/eco.tcl)
+
+# the finish takes the last repair round that the block asks for
+$(1)_FINISH_SOURCE ?= 5_eco
+$(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb flow/scripts/finish.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl
 $(BUILD_ROOT)/$(1)/6_final.gds: $(BUILD_ROOT)/$(1)/stamps/finish
-	$$(call run_stage,$(1),6_final,$$(OPENROAD_RUN) flow/scripts/finish.tcl)
+	$$(call run_stage,$(1),6_final,env FINISH_SOURCE=$$($(1)_FINISH_SOURCE) $$(OPENROAD_RUN) flow/scripts/finish.tcl)
 $(BUILD_ROOT)/$(1)/6_final.odb $(BUILD_ROOT)/$(1)/6_final.v $(BUILD_ROOT)/$(1)/6_final.spef: $(BUILD_ROOT)/$(1)/6_final.gds
 	test -s $$@
 

@@ -9,6 +9,9 @@ export TILE_VIEWS ?= $(BUILD_ROOT)/orinoco_tile/views
 export TILE_GDS ?= $(BUILD_ROOT)/orinoco_tile/6_final.gds
 orinoco_spmv_MACRO_FILES := $(TILE_VIEWS)/orinoco_tile.lef $(foreach code,SS FF TT,$(TILE_VIEWS)/orinoco_tile_$(code).lib) $(TILE_GDS)
 orinoco_spmv_VIEWS_SOURCE := 6_final
+# The first repair's route leaves some markers and buffers that it judged on estimated wires, so
+# the top takes a second round on that route's extraction.
+orinoco_spmv_FINISH_SOURCE := 5_eco_2
 
 TOP_DIR := $(BUILD_ROOT)/orinoco_spmv
 

@@ -1,17 +1,22 @@
 set ::clock_tree_built 1
 source flow/lib/flow.tcl
-load_stage 5_route
+# a second round starts from the first one's database
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+load_stage $source
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# timing on the route stage's extraction, because extracting here would drop the router's
+# timing on the source stage's extraction, because extracting here would drop the router's
 # patches from the database that this stage saves
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/5_route.spef
+    read_spef -corner $corner $build/$source.spef
 }
+# the port delays follow the clock arrival on these wires
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 report_clocked_stage ${stage}_before
 
 # the report takes the derates off, so the constraints are read again

@@ -1,0 +1,163 @@
+014 both levels rebuilt: tile again, top to GDS and sign-off
+==========================================================
+
+Both levels built with make from an empty build folder, on the flow of
+commit aa03b1c (the tile's scripts as in run 012, the top's grid loop merged
+and no other change of behaviour) and the RTL of a9b450d. The top is built
+on this tile's views, which run 013 could not be.
+
+Tile
+----
+
+The tile repeats run 012 up to the route, where it differs by a few wires.
+Its sign-off (``signoff run --record``) gives SIGNOFF PASS again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 012
+     - Run 014
+   * - Placement: setup (ps), utilization
+     - +10.6, 57.9%
+     - +10.6, 57.9%
+   * - Tree: setup (ps)
+     - +15.5
+     - +15.5
+   * - Route: setup extracted (ps), router markers
+     - -19.5, 0
+     - -19.6, 0
+   * - ECO: hold buffers, resized cells
+     - 476, 12
+     - 475, 12
+   * - Sign-off setup at SS, hold at FF (ps)
+     - +2.4, +0.5
+     - +1.3, +0.3
+   * - Sign-off IR drop, power
+     - 0.406%, 27.4 mW
+     - 0.406%, 27.4 mW
+   * - Clock slew, skew (ps)
+     - 40.7, 33.8
+     - 40.7, 33.8
+
+The route took 2,198 s and 9.3 GB at four threads, the ECO 1,356 s. The scan
+shift of all eight chains passes on the finished netlist (952 and 953
+flops).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS at SS (ps)
+     - TNS (ps)
+     - Hold at FF (ps)
+     - Note
+   * - Placement
+     - +4.8
+     - 0
+     - not run
+     - 51,320 cells
+   * - Tree, after repair
+     - -4.5
+     - -188.5
+     - +1.8
+     - mean insertion 484.9 ps (run 011: -41.7 ps on the tile views of run 008)
+   * - Global route
+     - -37.7
+     - -3,214.5
+     - not run
+     - no overflow; worst ``gather_valid`` into the gather stage's counters
+   * - Route, extracted
+     - -18.5
+     - -35.3
+     - -31.2
+     - 0 markers after 8 iterations, 2,072 s, 14.5 GB
+   * - ECO, extracted
+     - -93.3
+     - -113.9
+     - -0.6
+     - 2,411 hold buffers; 485 router markers; 64,654 cells
+
+The ECO repaired 322 slew misses (192 resized cells, 31 buffers) and the
+hold misses, and left setup at -8.9 ps by its own count. Its incremental
+route stopped in the second iteration::
+
+    [INFO DRT-0199]   Number of violations = 485.
+    [ERROR DRT-1231] Pin core_rdata\[5\]$_SDFFCE_PN0P_/SE does not have access point
+
+The stage then routed every net again on the same guides, which came down
+to the same 485 markers after four iterations and stayed there through
+iteration 64 (23 minutes). The router's own check of the saved database
+(``check_drc``) lists 210 of them, spread over the spine: 120 end-of-line
+keep-outs, 38 corner spacings, 25 metal spacings, 17 end-of-line spacings
+and 10 minimum widths, most on M3.
+
+The setup of -93.3 ps after the ECO is a buffer that the slew repair added
+(``wire32101``, BUFx2 in SLVT) and that drives 44.9 fF of the route from
+``scan_in[64]`` to the first flop of a top chain, with a slew of 631 ps.
+The setup repair ran before the route and judged that net on its estimate.
+The path is timed in the functional mode, since the scan flop's setup check
+on SI is not cut by ``scan_en``. Flat timing finds the same path (-93.7 ps)
+and the scan inputs into the tiles (-80.7 ps, ``scan_in[13]``).
+
+The first GDS of the top held an empty ``orinoco_tile`` cell, and the
+mirrored row 82 um below the die. KLayout read the tile's LEF by a relative
+path from the DEF's folder and did not find it::
+
+    Warning: Macro not found in LEF file: orinoco_tile - creating dummy macro (line=2161418, cell=, file=6_final.def)
+
+The finish stage now passes absolute paths. Only the top's finish was run
+again for it (``make -o build/orinoco_tile/6_final.gds``), because every
+path of the tile was already absolute. The new GDS holds the tile's layout
+in all eight places, the mirrored row at y = 82.08 um.
+
+Flat timing over both levels
+----------------------------
+
+``make flat-timing`` on the finished databases, both netlists and each
+level's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Clock insertion min / mean / max (ps)
+     - 455.9 / 487.8 / 550.4
+     - 327.3 / 355.8 / 399.5
+   * - Skew over all 72,926 flops (ps)
+     - 94.5
+     - 72.2
+   * - Spine flops min / max (ps)
+     - 489.6 / 550.4
+     - 333.8 / 399.5
+   * - Setup inside the tiles (ps)
+     - +5.6
+     -
+   * - Hold inside the tiles (ps)
+     -
+     - +7.9
+   * - Worst setup (ps)
+     - -93.7 (``scan_in[64]``)
+     -
+   * - Worst hold (ps)
+     - -13.4 (``gather_data``)
+     - -21.2 (``gather_data[1380]`` into ``west_data``)
+
+Insertion (at most 600 ps) and skew (at most 100 ps) are met. The script
+fails on the scan inputs' setup and the gather inputs' hold. The port
+delays follow the mean clock arrival, which flat timing takes over every
+flop of both levels (487.8 ps) and the top's own timing over the spine
+flops only (about 508 ps), so the port figures of the two differ by about
+20 ps. The sign-off's figures are those of the top alone.
+
+Not done in this run
+--------------------
+
+A second repair on the routed top (the resized buffer and the 485 markers)
+was not run. A fresh ``detailed_route`` of the saved ECO database was
+started to see whether the markers clear outside the ECO's session.
