@@ -155,9 +155,58 @@ flop of both levels (487.8 ps) and the top's own timing over the spine
 flops only (about 508 ps), so the port figures of the two differ by about
 20 ps. The sign-off's figures are those of the top alone.
 
-Not done in this run
---------------------
+Second ECO round
+----------------
 
-A second repair on the routed top (the resized buffer and the 485 markers)
-was not run. A fresh ``detailed_route`` of the saved ECO database was
-started to see whether the markers clear outside the ECO's session.
+The same ECO script runs a second time on the first round's database and
+extraction (stage ``5_eco_2``, the top's finish takes it). The first round's
+report read the constraints before the parasitics, so its port delays took
+an unextracted clock arrival and its before-report showed -225 ps. The
+script now reads them after the parasitics, and the second round's
+before-report agrees with the first round's result (-93.8 ps).
+
+The slew repair resized the buffer on the ``scan_in[64]`` net with 22 other
+drivers and added 7 buffers, the setup repair swapped 16 cells to SLVT and
+upsized 3, and the hold repair added 128 buffers. Its route, started fresh
+from the first round's wires, cleared every marker::
+
+    [INFO DRT-0199]   Number of violations = 1454.
+    [INFO DRT-0199]   Number of violations = 46.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the first round
+     - After the second round
+   * - Setup at SS, extracted (ps), TNS
+     - -93.3, -113.9
+     - +5.0, 0
+   * - Hold at FF (ps)
+     - -0.6
+     - +3.2
+   * - Router markers
+     - 485
+     - 0
+   * - Cells, spine cell area (um^2)
+     - 64,654, 9,946
+     - 64,789, 9,957
+   * - Clock at the tile pins, spine flops max (ps)
+     - 281.7, 550.4
+     - 281.6, 550.3
+
+The round took 1,678 s and 18.7 GB. To keep the databases already built,
+make was told to take the tile's GDS and the top's first ECO database as
+they were (``make -o``); the script changes that would have rebuilt them
+(absolute LEF paths for KLayout, the ECO's source stage and the order of
+its report) do not change what those stages produce. A build from a clean
+checkout runs them again.
+
+A sign-off run on the first round's GDS was stopped when the second round
+was ready. By then it had given setup -98.0 ps at SS (``scan_in[64]``),
+hold -2.1 ps at FF (``gather_data[1380]``), output hold -8.1 ps on
+``scan_out[20]``, 42,397 cells against the limit of 39,000, unlisted clock
+crossings, and a gate-level simulation of the top that stops at 3 ns on
+the tile's credit assertion when the start-up state is random or all ones.

@@ -201,3 +201,23 @@ cell area in um^2.
      - 0
      - 0 (router markers)
      - 9,754 (spine cells)
+   * - 014-rebuild-both-levels
+     - tile
+     - aa03b1c
+     - GDS, views, sign-off
+     - +0.0013
+     - 0
+     - +0.0003 (FF)
+     - 0
+     - 0
+     - 7,724
+   * - 014-rebuild-both-levels
+     - top
+     - aa03b1c, GDS from eb73ac6
+     - ECO, GDS, views, sign-off
+     - -0.093 (extracted; -0.0045 after the tree, -0.0185 routed)
+     - -0.114
+     - -0.0006 (FF)
+     - 0
+     - 485 (router markers after the ECO)
+     - 9,946 (spine cells)

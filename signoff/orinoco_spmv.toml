@@ -36,3 +36,46 @@ reason = "scan chains are stitched after placement; the RTL ties the scan output
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# register port: four-phase request and acknowledge between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_acknowledge", "shell_request"]
+reason = "request and acknowledge of the register handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shell_write"]
+to = ["u_reg_file.access_write"]
+reason = "held by the shell from its request until the acknowledge, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shell_wdata"]
+to = ["u_reg_file.access_wdata"]
+reason = "held by the shell from its request until the acknowledge, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["shell_address"]
+to = ["u_reg_file.access_address"]
+reason = "held by the shell from its request until the acknowledge, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+to = ["reg_rdata"]
+reason = "held by the core with its acknowledge, captured by the shell once the synchronized acknowledge is seen"
+
+# resets, asynchronous at the pins and synchronized in their own domains
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reset_ctrl.u_reg_sync.first_stage"]
+reason = "register-port reset into its reg_clk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_ctrl.u_core_sync.first_stage"]
+reason = "core reset into its clk synchronizer"
