@@ -71,7 +71,8 @@ runs under ``runs/``.
        rules allow 33% of each layer per rail, not the 40% first planned.
      - Run 006: 1.45% VDD and 1.33% VSS at the top on the 250 mW estimate.
        The tile's own drop at its simulated workload power is in its
-       sign-off record (run 008).
+       sign-off record (run 008). The top's sign-off of run 014, at 297 mW,
+       gives 3.36% VDD and 2.78% VSS, over the share; open.
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate
@@ -120,7 +121,8 @@ runs under ``runs/``.
        600 ps (input maximum raised and output minimum lowered by the
        difference to the mean arrival).
      - Constraints of the top; port paths of the placed top at SS in run
-       004 (FF and the measured arrival after the clock tree not yet run).
+       004; the routed top's sign-off at every corner on the measured
+       arrival in run 014.
    * - DR-14
      - After a core reset in mid-load, the held pointer beat is taken as
        beat 0 of the next block.

@@ -210,3 +210,51 @@ hold -2.1 ps at FF (``gather_data[1380]``), output hold -8.1 ps on
 ``scan_out[20]``, 42,397 cells against the limit of 39,000, unlisted clock
 crossings, and a gate-level simulation of the top that stops at 3 ns on
 the tile's credit assertion when the start-up state is random or all ones.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/orinoco_spmv.toml --record`` on the GDS of the
+second round took about 70 minutes at eight jobs. The register-port and
+reset crossings are listed in the configuration, and ``crossings`` passes.
+Routing, DRC (on 368 of the die's 1,836 windows, the command's sample), LVS
+(the tiles traced to their pins), the grid, power, equivalence, the bench,
+coverage and mutants pass. Every setup item passes in both modes at every
+corner. Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - ir
+     - VDD 3.36% at (315.3, 186.0) um, VSS 2.78% at (374.0, 83.7) um, 297 mW
+     - 1.8% (the top's share)
+   * - size
+     - 42,397 cells
+     - 39,000
+   * - electrical
+     - 59 pins over, worst 0.371 ns
+     - 0.32 ns slew at SS
+   * - slack
+     - output hold -7.9 ps at SS on ``scan_out[20]``
+     - 0
+   * - gatesim
+     - every run stops at 3 ns on the tile's result credit assertion with a random or all-ones start
+     - no failure
+
+Both worst drops sit on the spine's edges beside the tile rows, where the
+spine's rails end; the drop map that shows why has not been read. The
+gate-level failure comes from a simulation-only assertion in the tile that
+is armed by a reset input still at its random start value, because at the
+top that input comes from the reset pipeline's flops.
+
+The own scripts on the finished databases: ``make check-final`` passes
+(SLVT 0.73% over 539,453 cells, tile utilization 61.4%, channels 10.530 um,
+aspect 2.500), and the scan shift of all 81 chains passes on the finished
+netlists of both levels (72,998 flops). Flat timing after the second round
+(figures above are from the first): insertion 455.3 / 487.5 / 550.3 ps and
+skew 95.0 ps at SS, 72.6 ps at FF; setup -47.2 ps on ``scan_in[57]`` into
+tile 7's first chain flop; hold -17.5 ps at FF on ``gather_data[122]``.
+The drop maps at 1.25 times were not made for the top.

@@ -213,11 +213,11 @@ cell area in um^2.
      - 7,724
    * - 014-rebuild-both-levels
      - top
-     - aa03b1c, GDS from eb73ac6
-     - ECO, GDS, views, sign-off
-     - -0.093 (extracted; -0.0045 after the tree, -0.0185 routed)
-     - -0.114
-     - -0.0006 (FF)
+     - 130cf3b (GDS from eb73ac6)
+     - second ECO, GDS, views, sign-off
+     - +0.005 (extracted; -0.0045 after the tree, -0.0185 routed, -0.093 after the first ECO)
      - 0
-     - 485 (router markers after the ECO)
-     - 9,946 (spine cells)
+     - +0.0032 (FF); sign-off output hold -0.0079 (SS)
+     - 0
+     - 0 (router markers; 485 after the first ECO)
+     - 9,957 (spine cells)

@@ -9,12 +9,13 @@ unit for rows split between tiles, a register port and a March C- memory
 test. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
 Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
-![placed top level: eight tiles around the spine with the four SRAM banks](runs/pictures/top_place.png)
+![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final.png)
 
-The design is not signed off. The tile has been taken through clock tree,
-routing, ECO and GDS, and its full `signoff run` of run 012 gives SIGNOFF
-PASS. The top is routed with no marker (run 013) but has not been through its
-ECO, fill and GDS, and has no sign-off run.
+The design is not signed off. The tile passes its full `signoff run`
+(SIGNOFF PASS, run 014, rebuilt from a clean checkout). The top is built
+through two ECO rounds to a routed database with no router marker, a GDS
+with the eight tiles in place, hand-off views and a full `signoff run`,
+which is open (run 014). The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,24 +26,26 @@ tile's inside or the SRAM's timing matters.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, CI at a9b450d |
-| Tile setup at SS, routed, sign-off | at least 0 | +2.4 ps | 012, e9aebe7 |
-| Tile hold at FF, sign-off | at least 0 | +0.5 ps | 012, e9aebe7 |
-| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 188.5 min, 213.2 mean, 232.2 max; skew 43.7 ps | 012, e9aebe7 |
-| Top setup at SS, after the tree | at least 0 | -41.7 ps (scan inputs into the tiles timed in functional mode, `claim_ready`); -60.3 ps at global route | 011, e9aebe7 |
-| Top hold at FF, after the tree | at least 0 | +3.2 ps | 011, e9aebe7 |
-| Clock insertion over both levels | at most 600 ps | about 530 ps, estimate from the two levels' reports (tile pins at 269 ps after the top's tree plus the tile's 190 to 260 ps of run 008; spine flops up to 509 ps) | 011 and 008; flat timing not run |
-| Skew over both levels | at most 100 ps | about 70 ps, same estimate | 011 and 008; flat timing not run |
-| Tile utilization | 58% | 61.4% routed (57.9% placed) | 012, e9aebe7 |
-| Channels between tiles | at most 12 um | 10.530 um | 009, da6e5e8 |
-| Outline | about 2.5:1 | 673.758 x 269.460 um, 2.50:1 | 009, da6e5e8 |
-| Tile static IR at workload current | 0.6% (tile share) | VDD 0.406% at 27.4 mW | 012 sign-off, e9aebe7 |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | tile alone 0.507% VDD, 0.419% VSS; top not run | 012 drop map |
-| Scan chains | at most 1,000 flops | tile 8 x 952/953 shifted on the finished netlist; top 16 x 747 + 78 placed | 012; 004 |
-| SLVT share | at most 32% of cells | tile 0.6%, top 2.0% after the tree | 012, 011 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +2.4 ps, hold +0.5 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 012, e9aebe7 |
-| Top detailed route | no router marker | 0 markers after 5 iterations, with the M6 straps clear of the edge pins; setup -45.2 ps, hold -51.4 ps extracted, before the ECO | 013, 582587c |
-| Top sign-off | SIGNOFF PASS | not run: no finished top | 009 |
+| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, sign-off of 014 |
+| Tile setup at SS, routed, sign-off | at least 0 | +1.3 ps | 014, aa03b1c |
+| Tile hold at FF, sign-off | at least 0 | +0.3 ps | 014, aa03b1c |
+| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 189.1 min, 213.4 mean, 232.8 max | 014, aa03b1c |
+| Top setup at SS, routed, after the second ECO | at least 0 | +5.0 ps (flow's extraction) | 014, 130cf3b |
+| Top hold at FF, after the second ECO | at least 0 | +3.2 ps (flow's extraction) | 014, 130cf3b |
+| Top sign-off timing | at least 0 | setup met in both modes at every corner; output hold -7.9 ps at SS on `scan_out[20]`, every other hold item met | 014, 130cf3b |
+| Clock insertion over both levels, flat | at most 600 ps | 455.3 min, 487.5 mean, 550.3 max at SS | 014 flat timing, 130cf3b |
+| Skew over both levels, flat | at most 100 ps | 95.0 ps at SS, 72.6 ps at FF | 014 flat timing, 130cf3b |
+| Flat setup and hold over both levels | at least 0 | setup inside the top +5.0 ps, inside the tiles +5.6 ps; scan inputs into the tiles' chains in functional mode -47.2 ps; hold at the gather inputs -17.5 ps at FF (flat mean arrival, 20 ps earlier than the top's own) | 014 flat timing, 130cf3b |
+| Tile utilization | 58% | 61.4% routed (57.9% placed) | 014 check-final |
+| Channels between tiles | at most 12 um | 10.530 um | 014 check-final |
+| Outline | about 2.5:1 | 673.758 x 269.460 um, 2.500:1 | 014 check-final |
+| Tile static IR at workload current | 0.6% (tile share) | VDD 0.406% at 27.4 mW | 014 sign-off, aa03b1c |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | top at workload current 3.36% VDD and 2.78% VSS by its sign-off (share 1.8%); the combined drop map at 1.25 times not run | 014 sign-off, 130cf3b |
+| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014 |
+| SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final |
+| Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +1.3 ps, hold +0.3 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 014, aa03b1c |
+| Top sign-off | SIGNOFF PASS | TOP_VERDICT | 014, 130cf3b |
 
 ## What is closed and what is open
 
@@ -50,23 +53,30 @@ Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases, the RTL of both levels (frozen, see below),
 a testbench of twelve runs that passes at both levels, coverage of both
 levels and mutants in CI, and the tile from placement through clock tree,
-routing, ECO, fill and GDS with its hand-off views. The tile of run 012
-passes every check of its `signoff run`. Its worst drop of run 008 (a rail
-midway between two M5 straps under a clock buffer, 0.718% at workload
-current) is cleared by M5 straps at 2.7 um over the whole core, and its
-clock slew and slew misses by smaller clock clusters and a slew repair in
-the ECO (run 012). The four-state reset simulation and the scan shift
-through every chain of the finished tile of run 008 pass; the scan shift
-has not been repeated on the tile of run 012.
+routing, ECO, fill and GDS with its hand-off views. The tile passes every
+check of its `signoff run` (run 014, a rebuild of run 012 from a clean
+checkout). Its worst drop of run 008 is cleared by M5 straps at 2.7 um over
+the whole core (run 012). The scan shift through all 81 chains passes on the
+finished netlists of both levels, and the four-state reset simulation
+passes. Flat timing over both levels meets the insertion (550.3 ps) and
+skew (95.0 ps) limits, and the final check meets the SLVT share,
+utilization, channel and outline targets (run 014). CI (`.ci/run`) passed
+from a clean clone with an empty HOME at e538239 in about 12 minutes.
 
-Open: the top. With a free track beside each edge pin, its clock nets
-named apart from their buffers (run 011) and the spine's M6 straps clear of
-the edge pins, its detailed route finishes with no marker (run 013), at
--45.2 ps setup and -51.4 ps hold before the ECO stage. The top built so far
-uses the tile views of run 008 and must be rebuilt on the tile of run 012. So the top has no finished
-database, no sign-off run and no drop map yet, and flat timing over both
-levels has not been run. The list of misses with their figures is
-`signoff/pending`.
+Open: the top's sign-off. The top is routed with no marker after a second
+ECO round, with +5.0 ps setup and +3.2 ps hold by the flow's own
+extraction, and its GDS and views are built (run 014). Its `signoff run` is open on these misses, each in
+`signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
+workload current against the top's share of 1.8% (297 mW in all), 42,397
+cells of its own against at most 39,000, 59 pins over the slew limit
+(0.371 ns against 0.32 ns), an output hold of -7.9 ps on one scan output,
+and gate-level runs that stop on a tile assertion when the start-up state
+is random. Flat timing over both levels fails on the scan inputs into the
+tiles' chains in functional mode (-47.2 ps) and on the hold of the gather
+inputs (-17.5 ps), whose delays it takes from the mean arrival over both
+levels. The drop maps at 1.25 times the virus current have been made for the
+tile only. DRC ran on the sample of windows that the command draws (368 of
+1,836).
 
 ## RTL freeze
 
