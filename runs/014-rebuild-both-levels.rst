@@ -257,4 +257,12 @@ netlists of both levels (72,998 flops). Flat timing after the second round
 (figures above are from the first): insertion 455.3 / 487.5 / 550.3 ps and
 skew 95.0 ps at SS, 72.6 ps at FF; setup -47.2 ps on ``scan_in[57]`` into
 tile 7's first chain flop; hold -17.5 ps at FF on ``gather_data[122]``.
-The drop maps at 1.25 times were not made for the top.
+``make ir-maps`` on the sign-off's drop (written to
+``runs/top_hot_spots.tsv`` by that target) at 1.25 times the workload
+current: the top reaches 4.205% VDD and 3.476% VSS, and with the tile's
+0.508% and 0.419% the two levels give 4.713% and 3.895%, against 3%. The
+hot spots lie in the spine beside the SRAM banks, the worst at the spine's
+north edge under the east corner of tile 1, where the spine's rails end
+against the tile.
+
+.. image:: pictures/top_ir_vdd.png

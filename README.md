@@ -40,7 +40,7 @@ tile's inside or the SRAM's timing matters.
 | Channels between tiles | at most 12 um | 10.530 um | 014 check-final |
 | Outline | about 2.5:1 | 673.758 x 269.460 um, 2.500:1 | 014 check-final |
 | Tile static IR at workload current | 0.6% (tile share) | VDD 0.406% at 27.4 mW | 014 sign-off, aa03b1c |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | top at workload current 3.36% VDD and 2.78% VSS by its sign-off (share 1.8%); the combined drop map at 1.25 times not run | 014 sign-off, 130cf3b |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | 4.713% VDD and 3.895% VSS over both levels (top 4.205% and 3.476% at the spine beside the SRAM banks, tile 0.508% and 0.419%) | 014 drop maps, 130cf3b |
 | Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014 |
 | SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final |
 | Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off |
@@ -74,8 +74,9 @@ and gate-level runs that stop on a tile assertion when the start-up state
 is random. Flat timing over both levels fails on the scan inputs into the
 tiles' chains in functional mode (-47.2 ps) and on the hold of the gather
 inputs (-17.5 ps), whose delays it takes from the mean arrival over both
-levels. The drop maps at 1.25 times the virus current have been made for the
-tile only. DRC ran on the sample of windows that the command draws (368 of
+levels. The drop maps at 1.25 times the virus current give 4.713% VDD and 3.895% VSS
+over both levels, against 3% (`runs/pictures/top_ir_vdd.png`,
+`runs/top_hot_spots.tsv`). DRC ran on the sample of windows that the command draws (368 of
 1,836).
 
 ## RTL freeze
