@@ -45,7 +45,7 @@ tile's inside or the SRAM's timing matters.
 | SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final |
 | Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +1.3 ps, hold +0.3 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 014, aa03b1c |
-| Top sign-off | SIGNOFF PASS | TOP_VERDICT | 014, 130cf3b |
+| Top sign-off | SIGNOFF PASS | not signed off: the run of 014 is open on the checks above; its last checks (clocks, routing, levels, the SDC checks and the record) had not reported when this was written | 014, 130cf3b |
 
 ## What is closed and what is open
 
