@@ -26,7 +26,7 @@ tile's inside or the SRAM's timing matters.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, sign-off of 014 |
+| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, sign-off of 014 on the RTL of a9b450d |
 | Tile setup at SS, routed, sign-off | at least 0 | +1.3 ps | 014, aa03b1c |
 | Tile hold at FF, sign-off | at least 0 | +0.3 ps | 014, aa03b1c |
 | Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 189.1 min, 213.4 mean, 232.8 max | 014, aa03b1c |
@@ -36,14 +36,14 @@ tile's inside or the SRAM's timing matters.
 | Clock insertion over both levels, flat | at most 600 ps | 455.3 min, 487.5 mean, 550.3 max at SS | 014 flat timing, 130cf3b |
 | Skew over both levels, flat | at most 100 ps | 95.0 ps at SS, 72.6 ps at FF | 014 flat timing, 130cf3b |
 | Flat setup and hold over both levels | at least 0 | setup inside the top +5.0 ps, inside the tiles +5.6 ps; scan inputs into the tiles' chains in functional mode -47.2 ps; hold at the gather inputs -17.5 ps at FF (flat mean arrival, 20 ps earlier than the top's own) | 014 flat timing, 130cf3b |
-| Tile utilization | 58% | 61.4% routed (57.9% placed) | 014 check-final |
-| Channels between tiles | at most 12 um | 10.530 um | 014 check-final |
-| Outline | about 2.5:1 | 673.758 x 269.460 um, 2.500:1 | 014 check-final |
+| Tile utilization | 58% | 61.4% routed (57.9% placed) | 014 check-final, 130cf3b |
+| Channels between tiles | at most 12 um | 10.530 um | 014 check-final, 130cf3b |
+| Outline | about 2.5:1 | 673.758 x 269.460 um, 2.500:1 | 014 check-final, 130cf3b |
 | Tile static IR at workload current | 0.6% (tile share) | VDD 0.406% at 27.4 mW | 014 sign-off, aa03b1c |
 | Static IR at 1.25 x virus current | 3% per rail over both levels | 4.713% VDD and 3.895% VSS over both levels (top 4.205% and 3.476% at the spine beside the SRAM banks, tile 0.508% and 0.419%) | 014 drop maps, 130cf3b |
-| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014 |
-| SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final |
-| Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off |
+| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014, tile aa03b1c and top 130cf3b |
+| SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final, 130cf3b |
+| Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off, 130cf3b |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +1.3 ps, hold +0.3 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 014, aa03b1c |
 | Top sign-off | SIGNOFF PASS | not signed off: the run of 014 is open on the checks above; its last checks (clocks, routing, levels, the SDC checks and the record) had not reported when this was written | 014, 130cf3b |
 
