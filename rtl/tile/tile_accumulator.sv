@@ -172,8 +172,23 @@ module tile_accumulator (
     end
   end
 
+  // checks wait for a reset of eight cycles, because the flops of a netlist run start random
+  // and the reset pipeline can pulse before the real reset arrives
+  bit [3:0] reset_cycles = '0;
+  bit       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(write_back && assign_before && add_bank[STAGES-1] == row_bank && add_slot[STAGES-1] == before_slot))
         else $error("accumulator slot written twice");
       assert (!(read_add && assign_before && row_bank == read_bank && before_slot == read_slot))

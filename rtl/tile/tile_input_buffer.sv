@@ -57,8 +57,23 @@ module tile_input_buffer #(
     head_data <= storage[read_index];
   end
 
+  // checks wait for a reset of eight cycles, because the flops of a netlist run start random
+  // and the reset pipeline can pulse before the real reset arrives
+  bit [3:0] reset_cycles = '0;
+  bit       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && count == (INDEX_BITS + 1)'(DEPTH))) else $error("input buffer overflow");
       assert (!(pop && count == '0)) else $error("input buffer underflow");
     end

@@ -225,8 +225,23 @@ module tile_merge_control #(
     close_empty <= segments == 3'd0 && before_mask == '0;
   end
 
+  // checks wait for a reset of eight cycles, because the flops of a netlist run start random
+  // and the reset pipeline can pulse before the real reset arrives
+  bit [3:0] reset_cycles = '0;
+  bit       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(entry_valid && queue_fill == COUNT_BITS'(QUEUE_DEPTH))) else $error("row-end queue overflow");
       assert (!(result_release && result_places == PLACE_BITS'(RESULT_PLACES))) else $error("result place overflow");
     end

@@ -30,6 +30,21 @@ module result_stage
 
   assign taken = result_valid & result_ready;
 
+  // checks wait for a reset of eight cycles, because the flops of a netlist run start random
+  // and the reset pipeline can pulse before the real reset arrives
+  bit [3:0] reset_cycles = '0;
+  bit       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar tile = 0; tile < TILES; tile++) begin : g_port
     logic        arrive_valid;
     logic [63:0] arrive_data;
@@ -204,7 +219,7 @@ module result_stage
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) !(taken[tile] && rows_left == 0));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen) !(taken[tile] && rows_left == 0));
   end
 
   // The block is done in the cycle of its last transfer, so ACTIVE falls at
