@@ -501,7 +501,7 @@ Power grid
    * - M5
      - straps
      - 0.12 um
-     - 10.8 um
+     - 5.4 um
      - spine and channels
    * - M5
      - straps
@@ -511,12 +511,12 @@ Power grid
    * - M6
      - straps
      - 0.288 um
-     - 10.8 um
+     - 5.4 um
      - spine and channels
    * - M7
      - straps
      - 0.544 um
-     - 10.8 um
+     - 2.7 um
      - spine and channels
    * - M8
      - straps
@@ -542,7 +542,10 @@ vias whose M7 enclosure ends below the die.
 
 The straps over the banks are wide, because each bank's current runs along
 them to the spine's M6 straps. At 0.12 um they gave the largest drop of the top
-(10.1 mV at the banks, run 006).
+(10.1 mV at the banks, run 006). The spine's M5 to M7 straps stood at 10.8 um
+until run 014, where the single-cut stacks from the rails and the few M6 and M7
+straps above each bank gave most of the drop (run 015). M7 carries almost no
+signal wire in the spine, so it takes the densest straps.
 
 Bumps
 ~~~~~

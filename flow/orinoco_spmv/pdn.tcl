@@ -5,14 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # spine and channels
-# Rails on M1 and M2, and M5 to M7 straps at 10.8 um, which is plenty for the spine's low
-# density and leaves most of M5 and M6 to the spine's signals.
+# Rails on M1 and M2, M5 and M6 straps at 5.4 um and M7 straps at 2.7 um. With all three at
+# 10.8 um the drop beside the banks came from the rail via stacks and from the few M6 and M7
+# paths that carry each bank's current up to the mesh (run 015). M7 holds almost no signal
+# wire in the spine, so it takes the densest straps.
 define_pdn_grid -name spine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 5.4
 
 # mesh over the whole outline
 # Straps of the widest M8 and M9 width (2 um) with the 1 um spacing that long edges need give the
