@@ -13,6 +13,11 @@ set clock_ndr none
 set cts_setup_margin 15
 set cts_hold_margin 6
 
+# The repairs aim at 250 ps of slew, below the 320 ps limit. The placement estimate of the long
+# gather wires to the far tiles was up to a quarter short of their extracted load, which left 59
+# pins over the limit after routing (run 014).
+set_max_transition 250 [current_design]
+
 # Mean insertion from the tile's clk pin to its flops at SS without derates, as the routed tile
 # reports it (217 to 284 ps). It is kept here, because a tile view written before the tile's
 # clock tree has no usable clock tree path arcs.
