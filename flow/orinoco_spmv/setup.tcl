@@ -1,9 +1,6 @@
 # synthesis
 set synth_delay_ps 600
 set synth_abc_load_ff 3.9
-# Choice computation ahead of a tighter mapping lets ABC build each result port's place select
-# once instead of in every data bit. It took the netlist from 42,395 to 38,125 cells.
-set synth_map_script "+strash;dch,-f;map,-D,450"
 
 # macros
 set tile_master orinoco_tile

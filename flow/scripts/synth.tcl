@@ -59,11 +59,7 @@ foreach file [kit_liberty slow LVT] {
 }
 # ABC's default script maps with &nf after area rewriting, which turned the prefix adders into
 # ripple chains of MAJ cells (30 in a row on a 32-bit add). The delay mapper keeps their depth.
-set map_script "+strash;dretime;map,-D,$synth_delay_ps"
-if {[info exists synth_map_script]} {
-    set map_script $synth_map_script
-}
-set script "$map_script;topo;buffer;upsize,-D,$synth_delay_ps;dnsize,-D,$synth_delay_ps"
+set script "+strash;dretime;map,-D,$synth_delay_ps;topo;buffer;upsize,-D,$synth_delay_ps;dnsize,-D,$synth_delay_ps"
 abc -script $script -D $synth_delay_ps -constr $constraints {*}$libraries {*}$dont_use
 
 # ties and port buffers
