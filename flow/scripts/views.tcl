@@ -40,6 +40,8 @@ if {[info exists ::clock_tree_built]} {
 source $kit_dir/setRC.tcl
 
 # parasitics from the routed wires where there are any, else from placement
+# The extraction reaches the timer only through a SPEF file. Extracted and not read, it left the
+# views of run 014 without any wire, which made the tile's outputs about 150 ps early.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,7 +50,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    set spef $build/$::env(VIEWS_SOURCE).spef
+    if {![file exists $spef]} {
+        error "views: no extraction $spef for the routed $::env(VIEWS_SOURCE)"
+    }
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
