@@ -72,7 +72,10 @@ runs under ``runs/``.
      - Run 006: 1.45% VDD and 1.33% VSS at the top on the 250 mW estimate.
        The tile's own drop at its simulated workload power is in its
        sign-off record (run 008). The top's sign-off of run 014, at 297 mW,
-       gives 3.36% VDD and 2.78% VSS, over the share; open.
+       gives 3.36% VDD and 2.78% VSS, over the share. Run 015 finds the
+       mesh a small part of it (1.6 of 17.7 mV in the grid analysis) and
+       the spine's rail stacks and M5 to M7 straps the rest, which are made
+       denser in run 016; open.
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate

@@ -244,8 +244,26 @@ corner. Open:
      - every run stops at 3 ns on the tile's result credit assertion with a random or all-ones start
      - no failure
 
-Both worst drops sit on the spine's edges beside the tile rows, where the
-spine's rails end; the drop map that shows why has not been read. The
+Both worst drops sit on the spine's edges beside the tile rows. Run 015
+reads the cause from the grid (the rail via stacks and the M5 to M7 straps
+at 10.8 um), not from the rails' ends.
+
+The recorded run finished on a second attempt, after the first was ended by
+a stop. It took 6,820 s at eight jobs and ended::
+
+    FAIL  clocks       14 of 16 items passed, 6350 s
+            fail slew/func/TT: 80.58 ps (at most 60), fixup_result_valid[7]$_SDFF_PP0_/CLK; 18 of 12042 pins over
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail orinoco_tile: build/signoff/orinoco_tile/report.json says PASS, but changed since: rtl/tile/tile_accumulator.sv, ...
+    SIGNOFF FAIL orinoco_spmv (not signed off): 22 passed; failed: clocks, levels; open: gatesim, size, ir, slack, electrical
+
+The clock slew miss is at TT only, on 18 leaf pins of the fix-up's
+registers. The level check failed because the tile's RTL changed during the
+run (the assertion guard of commit 32c9403), after the tile's recorded run.
+The tile's Liberty views were written again during the run's last checks
+(commit b4d8d94), which the routing, macro and level checks may have read.
+``runs/signoff.csv`` holds the top's figures of this run (setup +1.4 ps,
+hold -7.9 ps, 296.9 mW). The
 gate-level failure comes from a simulation-only assertion in the tile that
 is armed by a reset input still at its random start value, because at the
 top that input comes from the reset pipeline's flops.

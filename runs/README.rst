@@ -221,3 +221,13 @@ cell area in um^2.
      - 0
      - 0 (router markers; 485 after the first ECO)
      - 9,957 (spine cells)
+   * - 015-top-grid-drop
+     - top
+     - database of 014 (130cf3b)
+     - grid analysis of the routed top, straps regenerated at other pitches
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - drop 17.7 mV (2.81%) as built, 6.9 mV (1.10%) with the chosen straps (estimates)

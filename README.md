@@ -14,8 +14,10 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 The design is not signed off. The tile passes its full `signoff run`
 (SIGNOFF PASS, run 014, rebuilt from a clean checkout). The top is built
 through two ECO rounds to a routed database with no router marker, a GDS
-with the eight tiles in place, hand-off views and a full `signoff run`,
-which is open (run 014). The misses are listed in `signoff/pending`.
+with the eight tiles in place, hand-off views and a full `signoff run`
+(run 014), which ends in SIGNOFF FAIL with 22 checks passed. The misses
+are listed in `signoff/pending`. The top is being rebuilt with a denser
+spine grid (run 016).
 
 ## Targets and results
 
@@ -45,7 +47,7 @@ tile's inside or the SRAM's timing matters.
 | SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final, 130cf3b |
 | Top cell count | at most 39,000 without buffers (limit of 26,000 planned) | 42,397 | 014 sign-off, 130cf3b |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (IR 0.406%, setup +1.3 ps, hold +0.3 ps, clock slew 40.7 ps, skew 33.8 ps by its own count) | 014, aa03b1c |
-| Top sign-off | SIGNOFF PASS | not signed off: the run of 014 is open on the checks above; its last checks (clocks, routing, levels, the SDC checks and the record) had not reported when this was written | 014, 130cf3b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open on size, gatesim, ir, slack and electrical (figures above); failed on clocks (18 of 12,042 clock pins over the 60 ps slew limit at TT, worst 80.6 ps) and levels (the tile's RTL changed after its recorded run) | 014, 130cf3b |
 
 ## What is closed and what is open
 
@@ -65,13 +67,24 @@ from a clean clone with an empty HOME at e538239 in about 12 minutes.
 
 Open: the top's sign-off. The top is routed with no marker after a second
 ECO round, with +5.0 ps setup and +3.2 ps hold by the flow's own
-extraction, and its GDS and views are built (run 014). Its `signoff run` is open on these misses, each in
-`signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
-workload current against the top's share of 1.8% (297 mW in all), 42,397
-cells of its own against at most 39,000, 59 pins over the slew limit
-(0.371 ns against 0.32 ns), an output hold of -7.9 ps on one scan output,
-and gate-level runs that stop on a tile assertion when the start-up state
-is random. Flat timing over both levels fails on the scan inputs into the
+extraction, and its GDS and views are built (run 014). Its `signoff run`
+fails on these misses, each in `signoff/pending` with its figure: static
+drop 3.36% VDD and 2.78% VSS at workload current against the top's share
+of 1.8% (297 mW in all), 42,397 cells of its own against at most 39,000,
+59 pins over the slew limit (0.371 ns against 0.32 ns), 18 clock pins over
+the clock slew limit at TT (80.6 ps against 60 ps), an output hold of
+-7.9 ps on one scan output, and gate-level runs that stop on a tile
+assertion when the start-up state is random. The assertions have since
+been changed (see below), and the tile's recorded run is to be repeated
+for the level check. The Liberty views of both levels in run 014 carried no
+wire parasitics (the extraction was not read into the timer), so the top
+was timed and repaired on a tile whose outputs came about 150 ps early;
+the views now read each level's SPEF. Run 015 traced the top's drop to the
+spine's rail via stacks and its M5 to M7 straps, and the top is being
+rebuilt with the corrected tile views, straps at 5.4, 5.4 and 2.7 um, a
+250 ps slew target for its repairs and a 15 ps hold margin after routing
+(run 016). A map with choices that brought the top to 38,125 cells cost
+26 ps of setup after the tree and was taken back. Flat timing over both levels fails on the scan inputs into the
 tiles' chains in functional mode (-47.2 ps) and on the hold of the gather
 inputs (-17.5 ps), whose delays it takes from the mean arrival over both
 levels. The drop maps at 1.25 times the virus current give 4.713% VDD and 3.895% VSS
@@ -83,7 +96,12 @@ over both levels, against 3% (`runs/pictures/top_ir_vdd.png`,
 
 The RTL is frozen at commit a9b450d. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
-message. The outlines at freeze, which are to join the limits:
+message. Since then the simulation-only assertions wait for eight cycles of
+reset before they are armed (32c9403, for the top's gate-level runs). The
+synthesized netlists of both levels differ from the earlier ones only in
+the mapper's numbering and were shown equivalent; the tile's database of
+run 014 was built from the RTL before that change and stands until the tile
+is rebuilt. The outlines at freeze, which are to join the limits:
 
 | Level | Die | Area | From |
 |---|---|---|---|
