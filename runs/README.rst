@@ -231,3 +231,13 @@ cell area in um^2.
      - not run
      - not run
      - drop 17.7 mV (2.81%) as built, 6.9 mV (1.10%) with the chosen straps (estimates)
+   * - 016-top-spine-grid
+     - top
+     - b4d8d94 (RTL 32c9403)
+     - second ECO, full route in progress
+     - -0.0212 (first ECO; -0.0066 after the tree, -0.0234 routed)
+     - -0.721
+     - -0.0147 (FF, first ECO)
+     - 0
+     - 1,370 after the first ECO
+     - 10,671 (spine cells)

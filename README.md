@@ -12,7 +12,8 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 ![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final.png)
 
 The design is not signed off. The tile passes its full `signoff run`
-(SIGNOFF PASS, run 014, rebuilt from a clean checkout). The top is built
+(SIGNOFF PASS, run 014, rebuilt from a clean checkout, and again on the RTL
+of 32c9403 at 23a5cf6). The top is built
 through two ECO rounds to a routed database with no router marker, a GDS
 with the eight tiles in place, hand-off views and a full `signoff run`
 (run 014), which ends in SIGNOFF FAIL with 22 checks passed. The misses
@@ -83,7 +84,11 @@ the views now read each level's SPEF. Run 015 traced the top's drop to the
 spine's rail via stacks and its M5 to M7 straps, and the top is being
 rebuilt with the corrected tile views, straps at 5.4, 5.4 and 2.7 um, a
 250 ps slew target for its repairs and a 15 ps hold margin after routing
-(run 016). A map with choices that brought the top to 38,125 cells cost
+(run 016). Run 016 is routed with no overflow and no marker before its
+ECO rounds; its first round ended at -21.2 ps setup with 1,370 markers and
+the second was in a full reroute at this writing. The grid analysis of its
+first round gives 0.96% VDD and 0.95% VSS (an estimate, against 2.81% for
+run 014's grid on the same model). A map with choices that brought the top to 38,125 cells cost
 26 ps of setup after the tree and was taken back. Flat timing over both levels fails on the scan inputs into the
 tiles' chains in functional mode (-47.2 ps) and on the hold of the gather
 inputs (-17.5 ps), whose delays it takes from the mean arrival over both
