@@ -64,38 +64,40 @@ finished netlists of both levels, and the four-state reset simulation
 passes. Flat timing over both levels meets the insertion (550.3 ps) and
 skew (95.0 ps) limits, and the final check meets the SLVT share,
 utilization, channel and outline targets (run 014). CI (`.ci/run`) passed
-from a clean clone with an empty HOME at e538239 in about 12 minutes.
+from a clean clone with an empty HOME at f846263 in 12 minutes 51 s; the
+later commits change the views script and documents only.
 
 Open: the top's sign-off. The top is routed with no marker after a second
-ECO round, with +5.0 ps setup and +3.2 ps hold by the flow's own
-extraction, and its GDS and views are built (run 014). Its `signoff run`
-fails on these misses, each in `signoff/pending` with its figure: static
-drop 3.36% VDD and 2.78% VSS at workload current against the top's share
-of 1.8% (297 mW in all), 42,397 cells of its own against at most 39,000,
-59 pins over the slew limit (0.371 ns against 0.32 ns), 18 clock pins over
-the clock slew limit at TT (80.6 ps against 60 ps), an output hold of
--7.9 ps on one scan output, and gate-level runs that stop on a tile
-assertion when the start-up state is random. The assertions have since
-been changed (see below), and the tile's recorded run is to be repeated
-for the level check. The Liberty views of both levels in run 014 carried no
-wire parasitics (the extraction was not read into the timer), so the top
-was timed and repaired on a tile whose outputs came about 150 ps early;
-the views now read each level's SPEF. Run 015 traced the top's drop to the
-spine's rail via stacks and its M5 to M7 straps, and the top is being
-rebuilt with the corrected tile views, straps at 5.4, 5.4 and 2.7 um, a
-250 ps slew target for its repairs and a 15 ps hold margin after routing
-(run 016). Run 016 is routed with no overflow and no marker before its
-ECO rounds; its first round ended at -21.2 ps setup with 1,370 markers and
-the second was in a full reroute at this writing. The grid analysis of its
-first round gives 0.96% VDD and 0.95% VSS (an estimate, against 2.81% for
-run 014's grid on the same model). A map with choices that brought the top to 38,125 cells cost
-26 ps of setup after the tree and was taken back. Flat timing over both levels fails on the scan inputs into the
-tiles' chains in functional mode (-47.2 ps) and on the hold of the gather
-inputs (-17.5 ps), whose delays it takes from the mean arrival over both
-levels. The drop maps at 1.25 times the virus current give 4.713% VDD and 3.895% VSS
-over both levels, against 3% (`runs/pictures/top_ir_vdd.png`,
-`runs/top_hot_spots.tsv`). DRC ran on the sample of windows that the command draws (368 of
-1,836).
+ECO round, with +5.0 ps setup and +3.2 ps hold by the flow's own extraction,
+and its GDS and views are built (run 014). Its `signoff run` fails on these
+misses, each in `signoff/pending` with its figure: static drop 3.36% VDD and
+2.78% VSS at workload current against the top's share of 1.8% (297 mW in
+all), 42,397 cells of its own against at most 39,000, 59 pins over the slew
+limit (0.371 ns against 0.32 ns), 18 clock pins over the clock slew limit at
+TT (80.6 ps against 60 ps), an output hold of -7.9 ps on one scan output,
+and gate-level runs that stop on a tile assertion when the start-up state is
+random. The assertions have since been changed (see below), and the tile's
+recorded run was repeated on the new RTL (SIGNOFF PASS), with which the
+level check passes (an `--only` run). The Liberty views of both levels in
+run 014 carried no wire parasitics (the extraction was not read into the
+timer), so the top was timed and repaired on a tile whose outputs came about
+150 ps early; the views now read each level's SPEF. Run 015 traced the top's
+drop to the spine's rail via stacks and its M5 to M7 straps, and the top is
+being rebuilt with the corrected tile views, straps at 5.4, 5.4 and 2.7 um,
+a 250 ps slew target for its repairs and a 15 ps hold margin after routing
+(run 016). Run 016 is routed with no overflow and no marker before its ECO
+rounds; its first round ended at -21.2 ps setup with 1,370 markers and the
+second was in a full reroute at this writing. The grid analysis of its first
+round gives 0.96% VDD and 0.95% VSS (an estimate, against 2.81% for run
+014's grid on the same model). A map with choices that brought the top to
+38,125 cells cost 26 ps of setup after the tree and was taken back. Flat
+timing over both levels fails on the scan inputs into the tiles' chains in
+functional mode (-47.2 ps) and on the hold of the gather inputs (-17.5 ps),
+whose delays it takes from the mean arrival over both levels. The drop maps
+at 1.25 times the virus current give 4.713% VDD and 3.895% VSS over both
+levels, against 3% (`runs/pictures/top_ir_vdd.png`,
+`runs/top_hot_spots.tsv`). DRC ran on the sample of windows that the command
+draws (368 of 1,836).
 
 ## RTL freeze
 
