@@ -1,5 +1,9 @@
 # repair on the routed top
 set eco_setup_margin 5
-# The flow's sessions take the fast corner's port delays for hold, and one scan output missed
-# by 7.9 ps at the slow corner with a 5 ps margin (run 014).
-set eco_hold_margin 15
+# Hold keeps 5 ps in hand. The 15 ps of run 016 answered a scan output that missed by 7.9 ps at
+# the slow corner in run 014, which the tile's views without wires had made early. With the wires
+# read into the views that output has more than 70 ps of hold slack at the slow corner (run 016).
+set eco_hold_margin 5
+
+# incremental routes before a full one, each after a stop on a pin without access
+set eco_route_attempts 3

@@ -122,29 +122,61 @@ global_route -end_incremental
 
 # The router has a thread count of its own, fixed so that a route repeats exactly.
 set_thread_count $::env(ROUTE_THREADS)
-# The router can stop on a pin without an access point (DRT-1231) on a cell that the repair did
-# not touch. Every signal net is then routed again on the same guides, as in the route stage.
+
+# The router can stop on a pin without an access point (DRT-1231) on a net that it found routed
+# and took up again to clear a marker nearby, although neither the cell nor its neighbours had
+# changed (run 016). The nets of that pin's cell then lose their wires, so that the next route
+# assigns their pins at its start, which cleared the stop in run 017. After eco_route_attempts
+# stops every signal net is routed again on the same guides, as in the route stage.
 set route_log $build/logs/${stage}_route.log
-if {[catch {tee -file $route_log {detailed_route -verbose 1}} message]} {
+if {$unrouted == 0} {
+    puts "eco: no net to route"
+    set route_log ""
+}
+set attempt 1
+while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -verbose 1}} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
-    set freed 0
-    foreach net [signal_nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
+    set file [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $file] -> cell pin]
+    close $file
+    if {!$found} {
+        error "eco: DRT-1231 without a pin in $route_log"
     }
-    puts "eco: the incremental route stopped on a pin without access, all $freed routed nets are routed again"
-    set route_log $build/logs/${stage}_route_full.log
-    tee -file $route_log {detailed_route -verbose 1}
+    if {$attempt < $eco_route_attempts} {
+        set freed 0
+        foreach iterm [[$block findInst $cell] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "eco: the route stopped on $cell/$pin without access, $freed nets of that cell are routed again"
+    } elseif {$attempt == $eco_route_attempts} {
+        set freed 0
+        foreach net [signal_nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "eco: the route stopped on $cell/$pin without access, all $freed routed nets are routed again"
+    } else {
+        error "eco: the full route stopped on $cell/$pin without access"
+    }
+    incr attempt
+    set route_log $build/logs/${stage}_route_$attempt.log
 }
 set_thread_count $::env(THREADS)
 
-# violations left by the router, from its last iteration
+# violations left by the router, from its last iteration, or those of the source if nothing moved
+if {$route_log eq ""} {
+    set route_log $build/reports/${source}_drc.txt
+}
 set file [open $route_log]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $file]]
+set counts [regexp -all -inline -line {(?:Number of violations =|drc_violations) (\d+)} [read $file]]
 close $file
 if {$counts eq {}} {
     error "eco: no violation count in $route_log"
