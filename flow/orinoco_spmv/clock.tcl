@@ -1,8 +1,9 @@
 # tree, in SLVT as in the tile
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_cluster_size 40
-set clock_cluster_diameter 50
+set clock_cluster_size 30
+set clock_cluster_diameter 30
+set clock_buffer_distance_um 40
 
 # The tree is sized for M5 as in the tile, and routed on M4 to M7, the top's upper signal layers.
 set clock_wire_layer M5
@@ -18,14 +19,19 @@ set cts_hold_margin 6
 # pins over the limit after routing (run 014).
 set_max_transition 250 [current_design]
 
-# Mean insertion from the tile's clk pin to its flops at SS without derates, as the routed tile
-# reports it (217 to 284 ps). It is kept here, because a tile view written before the tile's
-# clock tree has no usable clock tree path arcs.
-set tile_insertion_ps 216
+# The spine registers aim at the middle of the tile's flops, not at their mean, because the skew
+# limit counts the earliest and the latest flop of both levels. Flat timing puts the routed tile's
+# flops 189 to 233 ps after its clk pin at SS (run 014).
+set tile_insertion_ps 211
 
-# A repeater every 125 um at most on the trunk and the tree arms. Shorter segments cost more in
-# buffer delay than they save on the wire.
-set clock_segment_um 125.0
+# A repeater every 100 um at most on the trunk and the tree arms. At 125 um, with one branch
+# buffer driving several arms, the arms reached 110 to 150 ps of slew at TT after routing and came
+# up to 30 ps later than the placement estimate on which the trims were set (run 016). At 60 um
+# the tile pins came 45 ps later than at 100 um, too near the insertion limit (run 017 trials).
+set clock_segment_um 100.0
+
+# small tap groups join their sibling
+set clock_tap_min_sinks 16
 
 # registers on one buffer behind a clock gate
 set gate_group_size 32
@@ -100,12 +106,13 @@ proc delay_in_front {inst count} {
 }
 
 # Repeaters from (x0, y0) to (x1, y1), along x first and then y, in equal segments. Returns the
-# net that reaches the far end.
-proc clock_arm {name cell net x0 y0 x1 y1} {
+# net that reaches the far end. An arm that leaves a branch gets its own driver at the start, so
+# that the branch drives pins and not the first segment of every arm.
+proc clock_arm {name cell net x0 y0 x1 y1 {from_branch 1}} {
     set across [expr {abs($x1 - $x0)}]
     set length [expr {$across + abs($y1 - $y0)}]
     set segments [expr {max(1, int(ceil($length / $::clock_segment_um)))}]
-    for {set index 1} {$index < $segments} {incr index} {
+    for {set index [expr {$from_branch ? 0 : 1}]} {$index < $segments} {incr index} {
         set distance [expr {$length * $index / $segments}]
         if {$distance <= $across} {
             set x [expr {$x0 + ($x1 > $x0 ? $distance : -$distance)}]
@@ -245,7 +252,7 @@ proc build_clock_tree {} {
     set trunk_y [expr {$die_top - 1.0}]
     set root_y [expr {($bank_top + $spine_top) / 2}]
     set trunk [clock_buffer clock_trunk $root_cell $clock_x $trunk_y $clock_net]
-    set trunk [clock_arm clock_trunk $root_cell $trunk $clock_x $trunk_y $clock_x $root_y]
+    set trunk [clock_arm clock_trunk $root_cell $trunk $clock_x $trunk_y $clock_x $root_y 0]
     set root [clock_buffer clock_root $root_cell $clock_x $root_y $trunk]
 
     # Tile tree: an arm to each half of the spine along the root's row, one down to the spine's
@@ -315,7 +322,7 @@ proc build_clock_tree {} {
     }
     foreach group [dict keys $groups] {
         set sibling [string map {_east _west _west _east} $group]
-        if {[llength [dict get $groups $group]] < $::clock_cluster_size && [dict exists $groups $sibling]} {
+        if {[llength [dict get $groups $group]] < $::clock_tap_min_sinks && [dict exists $groups $sibling]} {
             dict lappend groups $sibling {*}[dict get $groups $group]
             dict unset groups $group
         }
@@ -362,7 +369,8 @@ proc build_clock_tree {} {
     # space, so they go in as one string and keep their escapes.
     clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
         -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
-        -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr $::clock_ndr
+        -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr $::clock_ndr \
+        -distance_between_buffers $::clock_buffer_distance_um
 
     # The banks join the register tree only now, because the tree builder would put them on a
     # macro tree of their own, clocked well ahead of the flops. Each pair of facing clock pins
@@ -444,4 +452,144 @@ proc build_clock_tree {} {
             error [format "clock: %s arrives at %.1f ps, %.1f ps from the tile flops" $tap $mean [expr {$mean - $target}]]
         }
     }
+
+    # chains follow the leaves of the tree
+    restitch_by_leaf $::scan_chains
+    estimate_parasitics -placement
+}
+
+# the instance that drives a pin's net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A buffer left with no load is taken out, and so is the one in front of it.
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+        remove_unloaded $input
+    }
+}
+
+# Chains are stitched again once the tree stands. Each chain keeps its strip, and its flops are
+# taken leaf by leaf in the order in which the leaves first meet the strip's snake. A link
+# between two flops on one clock buffer shares the whole tree, so only the links between
+# leaves need hold buffers, about one for each leaf in place of two links in three.
+proc restitch_by_leaf {chains} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            dict lappend domains [clock_source [$inst findITerm CLK]] $inst
+        }
+    }
+    set report [open $::build/reports/scan_chains.txt w]
+    set links 0
+    set crossings 0
+    dict for {clock flops} $domains {
+        set numbers [dict get $chains $clock]
+
+        # the net at the head of each chain, behind the scan input's port buffers
+        set heads {}
+        foreach number $numbers {
+            set net [[$block findBTerm scan_in\[$number\]] getNet]
+            for {set depth 0} {$depth < 16} {incr depth} {
+                set next ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                        set next ""
+                        break
+                    }
+                    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                if {$next eq ""} {
+                    break
+                }
+                set net $next
+            }
+            dict set heads $number $net
+        }
+
+        # the buffer that drives each scan output port
+        set tails {}
+        foreach number $numbers {
+            set net [[$block findBTerm scan_out\[$number\]] getNet]
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                error "scan: scan_out\[$number\] has no port buffer"
+            }
+            dict set tails $number [$driver findITerm A]
+        }
+
+        # every SI and the port buffers' inputs come off their nets
+        set old {}
+        foreach inst $flops {
+            set si [$inst findITerm SI]
+            set net [$si getNet]
+            $si disconnect
+            if {$net ne "NULL"} {
+                dict set old [$net getName] $net
+            }
+        }
+        dict for {number input} $tails {
+            set net [$input getNet]
+            $input disconnect
+            if {$net ne "NULL"} {
+                dict set old [$net getName] $net
+            }
+        }
+        dict for {name net} $old {
+            if {$net ni [dict values $heads]} {
+                remove_unloaded $net
+            }
+        }
+
+        set port_y [lindex [port_centre scan_in\[[lindex $numbers 0]\]] 1]
+        set from_top [expr {$port_y > ([$core yMin] + [$core yMax]) / 2}]
+        foreach number $numbers strip [scan_order $flops [llength $numbers] $from_top] {
+            set leaves {}
+            foreach inst $strip {
+                dict lappend leaves [[net_driver [[$inst findITerm CLK] getNet]] getName] $inst
+            }
+            set order [concat {*}[dict values $leaves]]
+            set previous [dict get $heads $number]
+            set previous_leaf ""
+            foreach inst $order {
+                [$inst findITerm SI] connect $previous
+                set previous [output_net $inst QN]
+                set leaf [net_driver [[$inst findITerm CLK] getNet]]
+                if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+                    incr crossings
+                }
+                set previous_leaf $leaf
+                incr links
+            }
+            [dict get $tails $number] connect $previous
+            puts $report "chain $number clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+        }
+    }
+    close $report
+    puts "scan: chains stitched again by clock leaf, $crossings of $links links between leaves"
 }
