@@ -126,7 +126,8 @@ def check_log(log):
 def expected_keys(suffix):
     keys = [f"unannotated_drivers_{suffix}", f"unloaded_drivers_{suffix}", f"partially_unannotated_drivers_{suffix}",
             f"clock_sinks_{suffix}", f"sram_sinks_{suffix}", f"other_clock_sinks_{suffix}",
-            f"no_arrival_sinks_{suffix}"]
+            f"no_arrival_sinks_{suffix}", f"port_reference_mean_{suffix}_ps", f"scan_inputs_cut_{suffix}",
+            f"scan_enables_live_{suffix}"]
     check = "setup" if suffix == "ss" else "hold"
     for name in ["setup_wns", "hold_wns"] + [f"{check}_{kind}" for kind in PATH_CLASSES]:
         keys.append(f"{name}_{suffix}_ps")
@@ -148,7 +149,7 @@ def read_figures(path, suffix):
             raise Failure(f"{path} line {number} is not a key and a value: {line!r}")
         key, value = parts
         values[key] = value
-        if key.endswith(("_start", "_end")):
+        if key.endswith(("_start", "_end", "_pin")):
             continue
         try:
             figures[key] = float(value)
