@@ -216,6 +216,14 @@ flops, of which 3,584 are buffers sized by the credit round trips across
 the spine, and the top holds about 11,700, of which 5,100 are the result
 places of the eight ports.
 
+The plan's estimate of the top's own logic is therefore corrected from
+13,000 to 25,000 cells: about 13,000 cells of control and arithmetic, as
+first estimated, and about 11,700 flops of credit and result storage that
+the round trips across the spine need and that the first estimate left
+out. The size limit of the top is twice that figure, 50,000 cells, so the
+check allows 75,000 with buffers aside. Neither level is padded or cut to
+meet its figure.
+
 Clocking
 --------
 
