@@ -1,0 +1,235 @@
+Integration
+===========
+
+The accelerator places sixteen copies of ``orinoco_spmv``, one for each
+memory channel group. Each copy is a hard macro of 673.758 x 269.460 um
+(2.50:1). Eight copies of the tile ``orinoco_tile`` lie in two rows, and a
+horizontal spine between them holds the top's logic and the four
+``fakeram_256x64`` banks of the row-pointer window. The block routes signals
+on M1 to M7 and its supply on M8 and M9. Its abstract blocks each of these
+layers over the whole outline, so chip-level wires reach the block only at
+its signal pins and its M9 supply straps. The ports and their protocols are
+given in the interface document, and the floorplan and clocking in the
+specification.
+
+Pins
+----
+
+Each signal group sits on the edge where its data enters or leaves the
+spine. Positions are in um from the south-west corner of the block. The
+spine band runs from y = 83.08 to 186.38 um, 1 um inside the spine. The
+north pins lie over the channels between tile columns, because the tiles
+block M5 and M6 elsewhere.
+
+======  ==========================================  ======  =====  ===============================
+Edge    Ports                                       Layers  Pins   Place
+======  ==========================================  ======  =====  ===============================
+West    ``gather_*``, ``ptr_*``, ``claim_*``        M4, M6  1,748  spine band
+East    ``result_*``                                M4, M6  528    spine band, one eighth for each
+                                                                   port, port 0 at the north end
+North   ``clk``                                     M7      1      middle of the edge, fixed
+North   ``rst_n``, ``reg_*`` (``reg_clk`` and       M5, M7  109    central channel,
+        ``reg_rst_n`` included), ``scan_en``,                      x = 332.114 to 341.644
+        scan chains 64 to 80
+North   scan chains of tiles 0, 1, 4 and 5          M5, M7  64     west channel,
+                                                                   x = 161.042 to 170.572
+North   scan chains of tiles 2, 3, 6 and 7          M5, M7  64     east channel,
+                                                                   x = 503.186 to 512.716
+======  ==========================================  ======  =====  ===============================
+
+Each pin keeps one free track beside it. The pins of one result port stay
+together, with ``result_valid`` and ``result_ready`` in the middle of its 64
+data pins. The west pins fill 94% of their slots (run 011). Their order is
+left to the pin placer and is read from the LEF.
+
+Clocks and port timing
+----------------------
+
+``clk`` runs at 1.0 GHz in the functional mode and clocks all ports except
+the register port and scan chain 80. ``reg_clk`` clocks those at 250 MHz,
+asynchronous to ``clk``. Both clocks run at 100 MHz in the shift mode. The
+``clk`` tree runs from the pin down the central channel to an H-tree in the
+spine. Over both levels its insertion at SS is 455.3 ps at the earliest
+flop, 487.5 ps on average and 550.3 ps at the latest, with 95.0 ps of skew
+at SS and 72.6 ps at FF (run 014, flat timing). The limits are 600 ps and
+100 ps.
+
+The gather engine and the result writer are balanced to the insertion
+limit. Their registers must see each ``clk`` edge 600 ps after it reaches
+the block's ``clk`` pin at SS, 432 ps after it at TT and 330 ps after it at
+FF. The TT and FF values take 600 ps at the speed ratio of a chain of the
+kit's BUFx12f (0.72 at TT, 0.55 at FF), as the constraints do.
+
+Port delays are set against the mean clock arrival at the block's
+registers. The constraints (``constraints/orinoco_spmv.sdc``) read the mode
+from ``SIGNOFF_MODE`` (``func`` or ``shift``) and, in a session of one
+corner, the corner from ``SIGNOFF_ROLE``.
+
+=======  ==========================================  ===========================  ==========================
+Mode     Ports                                       Input delay, max and min     Output delay, max and min
+=======  ==========================================  ===========================  ==========================
+func     ``clk`` ports (``scan_en`` and chains       375 ps plus the offset, 0    420 ps, minus the offset
+         0 to 79 included)
+func     ``reg_*`` and chain 80                      2 ns, 0                      2 ns, 0
+shift    all ports, against their clock              3 ns, 0                      3 ns, 0
+=======  ==========================================  ===========================  ==========================
+
+The offset is the neighbours' clock arrival in that corner less the block's
+mean arrival. The input maximum is at least 375 ps and the output minimum
+at most 0. A gather-engine input therefore has 375 ps from the edge at the
+gather engine's registers to the block's pin in each corner, and an output
+holds its value until the edge reaches the result writer. The output
+maximum of 420 ps counts from the block's mean arrival and is not moved by
+the offset. In run 014 the mean arrival at the spine's registers was
+507.6 ps at SS. Before the clock tree is built, the constraints take the
+planned mean arrival of 550 ps at SS, scaled the same way. The resets are
+asynchronous and are bounded to 1 ns into their synchronizers, with no hold
+check.
+
+Operation and resets
+--------------------
+
+In normal operation software writes ROWS, FIRST_ROW and then START on the
+register port. The block raises ``ptr_ready`` and takes the row pointers,
+sends eight claim records, and raises ``gather_ready[t]`` while tile t
+still has claimed beats to receive. Results leave on the eight result
+ports, and STATUS shows DONE once the last row of the block has been
+transferred. The register map and the outcome of requests that meet (START
+during a block, BIST_START while busy, and the rest) are given in the
+interface document, sections Register port and Meeting requests.
+
+Both resets are asynchronous and active low, and each is synchronized by
+two flops in its own domain. At power-up both are held low (``rst_n`` for
+at least two ``clk`` cycles) and may be released in either order. A
+register access may start in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises. If the core is still in reset, the access is held and
+completes after the core reset ends.
+
+A core reset (``rst_n``) alone clears the ``clk``-domain registers of the
+block, including the tiles, the shadow and block registers and STATUS. A
+block in progress is abandoned with its claims, results and loader state.
+The ready and valid outputs stay low until the last stage of the reset
+pipeline has released. After that ``gather_ready`` waits for a claim and
+``ptr_ready`` for a START. The register handshake is not broken by a core
+reset.
+
+The gather engine must abandon a pointer load that a core reset
+interrupts. It lowers ``ptr_valid`` and ``gather_valid`` no later than the
+first cycle after ``rst_n`` rises, drops the claims of the aborted block,
+and starts the next load from beat 0 after the next START. A beat still
+offered from the aborted load would be taken as beat 0 of the next block.
+ROWS and FIRST_ROW must be written again before that START.
+
+A register-port reset (``reg_rst_n``) alone returns the register shell to
+idle with ``reg_ack`` low and keeps the core registers. The shell takes
+the next request only after the core has dropped its acknowledge. A write
+in flight when ``reg_rst_n`` falls may or may not take effect.
+
+Supply and IR drop
+------------------
+
+VDD and VSS bumps alternate in one checkerboard array of 50 um pitch,
+centred on the outline, each landing on an M9 pad 20 um across. The outline
+takes 14 by 5 bumps, 35 for each rail, and the south-west bump, at
+(11.879, 34.730) um, is VDD. The M9 straps are 2 um wide at a 6 um pitch
+for each rail, with VSS on the west edge. The sign-off feeds each rail on
+the centre line of its M9 straps under each pad, at points 4 um apart (585
+a rail). The drop in the bumps and above them is not part of the figures
+below. ``flow/orinoco_spmv/bumps.tcl`` prints these points for a given
+outline.
+
+No run records a rail current as a figure of its own. The current of each
+rail follows from the sign-off's power over the stream phase of the
+power-virus workload at SS, and the power of the run of record will
+replace the present one. In run 014 the block's power is 296.9 mW, the
+tile's sign-off gives 27.4 mW for one tile, and each SRAM counts 6 mW. The
+block's figure is an estimate, because it rests on the tile's view and on
+the SRAM's 6 mW.
+
+Static drop is linear in current. The limit of 3% at 1.25 times the
+power-virus current is therefore 2.4% at the workload current. It is shared
+between the levels at SS.
+
+================  ===============================================  ================  ============
+Level             Drop measured from                               Workload current  1.25 times
+================  ===============================================  ================  ============
+``orinoco_tile``  its M7 supply pins to its cells                  0.6%              0.75%
+``orinoco_spmv``  the bumps to the tile pins and the spine cells   1.8%              2.25%
+Both levels       the bumps to any cell                            2.4%              3%
+================  ===============================================  ================  ============
+
+The drops add. A cell in a tile sees the top's drop at that tile's M7 pins
+plus the tile's drop from those pins. The combined figure adds the worst
+drop of each level, which may lie at different places, so it bounds the
+drop at any one cell from above. The measured drops, their places and the
+changes made for them are kept in the runs record IR hot spots.
+
+Scan and memory test
+--------------------
+
+The block has 81 scan chains. In the shift mode ``scan_en`` is 1 and both
+clocks run at 100 MHz. All flops except the synchronizer stages are scan
+flops with only an inverting output (SDFH), so the chains invert. The clock
+gates take ``scan_en`` on their test enable.
+
+=========  ===================================  ===========  ================
+Chains     Contents                             Clock        Flops (run 014)
+=========  ===================================  ===========  ================
+0 to 63    chain c of tile t is chain 8t + c    ``clk``      952 or 953
+64 to 79   the top's ``clk`` flops              ``clk``      747 or 748
+80         the register shell                   ``reg_clk``  78
+=========  ===================================  ===========  ================
+
+No chain mixes clocks, and no lockup latch is needed. The shift of all 81
+chains passes on the finished netlists of both levels (run 014).
+
+The memory test runs March C- on all four banks at once, at speed. It is
+started by a write of BIST_START, which is refused while the loader is
+armed, a block is active or a test is running. STATUS shows BIST_BUSY
+while the test runs and BIST_DONE when it has finished, and its BIST_FAIL
+field holds one bit for each bank. ``ptr_ready`` is low during the test.
+The window contents are undefined afterwards, and the next block loads its
+pointers as usual. The fields are given in the interface document, section
+Register port.
+
+Views
+-----
+
+``make handoff`` builds both levels and gathers, for each, under
+``build/handoff/<level>/`` the GDS, the abstract LEF, Liberty timing
+models at SS, TT and FF, the gate-level netlist, its SPEF and the
+constraints file. The top's GDS holds the tile's layout in all eight
+places.
+
+Each Liberty file is written in a session that loads only its corner,
+because with several corners loaded the models all took the slow
+clock-to-output. The session reads the routed level's SPEF and the
+functional mode of the constraints without their driving cell, which the
+model would otherwise count into each arc. The LEF comes from the SS
+session. The constraints take the mean clock arrival from procedures of
+the installed sign-off command (README, section Using the repository).
+Shift-mode timing is done on the netlist, its SPEF and the constraints with
+``SIGNOFF_MODE`` set to ``shift``.
+
+These figures are estimates:
+
+* timing through the SRAM, whose macro has a typical view only (227 ps
+  read), taken at all corners with a 10% derate
+* the SRAM's power of 6 mW at full read rate
+* the top's timing, power and drop, which rest on the tile's abstract and
+  Liberty view (flat timing over both netlists is the check without that
+  abstraction)
+* the grid analyses of runs 006, 015 and 016
+
+The tile's outputs came about 150 ps early in the top's timing of run 014,
+because the views of that run carried no wire parasitics. The present
+views read each level's SPEF.
+
+Known misses
+------------
+
+The block is not signed off. The tile passes its sign-off, and the top's
+open checks stand in the sign-off's pending list (``signoff/pending``),
+each with its figure and the run that gave it. The README, section What is
+closed and what is open, says which are being worked. Where a figure in
+these notes names run 014, the run of record will replace it.
