@@ -1,4 +1,5 @@
-# hand-off views of each finished level, gathered under build/handoff/<level>
+# hand-off views of each finished level, gathered under build/handoff/<level>, with the
+# constraints written out for each mode at the slow and fast corners
 HANDOFF_DIR := $(BUILD_ROOT)/handoff
 
 define handoff_rules
@@ -10,6 +11,12 @@ $(2)-handoff: $(2)-views $(BUILD_ROOT)/$(1)/6_final.gds
 	cp $(BUILD_ROOT)/$(1)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
 	cp $(BUILD_ROOT)/$(1)/views/$(1).lef $(foreach code,SS FF TT,$(BUILD_ROOT)/$(1)/views/$(1)_$(code).lib) $(HANDOFF_DIR)/$(1)/
 	cp $($(1)_SDC) $(HANDOFF_DIR)/$(1)/
+	for mode in func shift; do for role in slow fast; do \
+	  env BLOCK=$(1) STAGE=handoff_sdc BUILD_DIR=$(BUILD_ROOT)/$(1) SDC_FILE=$($(1)_SDC) SIGNOFF_MODE=$$$$mode \
+	    SIGNOFF_ROLE=$$$$role HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$$$$role.sdc \
+	    $$(OPENROAD_RUN) flow/scripts/handoff_sdc.tcl > $(BUILD_ROOT)/$(1)/logs/handoff_sdc_$$$${mode}_$$$$role.log 2>&1 \
+	    || { tail -n 40 $(BUILD_ROOT)/$(1)/logs/handoff_sdc_$$$${mode}_$$$$role.log; exit 1; }; \
+	  test -s $(HANDOFF_DIR)/$(1)/$(1)_$$$${mode}_$$$$role.sdc; done; done
 	ls -l $(HANDOFF_DIR)/$(1)
 .PHONY: $(2)-handoff
 endef
