@@ -268,6 +268,18 @@ the block's registers, the input maximum is 375 + (600 - m) ps and the
 output minimum is -(600 - m) ps, both against the mean arrival. The output
 maximum stays 420 ps, which is the tighter side.
 
+The mean arrival m is taken over the clock pins of the top's own registers.
+Flops inside the tiles are left out, because the top is timed with each tile
+as its Liberty view, and clock gates and SRAM macros do not count as
+registers. Each register's arrival is the midpoint of its early and late
+propagated arrival of the active ``clk`` edge, with the on-chip variation
+derates applied, and m is their mean at the corner of the analysis. The port
+delays refer to the clock pin of the register whose arrival is nearest m, so
+that they follow the tree when it changes. The same rule holds at SS and at
+FF. Flat timing reads the same constraints with the clock cut at the tile
+pins while they are read, so both analyses use the same registers. For the
+routed top of run 016, m is 497.8 ps at SS and 361.3 ps at FF.
+
 Clock gates are kit ICG cells behind the ``clock_gate`` wrapper, one for
 each lane pipeline and each FIFO, with ``scan_en`` on the test enable. A
 register whose load follows a core-clock input from outside, such as the
@@ -286,15 +298,19 @@ built by the tool from the ``clk`` pin with sinks clustered 40 to a buffer.
 The top's tree is placed by ``flow/orinoco_spmv/clock.tcl``. A trunk runs
 from the ``clk`` pin at the middle of the north edge down the central
 channel to a root buffer above the bank group, with a repeater at most every
-125 um. From the root an H-tree runs along the spine: two arms to the west
+100 um, and every arm that leaves a branch has a driver of its own. From the
+root an H-tree runs along the spine: two arms to the west
 and east halves, a buffer on the spine centre line under each tile column,
 and one BUFx24 for each tile clock pin, 1.5 um inside the spine. The spine
 registers hang on a second H-tree of the same shape behind a shared delay
 chain, with one tap buffer for each quarter of a column and one for each
 group of clock gates. The taps are trimmed in rounds until each arrives
-within 20 ps of the tile pins' mean arrival plus the tile's mean insertion,
-so that the spine flops line up with the tile flops and not with the tile
-pins. Each clock gate drives a BUFx24 beside it and one BUFx24 for every 32
+within 20 ps of the tile pins' mean arrival plus 211 ps, the middle of the
+tile's flops (189 to 233 ps after its pin at SS, run 014), so that the spine
+flops line up with the tile flops and not with the tile pins. Once the tree
+stands, each scan chain of the top is stitched again leaf by leaf within its
+strip, so that only about one link in fifteen joins flops of two clock
+leaves, and those links carry most of the hold buffers. Each clock gate drives a BUFx24 beside it and one BUFx24 for every 32
 registers behind it. The SRAM clock pins are connected after the tool has
 built the leaf clusters, and hang on the register tree through one BUFx24
 between each facing pair of banks. ``reg_clk`` has its own small tree.
