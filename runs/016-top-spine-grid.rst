@@ -83,9 +83,12 @@ stage's counters (-14.2 ps); its worst hold paths are shift-mode chain links
 in the gather stage (-14.7 ps at FF). The second round found 325 setup and
 535 hold endpoints, added 685 hold buffers and 42 slew buffers, and stopped
 on ``u_result_stage.g_port[0].arrive_data[11]$_DFF_P_/SI`` in its second
-iteration with 220 markers left; its full route had not ended when this
-record was written. The access-point stop after the ECO's placement is the
-next thing to mend, because each fallback costs a full detailed route.
+iteration with 220 markers left. Its full route ended at 137 markers after
+33 minutes, with -13.3 ps setup (-189.6 ps TNS) and -12.1 ps hold at FF on
+the flow's extraction, and the finish and views were written from it. The
+database was kept for the trials of run 017 and has no sign-off run. The
+access-point stop after the ECO's placement is the next thing to mend,
+because each fallback costs a full detailed route.
 
 Grid analysis of the first ECO round's database by the method of run 015
 (estimates, toggle rate 0.2, banks 6 mW, tiles 27.43 mW): 6.1 mV (0.96%) on

@@ -234,10 +234,10 @@ cell area in um^2.
    * - 016-top-spine-grid
      - top
      - b4d8d94 (RTL 32c9403)
-     - second ECO, full route in progress
-     - -0.0212 (first ECO; -0.0066 after the tree, -0.0234 routed)
-     - -0.721
-     - -0.0147 (FF, first ECO)
+     - second ECO, GDS, views; no sign-off
+     - -0.0133 (second ECO; -0.0066 after the tree, -0.0234 routed, -0.0212 after the first ECO)
+     - -0.190
+     - -0.0121 (FF)
      - 0
-     - 1,370 after the first ECO
+     - 137 after the second ECO (1,370 after the first)
      - 10,671 (spine cells)
