@@ -125,16 +125,18 @@ set_thread_count $::env(ROUTE_THREADS)
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that it found routed
 # and took up again to clear a marker nearby, although neither the cell nor its neighbours had
-# changed (run 016). The nets of that pin's cell then lose their wires, so that the next route
-# assigns their pins at its start, which cleared the stop in run 017. After eco_route_attempts
-# stops every signal net is routed again on the same guides, as in the route stage.
+# changed (run 016). The signal nets of that pin's cell then lose their wires, so that the next
+# route assigns their pins at the start. That cleared the stop on run 016's database and on the
+# tile of run 017, but not on run 017's top. After eco_route_attempts stops every signal net is
+# routed again on the same guides, as in the route stage. The markers of the last route are
+# kept in the reports.
 set route_log $build/logs/${stage}_route.log
 if {$unrouted == 0} {
     puts "eco: no net to route"
     set route_log ""
 }
 set attempt 1
-while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -verbose 1}} message]} {
+while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1}} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
@@ -148,12 +150,12 @@ while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -verbose
         set freed 0
         foreach iterm [[$block findInst $cell] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr freed
             }
         }
-        puts "eco: the route stopped on $cell/$pin without access, $freed nets of that cell are routed again"
+        puts "eco: the route stopped on $cell/$pin without access, $freed signal nets of that cell are routed again"
     } elseif {$attempt == $eco_route_attempts} {
         set freed 0
         foreach net [signal_nets] {
