@@ -167,11 +167,35 @@ Top, flow of 2de1355 and 50cb70d, on this run's tile views:
      - -21.0
      - 0 markers, no global-route overflow (M6 22.9%, M7 1.3%), mean insertion 535.0 ps
    * - First ECO
-     - see below
-     -
-     -
-     - 299 slew buffers, 25 cells resized, 596 hold buffers (run 016: 5,538)
+     - not reached
+     - not reached
+     - not reached
+     - 299 slew buffers on 246 nets, 25 cells resized (12 by threshold voltage), 596 hold buffers (run 016: 5,538); 1,678 nets to route; stopped at about 5,000 markers
 
 The routed top's worst setup paths run from ``gather_valid[6]`` into tile 6's
 nonzero counter in the gather stage (-28.5 ps), a decrement whose enable
 comes straight from the port.
+
+The top's first ECO round stopped twice on scan-enable pins of cells that
+it had not changed, and freeing each cell's signal nets moved the stop
+elsewhere::
+
+    [ERROR DRT-1231] Pin u_ptr_arbiter.pending_address\[0\]\[31\]$_DFFE_PP_/SE does not have access point
+    [ERROR DRT-1231] Pin u_ptr_arbiter.return_data\[1\]\[58\]$_DFF_P_/SE does not have access point
+
+Its third incremental route went 13,290, 5,464, 5,337 and 5,071 markers
+over its first iterations, against 17,062 and 1,414 in run 016's first
+round. The markers were mostly shorts (1,655 on M2, 639 on M4 and 360 on
+M6) and end-of-line keep-outs on M2. The build was stopped there, so the
+top of this run has no ECO database, GDS or sign-off.
+
+What the stops have in common is that every pin named, here and in run
+016, is an SI or SE pin of an SDFHx1 scan flop, and that freeing the net
+cleared the stop only where the net was small. The markers that remain
+after a cleared stop, 96 on the tile and thousands on the top, point to the
+route of the nets that the round freed rather than to the stop itself. The
+ECO now keeps the last route's markers in its reports, so that the next
+round shows where they lie.
+
+Not run in this run: the sign-off of either level, flat timing, the scan
+shift of the top's new chains, the drop maps and the final check.
