@@ -241,3 +241,23 @@ cell area in um^2.
      - 0
      - 137 after the second ECO (1,370 after the first)
      - 10,671 (spine cells)
+   * - 017-chain-restitch-eco-route
+     - tile
+     - 2de1355 (RTL 32c9403)
+     - ECO, views; no sign-off
+     - -0.0082 (ECO; +0.0164 after the tree, -0.0055 routed)
+     - -0.036
+     - +0.008 (FF, ECO)
+     - 0
+     - 96 after the ECO (0 routed)
+     - 7,755
+   * - 017-chain-restitch-eco-route
+     - top
+     - 50cb70d and 2de1355 (RTL 32c9403)
+     - route; first ECO stopped
+     - -0.0285 (routed; -0.0027 after the tree)
+     - -0.875
+     - -0.021 (FF, routed)
+     - 0
+     - 0 routed; about 5,000 in the first ECO's route when stopped
+     - 9,668 (spine cells, after the tree)
