@@ -199,3 +199,6 @@ round shows where they lie.
 
 Not run in this run: the sign-off of either level, flat timing, the scan
 shift of the top's new chains, the drop maps and the final check.
+
+The routed top of this run, before its ECO, is in
+``runs/pictures/top_route_017.png``.
