@@ -173,8 +173,16 @@ Top, flow of 2de1355 and 50cb70d, on this run's tile views:
      - 299 slew buffers on 246 nets, 25 cells resized (12 by threshold voltage), 596 hold buffers (run 016: 5,538); 1,678 nets to route; stopped at about 5,000 markers
 
 The routed top's worst setup paths run from ``gather_valid[6]`` into tile 6's
-nonzero counter in the gather stage (-28.5 ps), a decrement whose enable
-comes straight from the port.
+nonzero counter in the gather stage (-28.5 ps). The input delay is 439.5 ps
+(375 ps plus 64.5 ps for a mean arrival of 535 ps), the port's wire reaches
+its first buffer with 238 ps of slew (78.7 ps of wire), seven cells of
+select logic with a fanout of 31 follow, and the counter's clock comes
+477.1 ps after the edge, early against the mean::
+
+    439.5 1013.1 v input external delay
+    238.2   78.7 1123.8 v place20292/A (BUFx6f_ASAP7_75t_SL)
+                1452.4   data arrival time
+    477.1 1477.1   clock network delay (propagated)
 
 The top's first ECO round stopped twice on scan-enable pins of cells that
 it had not changed, and freeing each cell's signal nets moved the stop
