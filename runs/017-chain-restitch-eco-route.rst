@@ -197,6 +197,16 @@ round. The markers were mostly shorts (1,655 on M2, 639 on M4 and 360 on
 M6) and end-of-line keep-outs on M2. The build was stopped there, so the
 top of this run has no ECO database, GDS or sign-off.
 
+A second trial of the same round routed every signal net again at the
+first stop (``eco_route_attempts`` 1). That full route went 26,478 markers
+after its first iteration and then 4,759 in three iterations running, and
+was stopped, where the route stage had ended at 0 on the same guides before
+the round. The round's own changes (299 slew buffers, 596 hold buffers and
+25 resized cells, legalized with one site of padding) therefore leave the
+top unroutable at some places whatever is routed again. Whether those places
+lie under the spine's strap via stacks, which are denser since run 016, was
+not checked.
+
 What the stops have in common is that every pin named, here and in run
 016, is an SI or SE pin of an SDFHx1 scan flop, and that freeing the net
 cleared the stop only where the net was small. The markers that remain
