@@ -143,8 +143,10 @@ a cell whose scan enable and clock nets the round had not changed. Freeing
 that pin's net alone gave the same stop at the same pin. Freeing the cell's
 signal nets, with or without its clock net, cleared the stop, but the route
 then stayed at 96 markers (45 shorts on M2) through its last iterations.
-The tile's database of this run therefore has 96 markers and -8.2 ps
-setup, and its sign-off was not run.
+A trial that routed every signal net again at the first stop came to the
+same 96 markers, so they come from the round's placement changes and not
+from the way the route was restarted. The tile's database of this run
+therefore has 96 markers and -8.2 ps setup, and its sign-off was not run.
 
 Top, flow of 2de1355 and 50cb70d, on this run's tile views:
 

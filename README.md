@@ -97,7 +97,8 @@ pin without an access point (DRT-1231), on cells that the round did not
 change. In a trial on run 016 the route ended clean once the named pin's
 net was freed, and the ECO now frees the nets of the named cell and routes
 again before it falls back to a full route. On run 017 that did not clear
-the stops: the tile's route ended at 96 markers, and the top's first round
+the stops: the tile's route ended at 96 markers (also when every net was
+routed again), and the top's first round
 stayed at about 5,000 markers, and at 4,759 when every net was routed
 again, where the route before the round had ended at 0. This is the next thing to
 mend, ahead of the sign-off of either level.
