@@ -166,25 +166,36 @@ proc drive_scan_output {port_name inst} {
     $port connect [output_net $inst QN]
 }
 
-# chains: dict of clock port -> list of chain numbers (scan_in[n], scan_out[n])
-proc stitch_scan_chains {chains} {
-    set block [ord::get_db_block]
+# scan flops by the clock port that reaches them, for the clocks named in chains
+proc scan_domains {chains} {
     set domains {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[string match SDF* [[$inst getMaster] getName]]} {
             dict lappend domains [clock_source [$inst findITerm CLK]] $inst
         }
     }
-    set core [$block getCoreArea]
-    set report [open $::build/reports/scan_chains.txt w]
     dict for {clock flops} $domains {
         if {![dict exists $chains $clock]} {
             error "scan: [llength $flops] flops on clock '$clock', which has no chains"
         }
+    }
+    return $domains
+}
+
+# the flops of one clock in their strips, one strip for each chain number
+proc chain_strips {flops numbers} {
+    set core [[ord::get_db_block] getCoreArea]
+    set port_y [lindex [port_centre scan_in\[[lindex $numbers 0]\]] 1]
+    set from_top [expr {$port_y > ([$core yMin] + [$core yMax]) / 2}]
+    return [scan_order $flops [llength $numbers] $from_top]
+}
+
+# chains: dict of clock port -> list of chain numbers (scan_in[n], scan_out[n])
+proc stitch_scan_chains {chains} {
+    set report [open $::build/reports/scan_chains.txt w]
+    dict for {clock flops} [scan_domains $chains] {
         set numbers [dict get $chains $clock]
-        set port_y [lindex [port_centre scan_in\[[lindex $numbers 0]\]] 1]
-        set from_top [expr {$port_y > ([$core yMin] + [$core yMax]) / 2}]
-        foreach number $numbers order [scan_order $flops [llength $numbers] $from_top] {
+        foreach number $numbers order [chain_strips $flops $numbers] {
             if {[llength $order] > $::scan_chain_limit} {
                 error "scan: chain $number has [llength $order] flops, over $::scan_chain_limit"
             }

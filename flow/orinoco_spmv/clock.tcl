@@ -496,13 +496,7 @@ proc remove_unloaded {net} {
 # leaves need hold buffers, about one for each leaf in place of two links in three.
 proc restitch_by_leaf {chains} {
     set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set domains {}
-    foreach inst [$block getInsts] {
-        if {[string match SDF* [[$inst getMaster] getName]]} {
-            dict lappend domains [clock_source [$inst findITerm CLK]] $inst
-        }
-    }
+    set domains [scan_domains $chains]
     set report [open $::build/reports/scan_chains.txt w]
     set links 0
     set crossings 0
@@ -566,26 +560,21 @@ proc restitch_by_leaf {chains} {
             }
         }
 
-        set port_y [lindex [port_centre scan_in\[[lindex $numbers 0]\]] 1]
-        set from_top [expr {$port_y > ([$core yMin] + [$core yMax]) / 2}]
-        foreach number $numbers strip [scan_order $flops [llength $numbers] $from_top] {
+        foreach number $numbers strip [chain_strips $flops $numbers] {
             set leaves {}
             foreach inst $strip {
                 dict lappend leaves [[net_driver [[$inst findITerm CLK] getNet]] getName] $inst
             }
             set order [concat {*}[dict values $leaves]]
             set previous [dict get $heads $number]
-            set previous_leaf ""
             foreach inst $order {
                 [$inst findITerm SI] connect $previous
                 set previous [output_net $inst QN]
-                set leaf [net_driver [[$inst findITerm CLK] getNet]]
-                if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
-                    incr crossings
-                }
-                set previous_leaf $leaf
-                incr links
             }
+
+            # each leaf's flops follow one another, so a strip crosses between leaves once a leaf
+            incr links [llength $order]
+            incr crossings [expr {[dict size $leaves] - 1}]
             [dict get $tails $number] connect $previous
             puts $report "chain $number clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
         }

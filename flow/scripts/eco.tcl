@@ -90,9 +90,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# wires off the given nets, with the count of those that had any
+proc free_wires {nets} {
+    set freed 0
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    return $freed
+}
+
 # The resizer takes the wires off every net whose pins it changes. A net also loses them here
 # if a cell on it has moved or changed, because the router leaves old wires standing.
-set rerouted 0
+set moved {}
 foreach net [signal_nets] {
     set name [$net getName]
     set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
@@ -106,11 +118,11 @@ foreach net [signal_nets] {
             }
         }
     }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+    if {$changed} {
+        lappend moved $net
     }
 }
+set rerouted [free_wires $moved]
 set unrouted 0
 foreach net [signal_nets] {
     if {[$net getWire] eq "NULL"} {
@@ -126,10 +138,10 @@ set_thread_count $::env(ROUTE_THREADS)
 # The router can stop on a pin without an access point (DRT-1231) on a net that it found routed
 # and took up again to clear a marker nearby, although neither the cell nor its neighbours had
 # changed (run 016). The signal nets of that pin's cell then lose their wires, so that the next
-# route assigns their pins at the start. That cleared the stop on run 016's database and on the
-# tile of run 017, but not on run 017's top. After eco_route_attempts stops every signal net is
-# routed again on the same guides, as in the route stage. The markers of the last route are
-# kept in the reports.
+# route assigns their pins at the start. Freeing the named net cleared the stop on run 016's
+# database, and freeing the cell's signal nets cleared it on the tile of run 017, but not on run
+# 017's top. After eco_route_attempts stops every signal net is routed again on the same
+# guides, as in the route stage. The markers of the last route are kept in the reports.
 set route_log $build/logs/${stage}_route.log
 if {$unrouted == 0} {
     puts "eco: no net to route"
@@ -147,23 +159,17 @@ while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -output_
         error "eco: DRT-1231 without a pin in $route_log"
     }
     if {$attempt < $eco_route_attempts} {
-        set freed 0
+        set nets {}
         foreach iterm [[$block findInst $cell] getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                lappend nets $net
             }
         }
+        set freed [free_wires $nets]
         puts "eco: the route stopped on $cell/$pin without access, $freed signal nets of that cell are routed again"
     } elseif {$attempt == $eco_route_attempts} {
-        set freed 0
-        foreach net [signal_nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-        }
+        set freed [free_wires [signal_nets]]
         puts "eco: the route stopped on $cell/$pin without access, all $freed routed nets are routed again"
     } else {
         error "eco: the full route stopped on $cell/$pin without access"
