@@ -67,7 +67,7 @@ passes (run 014; the top's chains of run 017 are stitched anew and have not
 been shifted yet). Flat timing over both levels meets the insertion
 (550.3 ps) and skew (95.0 ps) limits, and the final check meets the SLVT
 share, utilization, channel and outline targets (run 014). CI (`.ci/run`)
-passed from a clean clone with an empty HOME at 5ba918f in 12 minutes 57 s.
+passed from a clean clone with an empty HOME at 298bce5 in 14 minutes 15 s.
 
 Open: the sign-off of both levels on the current RTL, and the top's ECO
 rounds. The top's last full `signoff run` (run 014) fails on these misses,
