@@ -26,10 +26,15 @@ $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$(eval $(call
 handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(block)_NAME)-handoff))
 
 # every level from its sources to GDS, each level's full sign-off, then the project's own scripts
-signoff: handoff
+# (with -j 2 the tile's sign-off runs while the top is built)
+tile-signoff: tile-handoff
 	signoff run signoff/orinoco_tile.toml -j $(THREADS)
+
+top-signoff: top-handoff
 	signoff run signoff/orinoco_spmv.toml -j $(THREADS)
+
+signoff: tile-signoff top-signoff
 	$(MAKE) scan-sim SCAN_STAGE=6_final
 	$(MAKE) reset-sim flat-timing ir-maps check-final
 
-.PHONY: handoff signoff
+.PHONY: handoff tile-signoff top-signoff signoff

@@ -17,7 +17,7 @@ $(BUILD_ROOT)/$(1)/stamps/route: FORCE $(BUILD_ROOT)/$(1)/4_cts.odb
 $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/stamps/route
 	$$(call run_stage,$(1),5_route,$$(OPENROAD_RUN) flow/scripts/route.tcl)
 
-# timing repair on the routed database, rerouting only the nets that it touched
+# timing repair on the routed database, then a new route of the repaired placement
 $(BUILD_ROOT)/$(1)/stamps/eco: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
 	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb flow/scripts/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
 $(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco

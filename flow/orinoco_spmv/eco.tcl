@@ -4,6 +4,3 @@ set eco_setup_margin 5
 # the slow corner in run 014, which the tile's views without wires had made early. With the wires
 # read into the views that output has more than 70 ps of hold slack at the slow corner (run 016).
 set eco_hold_margin 5
-
-# incremental routes before a full one, each after a stop on a pin without access
-set eco_route_attempts 3

@@ -2,6 +2,3 @@
 # 6 ps worse in the flat design than in the tile alone.
 set eco_setup_margin 5
 set eco_hold_margin 8
-
-# incremental routes before a full one, each after a stop on a pin without access
-set eco_route_attempts 3

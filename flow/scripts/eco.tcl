@@ -90,107 +90,66 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# wires off the given nets, with the count of those that had any
-proc free_wires {nets} {
-    set freed 0
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    return $freed
-}
-
-# The resizer takes the wires off every net whose pins it changes. A net also loses them here
-# if a cell on it has moved or changed, because the router leaves old wires standing.
-set moved {}
-foreach net [signal_nets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-            if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        lappend moved $net
-    }
-}
-set rerouted [free_wires $moved]
-set unrouted 0
-foreach net [signal_nets] {
-    if {[$net getWire] eq "NULL"} {
-        incr unrouted
-    }
-}
-puts "eco: $rerouted nets lose their wires here, $unrouted signal nets to route"
 global_route -end_incremental
 
-# The router has a thread count of its own, fixed so that a route repeats exactly.
-set_thread_count $::env(ROUTE_THREADS)
+# new cells take their supply pins here, as in the floorplan
+global_connect
 
-# The router can stop on a pin without an access point (DRT-1231) on a net that it found routed
-# and took up again to clear a marker nearby, although neither the cell nor its neighbours had
-# changed (run 016). The signal nets of that pin's cell then lose their wires, so that the next
-# route assigns their pins at the start. Freeing the named net cleared the stop on run 016's
-# database, and freeing the cell's signal nets cleared it on the tile of run 017, but not on run
-# 017's top. After eco_route_attempts stops every signal net is routed again on the same
-# guides, as in the route stage. The markers of the last route are kept in the reports.
-set route_log $build/logs/${stage}_route.log
-if {$unrouted == 0} {
-    puts "eco: no net to route"
-    set route_log ""
+# Every signal net is routed again, on a new global route, when the repair has changed any cell
+# or pin. Incremental routes of the repaired nets stopped on pins without an access point
+# (DRT-1231, each time an SE or SI pin of an unchanged SDFHx1, whose pins have M2 shapes) in
+# every ECO round of runs 014 to 017, also in a new session, and the routes that followed stuck
+# at 96 markers in the tile and at thousands in the top. This is the route stage's route, from no
+# wires, on the repaired placement.
+set changed 0
+foreach net [signal_nets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        set changed 1
+        break
+    }
 }
-set attempt 1
-while {$route_log ne "" && [catch {tee -file $route_log {detailed_route -output_drc $build/reports/${stage}_drc.rpt -verbose 1}} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
+foreach inst [$block getInsts] {
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
+        set changed 1
+        break
     }
-    set file [open $route_log]
-    set found [regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} [read $file] -> cell pin]
-    close $file
-    if {!$found} {
-        error "eco: DRT-1231 without a pin in $route_log"
-    }
-    if {$attempt < $eco_route_attempts} {
-        set nets {}
-        foreach iterm [[$block findInst $cell] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                lappend nets $net
-            }
+}
+
+set drc_file $build/reports/${stage}_drc.rpt
+file delete $drc_file
+if {$changed} {
+    foreach net [signal_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
-        set freed [free_wires $nets]
-        puts "eco: the route stopped on $cell/$pin without access, $freed signal nets of that cell are routed again"
-    } elseif {$attempt == $eco_route_attempts} {
-        set freed [free_wires [signal_nets]]
-        puts "eco: the route stopped on $cell/$pin without access, all $freed routed nets are routed again"
-    } else {
-        error "eco: the full route stopped on $cell/$pin without access"
     }
-    incr attempt
-    set route_log $build/logs/${stage}_route_$attempt.log
-}
-set_thread_count $::env(THREADS)
+    pin_access
+    tee -file $build/reports/${stage}_overflow.txt {
+        global_route -congestion_iterations 50 -verbose
+    }
 
-# violations left by the router, from its last iteration, or those of the source if nothing moved
-if {$route_log eq ""} {
-    set route_log $build/reports/${source}_drc.txt
+    # The router has a thread count of its own, fixed so that a route repeats exactly.
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+    set_thread_count $::env(THREADS)
+    if {![file exists $drc_file]} {
+        error "eco: the router wrote no $drc_file"
+    }
+    set file [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+} else {
+    # nothing moved, so the source's wires and markers stand
+    puts "eco: the repair changed nothing, the source's route is kept"
+    set file [open $build/reports/${source}_drc.txt]
+    if {![regexp {drc_violations (\d+)} [read $file] -> violations]} {
+        error "eco: no violation count in $build/reports/${source}_drc.txt"
+    }
+    close $file
 }
-set file [open $route_log]
-set counts [regexp -all -inline -line {(?:Number of violations =|drc_violations) (\d+)} [read $file]]
-close $file
-if {$counts eq {}} {
-    error "eco: no violation count in $route_log"
-}
-set violations [lindex $counts end]
-write_report ${stage}_drc [list "routed_nets $unrouted" "drc_violations $violations"]
+write_report ${stage}_drc [list "rerouted $changed" "drc_violations $violations"]
 save_stage $stage
 
 # figures on the extracted wires after the repair
