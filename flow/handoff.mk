@@ -28,10 +28,10 @@ handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(
 # every level from its sources to GDS, each level's full sign-off, then the project's own scripts
 # (with -j 2 the tile's sign-off runs while the top is built)
 tile-signoff: tile-handoff
-	signoff run signoff/orinoco_tile.toml -j $(THREADS)
+	signoff run signoff/orinoco_tile.toml --record -j $(THREADS)
 
 top-signoff: top-handoff
-	signoff run signoff/orinoco_spmv.toml -j $(THREADS)
+	signoff run signoff/orinoco_spmv.toml --record -j $(THREADS)
 
 signoff: tile-signoff top-signoff
 	$(MAKE) scan-sim SCAN_STAGE=6_final
