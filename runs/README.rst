@@ -261,3 +261,33 @@ cell area in um^2.
      - 0
      - 0 routed; about 5,000 in the first ECO's route when stopped
      - 9,668 (spine cells, after the tree)
+   * - 018-eco-full-route
+     - tile
+     - 18981f7 (RTL 32c9403)
+     - ECO with a new route, views, sign-off: SIGNOFF FAIL on electrical (9 pins over the slew limit at SS, worst 0.325 ns)
+     - +0.0031 (ECO; -0.0072 routed)
+     - 0
+     - +0.0029 (FF, ECO)
+     - 0
+     - 0
+     - 7,755
+   * - 018-eco-full-route
+     - tile
+     - 2ca2348 (RTL 32c9403)
+     - ECO again with 20% slew margin, views, sign-off: SIGNOFF PASS
+     - +0.0017 (sign-off)
+     - 0
+     - +0.0046 (FF, sign-off)
+     - 0
+     - 0
+     - 7,715
+   * - 018-eco-full-route
+     - top, on the first tile views of 018
+     - 18981f7 (RTL 32c9403)
+     - route
+     - -0.0076 (routed; +0.0130 after the tree, -0.0494 global route)
+     - -0.017
+     - -0.0293 (FF, routed)
+     - 0
+     - 0
+     - 9,643 (spine cells)
