@@ -86,6 +86,8 @@ follows), and that tile's ``signoff run --record`` gives SIGNOFF PASS with
 DRC error. The lock check is not applicable in that folder, which lies
 outside the repository's usual place; ``--only lock`` passes in the
 repository. That tile is the tile of record (``runs/pictures/tile_final_018.png``).
+The scan shift of its eight chains passes on its finished netlist (7,620 of
+7,620 flops, ``run_scan_sim.py --level tile --stage 6_final``).
 
 Top
 ---
@@ -94,10 +96,32 @@ The top was built by ``make -j2 signoff`` on the first tile views of this
 run (18981f7). Its tree stage met setup (+13.0 ps) and hold (+1.4 ps). The
 route ended with 0 markers and no overflow after 4 extra congestion
 iterations, at -7.6 ps setup (TNS -17.1 ps) and -29.3 ps hold, against
--28.5 ps and -875 ps TNS in run 017. The make then stopped, because the
+-28.5 ps and -875 ps TNS in run 017. The scan shift of the top's own
+chains 64 to 80, stitched by clock leaf since run 017, passes on this routed
+netlist (12,038 of 12,038 flops, ``--level top --stage 5_route``); chains 0
+to 63 run through the tiles and were not shifted here. The make then stopped, because the
 tile's sign-off had failed (above) and make ends on a failed target. The
 top's ECO was therefore run as a trial on that routed database with commit
-2ca2348; its figures are below.
+2ca2348 (flow/scripts/eco.tcl run by hand on a copy, 4 threads, route 8).
+
+The repair found 848 slew and 2 capacitance violations at the 20% margin
+(998 buffers in 790 nets, 87 resized), 18 setup endpoints (25 resized, 23
+by threshold) and 615 hold endpoints (1,125 hold buffers). The new route of
+the whole top then ended with 0 markers, so the DRT-1231 stops and the
+thousands of markers of runs 016 and 017 are gone at the top as well. Its
+timing after the round is worse than before it: setup -34.9 ps (TNS
+-3,077.8 ps) and hold -18.6 ps at FF, against -7.6 ps and -29.3 ps on the
+route. A route from no wires moves the wires of paths that the repair did
+not touch, and the top's ports and spine carry long nets whose timing
+follows those wires. Not yet read: which paths lost the slack. The top's
+ECO needs a second round on this extraction, or a repair that is judged
+after the new route, before it can close; the slew margin of 20% is
+probably too wide for the top (848 nets repaired against 246 at 5% in
+run 017).
+
+At the end of this session the top was being rebuilt on the tile of record
+by ``make top-route`` (placement and tree done, route running); that run was
+stopped with the session and has no figures.
 
 Port register fences (trial, not taken)
 ---------------------------------------

@@ -291,3 +291,13 @@ cell area in um^2.
      - 0
      - 0
      - 9,643 (spine cells)
+   * - 018-eco-full-route
+     - top, ECO trial on the route above
+     - 2ca2348 (RTL 32c9403)
+     - first ECO with a new route; no finish
+     - -0.0349
+     - -3.078
+     - -0.0186 (FF)
+     - 0
+     - 0
+     - 9,817 (spine cells)

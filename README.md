@@ -55,10 +55,11 @@ see below), a testbench of twelve runs that passes at both levels, coverage
 of both levels and mutants in CI, and the tile. The tile of record (run 018)
 was built by make from the current RTL and commit 2ca2348, through placement,
 clock tree, routing, ECO, fill and GDS with its hand-off views, and every
-check of its `signoff run` passes. The scan shift through all 81 chains
-passed on the finished netlists of both levels of run 014, and the
-four-state reset simulation passes. CI (`.ci/run`) passed from a clean clone
-with an empty HOME at 298bce5 in 14 minutes 15 s.
+check of its `signoff run` passes. Its eight chains shift on its finished
+netlist, and the top's own chains 64 to 80, stitched by clock leaf, shift on
+run 018's routed top (all 81 chains last shifted together on the finished
+netlists of run 014). The four-state reset simulation passes. CI (`.ci/run`) passed from a clean clone
+with an empty HOME at 6187a97.
 
 The ECO stage is mended. Its incremental route stopped on pins without an
 access point (DRT-1231) in every round of runs 014 to 017, so it now routes
@@ -68,8 +69,10 @@ the new route brought in is covered by a 20% margin in the ECO's repair.
 
 Open: the top. Run 018 routed it on the first tile views of that run with 0
 markers and no overflow at -7.6 ps setup and -29.3 ps hold before its ECO
-(run 017: -28.5 ps). Its ECO with the new route was run as a trial on that
-database; the top has not been rebuilt on the tile of record, has no
+(run 017: -28.5 ps). Its ECO with the new route, run as a trial on that
+database, ended with 0 router markers but at -34.9 ps setup and -18.6 ps
+hold, because the new route moves wires that the repair had judged, so the
+top's ECO does not close yet; the top has not been rebuilt on the tile of record, has no
 finished database on the current flow, and has no sign-off on the current
 RTL. Its last full `signoff run` (run 014) fails on these misses, each in
 `signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
