@@ -2,3 +2,6 @@
 # 6 ps worse in the flat design than in the tile alone.
 set eco_setup_margin 5
 set eco_hold_margin 8
+# The slew repair keeps 20% under the library's 320 ps: a 68-load net went from 295.5 to 324.8 ps
+# at SS when it was routed again (run 018), so 5% was not enough.
+set eco_slew_margin 20

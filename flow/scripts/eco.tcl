@@ -58,9 +58,9 @@ global_route -congestion_iterations 50
 global_route -start_incremental
 
 # Slew and capacitance first. Its buffers get new nets, which are routed below with the rest.
-# The margins allow for the new route: a 68-load net of the tile went from 295.5 to 324.8 ps of
-# slew at SS when it was routed again (run 018), so 5% was not enough.
-repair_design -slew_margin 20 -cap_margin 20
+# The slew margin is the level's own (eco_slew_margin in its eco.tcl), taken off the limit that
+# holds at this point; the capacitance keeps 20%.
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
 
 # Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
 # that no net changes its pins. The resizer's buffering moves stopped on the routed database
