@@ -30,8 +30,9 @@ handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(
 tile-signoff: tile-handoff
 	signoff run signoff/orinoco_tile.toml --record -j $(THREADS)
 
+# The top's sign-off runs alone, after the tile's, and takes 8 checks at a time.
 top-signoff: top-handoff
-	signoff run signoff/orinoco_spmv.toml --record -j $(THREADS)
+	signoff run signoff/orinoco_spmv.toml --record -j 8
 
 signoff: tile-signoff top-signoff
 	$(MAKE) scan-sim SCAN_STAGE=6_final

@@ -52,8 +52,12 @@ foreach inst [$block getInsts] {
 # The global route takes the route stage's settings. Without the layer adjustment its guides
 # fill M2, and the router was left with about 130 shorts and spacing errors that no iteration
 # removed.
+# No access points are computed before the repair. The router then keeps them in memory from the
+# old placement and, on the repaired one, stopped on pins without an access point (DRT-1231, SE
+# and SI pins of unchanged SDFHx1 cells) in every ECO round of runs 014 to 018. Without this
+# call it computes them at the detailed route, on the repaired placement (run 019 trial: the
+# tile's round routed incrementally to 0 markers in 8 minutes).
 set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-pin_access
 global_route -congestion_iterations 50
 global_route -start_incremental
 
@@ -92,66 +96,88 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Nets whose pins changed, or that reach a cell that moved or changed, lose their wires; the
+# others keep theirs, so that the paths the repair did not touch keep their timing.
+set freed_nets {}
+foreach net [signal_nets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+            if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
+                set changed 1
+                break
+            }
+        }
+    }
+    if {$changed} {
+        lappend freed_nets $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco: [llength $freed_nets] nets are routed again"
 global_route -end_incremental
 
 # new cells take their supply pins here, as in the floorplan
 global_connect
 
-# Every signal net is routed again, on a new global route, when the repair has changed any cell
-# or pin. Incremental routes of the repaired nets stopped on pins without an access point
-# (DRT-1231, each time an SE or SI pin of an unchanged SDFHx1, whose pins have M2 shapes) in
-# every ECO round of runs 014 to 017, also in a new session, and the routes that followed stuck
-# at 96 markers in the tile and at thousands in the top. This is the route stage's route, from no
-# wires, on the repaired placement.
-set changed 0
-foreach net [signal_nets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        set changed 1
-        break
+# the router's last count of violations in its log
+proc route_violations {log} {
+    set file [open $log]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} [read $file]]
+    close $file
+    if {$counts eq {}} {
+        error "eco: no violation count in $log"
     }
-}
-foreach inst [$block getInsts] {
-    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $places_before [$inst getName]] || [dict get $places_before [$inst getName]] ne $place} {
-        set changed 1
-        break
-    }
+    return [lindex $counts end]
 }
 
+# The router has a thread count of its own, fixed so that a route repeats exactly.
 set drc_file $build/reports/${stage}_drc.rpt
 file delete $drc_file
-if {$changed} {
-    foreach net [signal_nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    pin_access
-    tee -file $build/reports/${stage}_overflow.txt {
-        global_route -congestion_iterations 50 -verbose
-    }
-
-    # The router has a thread count of its own, fixed so that a route repeats exactly.
+if {[llength $freed_nets] > 0} {
+    set route incremental
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
-    set_thread_count $::env(THREADS)
-    if {![file exists $drc_file]} {
-        error "eco: the router wrote no $drc_file"
+    tee -file $build/logs/${stage}_route.log {
+        detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
     }
-    set file [open $drc_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $file]]
-    close $file
+    set violations [route_violations $build/logs/${stage}_route.log]
+    # Markers left by the incremental route send every signal net to a new route from no wires,
+    # as in the route stage, which routed run 018's repaired tile and top to 0 markers.
+    if {$violations > 0} {
+        puts "eco: $violations markers after the incremental route, every signal net is routed again"
+        set route full
+        foreach net [signal_nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        pin_access
+        tee -file $build/reports/${stage}_overflow.txt {
+            global_route -congestion_iterations 50 -verbose
+        }
+        file delete $drc_file
+        tee -file $build/logs/${stage}_route_full.log {
+            detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+        }
+        set violations [route_violations $build/logs/${stage}_route_full.log]
+    }
+    set_thread_count $::env(THREADS)
 } else {
     # nothing moved, so the source's wires and markers stand
     puts "eco: the repair changed nothing, the source's route is kept"
+    set route kept
     set file [open $build/reports/${source}_drc.txt]
     if {![regexp {drc_violations (\d+)} [read $file] -> violations]} {
         error "eco: no violation count in $build/reports/${source}_drc.txt"
     }
     close $file
 }
-write_report ${stage}_drc [list "rerouted $changed" "drc_violations $violations"]
+write_report ${stage}_drc [list "route $route" "routed_nets [llength $freed_nets]" "drc_violations $violations"]
 save_stage $stage
 
 # figures on the extracted wires after the repair
