@@ -301,3 +301,13 @@ cell area in um^2.
      - 0
      - 0
      - 9,817 (spine cells)
+   * - 019-incremental-eco
+     - tile, from an empty build
+     - 62a3262 (RTL 32c9403)
+     - two ECO rounds with incremental routes, views, sign-off: SIGNOFF PASS
+     - +0.0017 (sign-off)
+     - 0
+     - +0.0080 (FF, sign-off)
+     - 0
+     - 0
+     - 7,716
