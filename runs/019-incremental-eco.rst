@@ -89,3 +89,70 @@ The sign-off of the tile (``signoff run signoff/orinoco_tile.toml --record
 +8.0 ps at FF, static IR 0.351% VDD (2.213 mV) at 27.4 mW, clock skew
 29.3 ps, clock slew 39.9 ps, mean insertion 214.7 ps at SS, 0 router
 markers and no DRC error, utilization 61.3%.
+
+The tile's own checks on these databases: the scan shift of its eight chains
+passes on the finished netlist (7,620 of 7,620 flops,
+``run_scan_sim.py --level tile --stage 6_final``), the four-state reset
+simulation passes (``run_reset_sim.py``), and the drop map at 1.25 times the
+workload current (``ir_map.py`` on this sign-off's ``ir`` run) gives 0.423%
+VDD at (119.2, 45.4) um beside the clock load cell ``clkload4`` and 0.439%
+VSS at (70.2, 14.0) um under the leaf buffer
+``clkbuf_leaf_28_u_input_buffer.storage_clk``
+(``runs/pictures/tile_ir_vdd_019.png``, ``tile_ir_vss_019.png``). The
+finished tile is ``runs/pictures/tile_final_019.png``.
+
+Top: the tree and its hold repair
+---------------------------------
+
+The top's tree stage met setup (+14.5 ps) with 2,414 slew buffers on 701
+nets and 2,164 hold buffers for 707 endpoints (run 017: 2,312). A copy of
+the stage stopped before its hold repair lists the endpoints under 6 ps of
+hold slack at FF: 384 of the 529 listed are the gather data registers
+``tile_gather_data[*]``, each loaded straight from its input port
+``gather_data[*]`` through one input buffer (12 ps). The input ``-min`` is 0
+at the reference register, which sits at the mean arrival of the top's own
+registers, and these registers are clocked up to 61 ps after it::
+
+    346.0  346.0   clock network delay (propagated)
+      0.0  346.0 v input external delay
+                 359.2   data arrival time
+    407.6  407.6   clock network delay (propagated)
+    -63.4          slack (VIOLATED)
+
+The clock arrivals at the placement estimate (``arrivals.tcl`` on the tree
+stage's database, per tap) show why: the taps are trimmed by their mean, and
+the largest taps (``flops_1_north_east`` with 1,338 sinks,
+``flops_2_north_west`` with 1,260) spread 38 to 45 ps inside at FF and sit
+15 to 20 ps later than the gated taps. The gather registers lie in those
+taps, so about a quarter of them come later than the reference. The rest of
+the list is 74 scan links into SI (the result stage's slots among them) and
+44 paths from tile 1 and tile 5 outputs into spine registers.
+
+Two trials of the tree stage on the same placement (not taken):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Hold endpoints
+     - Hold buffers
+     - Setup after repair (ps)
+   * - this run's tree
+     - 707
+     - 2,164
+     - +14.5
+   * - taps of their own for the 1,215 registers that a data input reaches
+       within three cells, trimmed 15 ps before the others
+     - 1,085
+     - 2,353
+     - +13.7
+   * - the same, and taps of more than 400 sinks split west to east
+     - 1,086
+     - 2,258
+     - +10.2
+
+With the port registers early, their own outputs fail hold into the next
+stage instead (``u_ptr_loader.input_data`` into
+``u_ptr_arbiter.write_data``, launched at 337 ps and captured at 396 ps at
+FF). The cause is the spread inside the large taps, not the port
+registers' place in the tree alone; the count of hold buffers stays open.
