@@ -156,3 +156,68 @@ stage instead (``u_ptr_loader.input_data`` into
 ``u_ptr_arbiter.write_data``, launched at 337 ps and captured at 396 ps at
 FF). The cause is the spread inside the large taps, not the port
 registers' place in the tree alone; the count of hold buffers stays open.
+
+Top: route and the first ECO round
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps, SS)
+     - Hold (ps, FF)
+     - Markers
+     - Notes
+   * - tree, after repair
+     - +14.5 / 0
+     - (met at the 6 ps margin)
+     - not routed
+     - 2,414 slew buffers on 701 nets, 2,164 hold buffers; 5.7 min
+   * - global route
+     - -52.4 / -9,047.3
+     - not reported
+     - 7 extra congestion iterations, no overflow left
+     - run 018: 4 extra iterations
+   * - route
+     - -40.9 / -367.6
+     - -33.3 (TNS -3,979.5)
+     - 0
+     - mean insertion 535.1 ps at SS
+   * - first ECO round, incremental route
+     - -6.6 / -33.0
+     - -5.9 (TNS -9.7)
+     - 0
+     - 171 slew nets with 231 buffers (run 018 at a 200 ps aim: 848 nets),
+       9 cells resized for 49 setup endpoints, 1,077 hold buffers for 552
+       endpoints; 2,469 nets routed again; 50.7 min
+
+The route's worst setup path runs from ``u_fixup.tile[2]`` to
+``u_fixup.result_row[31]`` through an INVx1 with 14 loads (160 ps of slew)
+and an AND3x1 driving 16 fF (206 ps), launched 101 ps after its capture
+clock (598.1 against 497.3 ps, 56.6 ps of it given back as common path
+pessimism). Then come ``claim_ready`` into ``claim_data`` (-14.8 ps) and
+``gather_valid[7]`` into the gather counters ``nonzeros_left`` (-10.3 ps).
+
+The first round's incremental route went 8,100, 495, 353, 129, 102 and 92
+markers over its first iterations and then 34, 14, 13, 6 and 2; two M2
+shorts between port nets at the west edge (x about 3 um, y about 118 um)
+stayed through the stubborn iterations and cleared in the last of them. The
+round took 50.7 min in all: repair, 2 min of pin access, about 37 min of
+detailed route at 8 threads, then extraction.
+
+The first attempt of this round ended in a Tcl error after its last
+report, because ``flow/scripts/eco.tcl`` was edited (and put back) while
+the stage was still reading it; make then deleted the round's database. The
+stage was run again by make from the same inputs. No script of the flow is
+to be edited while a stage that reads it is running.
+
+That edit was the first test of a marker retry (free the nets that the
+router's marker report names and route them again before the full route).
+It is not committed, and it showed a fault of the ECO script as it stands:
+``tee -file LOG {detailed_route -output_drc $drc_file ...}`` runs the route
+without substituting its variables, so the marker reports of every ECO
+round of this run went to files named ``$drc_file`` and
+``$drc_file-10.rpt`` (and so on) in the repository's root. The count of
+markers comes from the router's log and is not affected. The fix waits for
+the next rebuild, because any change to the ECO script redoes both levels'
+ECO rounds.

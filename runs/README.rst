@@ -311,3 +311,13 @@ cell area in um^2.
      - 0
      - 0
      - 7,716
+   * - 019-incremental-eco
+     - top, on the tile of 019
+     - 62a3262 (RTL 32c9403)
+     - first ECO round with an incremental route
+     - -0.0066 (routed: -0.0409; +0.0145 after the tree)
+     - -0.033
+     - -0.0059 (FF)
+     - 0
+     - 0
+     - 9,752 (spine cells)

@@ -11,11 +11,12 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
 ![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final.png)
 
-The design is not signed off. The tile is: its `signoff run` on a database
-built by make from the current RTL gives SIGNOFF PASS (run 018, commit
-2ca2348). The top's last full `signoff run` (run 014) ends in SIGNOFF FAIL
-with 22 checks passed, and the top has not yet been rebuilt on the tile of
-record. Its misses are listed in `signoff/pending`.
+The design is not signed off. The tile is: built by `make -j2 signoff` from
+an empty build folder on the current RTL, its `signoff run` gives SIGNOFF
+PASS (run 019, commit 62a3262). The top has been rebuilt on that tile
+through its first ECO round, with 0 router markers, and has no sign-off on
+the current flow; its last full `signoff run` (run 014) ends in SIGNOFF FAIL
+with 22 checks passed. Its misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -27,9 +28,9 @@ tile's inside or the SRAM's timing matters.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, sign-off of 014 on the RTL of a9b450d |
-| Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 018, 2ca2348 |
-| Tile hold at FF, sign-off | at least 0 | +4.6 ps | 018, 2ca2348 |
-| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 30.5 ps | 018, 2ca2348 |
+| Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 019, 62a3262 |
+| Tile hold at FF, sign-off | at least 0 | +8.0 ps | 019, 62a3262 |
+| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 019, 62a3262 |
 | Top setup at SS, routed, after the second ECO | at least 0 | +5.0 ps (flow's extraction) | 014, 130cf3b |
 | Top hold at FF, after the second ECO | at least 0 | +3.2 ps (flow's extraction) | 014, 130cf3b |
 | Top sign-off timing | at least 0 | setup met in both modes at every corner; output hold -7.9 ps at SS on `scan_out[20]`, every other hold item met | 014, 130cf3b |
@@ -39,12 +40,13 @@ tile's inside or the SRAM's timing matters.
 | Tile utilization | 58% | 61.4% routed (57.9% placed) | 014 check-final, 130cf3b |
 | Channels between tiles | at most 12 um | 10.530 um | 014 check-final, 130cf3b |
 | Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 014 check-final, 130cf3b |
-| Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 018 sign-off, 2ca2348 |
+| Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 019 sign-off, 62a3262 |
+| Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.439% VSS | 019 drop map, 62a3262 |
 | Static IR at 1.25 x virus current | 3% per rail over both levels | 4.713% VDD and 3.895% VSS over both levels (top 4.205% and 3.476% at the spine beside the SRAM banks, tile 0.508% and 0.419%) | 014 drop maps, 130cf3b |
 | Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014, tile aa03b1c and top 130cf3b |
 | SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final, 130cf3b |
 | Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 017, db48ba0 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks pass (setup +1.7 ps, hold +4.6 ps, IR 0.351%, clock slew 41.1 ps at TT, 0 router markers) | 018, 2ca2348 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 019, 62a3262 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open on size, gatesim, ir, slack and electrical (figures above); failed on clocks (18 of 12,042 clock pins over the 60 ps slew limit at TT, worst 80.6 ps) and levels (the tile's RTL changed after its recorded run) | 014, 130cf3b |
 
 ## What is closed and what is open
@@ -52,42 +54,49 @@ tile's inside or the SRAM's timing matters.
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels (frozen,
 see below), a testbench of twelve runs that passes at both levels, coverage
-of both levels and mutants in CI, and the tile. The tile of record (run 018)
-was built by make from the current RTL and commit 2ca2348, through placement,
-clock tree, routing, ECO, fill and GDS with its hand-off views, and every
-check of its `signoff run` passes. Its eight chains shift on its finished
-netlist, and the top's own chains 64 to 80, stitched by clock leaf, shift on
-run 018's routed top (all 81 chains last shifted together on the finished
-netlists of run 014). The four-state reset simulation passes. CI (`.ci/run`) passed from a clean clone
-with an empty HOME at 6187a97.
+of both levels and mutants in CI, and the tile. The tile of record (run 019)
+was built by `make -j2 signoff` from an empty build folder on commit 62a3262,
+through placement, clock tree, routing, two ECO rounds, fill and GDS with
+its hand-off views, and every check of its `signoff run` passes. Its eight
+chains shift on its finished netlist, its four-state reset simulation
+passes, and its drop map at 1.25 times the virus current peaks at 0.439%
+(VSS). CI (`.ci/run`) passed from a clean clone with an empty HOME at
+6187a97.
 
-The ECO stage is mended. Its incremental route stopped on pins without an
-access point (DRT-1231) in every round of runs 014 to 017, so it now routes
-the repaired placement again from no wires, as the route stage does. The
-tile's ECO ends with 0 router markers that way (run 018). A slew miss that
-the new route brought in is covered by a 20% margin in the ECO's repair.
+The ECO stage routes incrementally. Its route stopped on pins without an
+access point (DRT-1231) in every incremental round of runs 014 to 018: the
+access points were computed before the repair and kept by the router for the
+old placement. Without that call, the router computes them on the repaired
+placement, and only the nets that the repair touched are routed again. The
+tile's two rounds end with 0 markers in about 16 minutes each (the full
+route of run 018 took 51), and the top's first round routed its 2,469
+changed nets from 8,100 markers to 0 (run 019). A route that still ends
+with markers falls back to the full route.
 
-Open: the top. Run 018 routed it on the first tile views of that run with 0
-markers and no overflow at -7.6 ps setup and -29.3 ps hold before its ECO
-(run 017: -28.5 ps). Its ECO with the new route, run as a trial on that
-database, ended with 0 router markers but at -34.9 ps setup and -18.6 ps
-hold, because the new route moves wires that the repair had judged, so the
-top's ECO does not close yet; the top has not been rebuilt on the tile of record, has no
-finished database on the current flow, and has no sign-off on the current
-RTL. Its last full `signoff run` (run 014) fails on these misses, each in
+Open: the top. Run 019 rebuilt it on the tile of record: setup +14.5 ps
+after the tree, -40.9 ps setup and -33.3 ps hold at FF after the route
+(0 markers), and -6.6 ps setup (TNS -33.0 ps) and -5.9 ps hold after its
+first ECO round (0 markers), on the flow's extraction. The second round,
+fill, views and the top's `signoff run` were not reached in this run. The
+tree stage still takes 2,164 hold buffers; most of them sit on the gather
+data inputs, whose registers lie in large clock taps that spread 38 to 45
+ps inside at FF (run 019 record), and two trials of port taps moved the
+misses to the next register stage instead and were not taken. The top's
+last full `signoff run` (run 014) fails on these misses, each in
 `signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
 workload current against the top's share of 1.8% (run 016's denser spine
-straps give 0.96% as an estimate), 59 pins over the slew limit, 18 clock pins
-over the clock slew limit at TT, an output hold of -7.9 ps on one scan
-output, and gate-level runs that stopped on a tile assertion (since
-changed, 32c9403). The gather inputs into the west registers are the
-top's worst setup paths: a trial of port register fences (run 018) took the
-port wire out of them but left their clock 80 ps early and congested the
-west end, and was not taken. Flat timing, the drop maps, the scan shift of
-the top's chains stitched by clock leaf and `check-final` wait for a
-finished top; the figures of run 014 stand in the table until then.
-`make -j2 signoff` runs the tile's sign-off beside the top's build; make stops
-when a level's sign-off fails.
+straps give 0.96% as an estimate), 59 pins over the slew limit, 18 clock
+pins over the clock slew limit at TT, an output hold of -7.9 ps on one scan
+output, and gate-level runs that stopped on a tile assertion (since changed,
+32c9403). Flat timing, the top's drop maps, the scan shift of all 81 chains
+and `check-final` wait for a finished top; the figures of run 014 stand in
+the table until then. `make -j2 signoff` runs the tile's sign-off beside the
+top's build; make stops when a level's sign-off fails.
+
+Known weakness of the ECO script: the router's marker report of an ECO
+round is written to a file named `$drc_file` in the working folder, because
+`tee` runs the route command without substituting its variables. The
+round's marker count is read from the router's log and is not affected.
 
 ## RTL freeze
 
