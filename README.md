@@ -61,7 +61,7 @@ its hand-off views, and every check of its `signoff run` passes. Its eight
 chains shift on its finished netlist, its four-state reset simulation
 passes, and its drop map at 1.25 times the virus current peaks at 0.439%
 (VSS). CI (`.ci/run`) passed from a clean clone with an empty HOME at
-6187a97.
+f1e6b50 (14.2 min).
 
 The ECO stage routes incrementally. Its route stopped on pins without an
 access point (DRT-1231) in every incremental round of runs 014 to 018: the
