@@ -151,11 +151,25 @@ Two trials of the tree stage on the same placement (not taken):
      - 2,258
      - +10.2
 
+   * - taps of more than 300 sinks split west to east, no port taps
+     - 861
+     - 2,256
+     - +4.5
+   * - taps of more than 150 sinks split
+     - 1,025
+     - 2,635
+     - not read
+
 With the port registers early, their own outputs fail hold into the next
 stage instead (``u_ptr_loader.input_data`` into
 ``u_ptr_arbiter.write_data``, launched at 337 ps and captured at 396 ps at
-FF). The cause is the spread inside the large taps, not the port
-registers' place in the tree alone; the count of hold buffers stays open.
+FF). Smaller taps make it worse, not better: each tap is trimmed on its
+own, and the trims come in steps of one delay buffer (19.7 to 19.8 ps a
+stage at SS in this run), so the tap means of this run's tree lie between
+516.8 and 536.1 ps against their 526.0 ps target. Every added tap adds such
+an offset between neighbours. The next lever is a finer trim step (a
+smaller delay cell, or a last stage of a smaller size), which was not tried
+in this run; the count of hold buffers stays open.
 
 Top: route and the first ECO round
 ----------------------------------
