@@ -167,9 +167,41 @@ FF). Smaller taps make it worse, not better: each tap is trimmed on its
 own, and the trims come in steps of one delay buffer (19.7 to 19.8 ps a
 stage at SS in this run), so the tap means of this run's tree lie between
 516.8 and 536.1 ps against their 526.0 ps target. Every added tap adds such
-an offset between neighbours. The next lever is a finer trim step (a
-smaller delay cell, or a last stage of a smaller size), which was not tried
-in this run; the count of hold buffers stays open.
+an offset between neighbours. Two more trials changed the trim cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trim cell
+     - Step at SS (ps)
+     - Tap means at SS (ps)
+     - Hold endpoints
+     - Hold buffers
+     - Setup after repair (ps)
+   * - BUFx12 (this run)
+     - 19.8
+     - 516.8 to 536.1
+     - 707
+     - 2,164
+     - +14.5
+   * - BUFx2
+     - 16.6
+     - 518.2 to 534.0
+     - 655
+     - 2,417
+     - -3.5
+   * - BUFx4
+     - 21.8
+     - 517.2 to 536.3
+     - 678
+     - 2,406
+     - +10.0
+
+Neither narrows the tap means much, and both take more hold buffers, so
+the trim step is not the lever either. What stays is the reference: the
+input ``-min`` of 0 counts from a register at the mean arrival of the top's
+own registers, and any gather register clocked after that mean needs a
+hold delay on its port. The count of hold buffers stays open.
 
 Top: route and the first ECO round
 ----------------------------------
