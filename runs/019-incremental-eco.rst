@@ -203,8 +203,8 @@ input ``-min`` of 0 counts from a register at the mean arrival of the top's
 own registers, and any gather register clocked after that mean needs a
 hold delay on its port. The count of hold buffers stays open.
 
-Top: route and the first ECO round
-----------------------------------
+Top: route and the ECO rounds
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -236,6 +236,14 @@ Top: route and the first ECO round
      - 171 slew nets with 231 buffers (run 018 at a 200 ps aim: 848 nets),
        9 cells resized for 49 setup endpoints, 1,077 hold buffers for 552
        endpoints; 2,469 nets routed again; 50.7 min
+   * - second ECO round, incremental route
+     - +6.7 / 0
+     - +5.0
+     - 0
+     - 27 slew nets with 34 buffers, 1 cell by threshold for 8 setup
+       endpoints, 39 hold buffers for 28 endpoints; 131 nets routed again
+       (1,000, 17, 7 and 0 markers over its four iterations);
+       24.7 min
 
 The route's worst setup path runs from ``u_fixup.tile[2]`` to
 ``u_fixup.result_row[31]`` through an INVx1 with 14 loads (160 ps of slew)

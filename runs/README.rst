@@ -314,10 +314,10 @@ cell area in um^2.
    * - 019-incremental-eco
      - top, on the tile of 019
      - 62a3262 (RTL 32c9403)
-     - first ECO round with an incremental route
-     - -0.0066 (routed: -0.0409; +0.0145 after the tree)
-     - -0.033
-     - -0.0059 (FF)
+     - two ECO rounds with incremental routes, fill, GDS, views
+     - +0.0067 (flow; first round -0.0066, routed -0.0409, +0.0145 after the tree)
+     - 0
+     - +0.0050 (FF, flow)
      - 0
      - 0
-     - 9,752 (spine cells)
+     - 9,758 (spine cells)
