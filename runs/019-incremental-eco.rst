@@ -275,3 +275,24 @@ round of this run went to files named ``$drc_file`` and
 markers comes from the router's log and is not affected. The fix waits for
 the next rebuild, because any change to the ECO script redoes both levels'
 ECO rounds.
+
+Top sign-off (stopped)
+----------------------
+
+The make started ``signoff run signoff/orinoco_spmv.toml --record -j 8`` on
+the finished top at 07:41. By 08:26 these checks had passed: lock, size,
+design, structure, equiv, bench, coverage, placement, rtl, mutants, grid,
+crossings, lvs (1,270 s), macros (2,042 s), drc (2,352 s) and power
+(2,517 s); antenna, rebuilt and frozen were not applicable. gatesim passed
+24 of 24 runs on the synthesized and final netlists, among them the bench's
+BIST run from three random starts and from all ones (``BENCH PASS``), and
+failed only on its pending row, which nothing failed under any more::
+
+  FAIL  gatesim      24 of 25 items passed, 359 s
+          fail pending/*: nothing fails under the pending row orinoco_spmv:gatesim: remove the row
+
+The row is removed. The run was then stopped with the session, before
+routing, ir, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals and record had finished, so the top has no
+verdict from this run. The tile's sign-off ran a second time in the same
+make (the target always runs) and gave SIGNOFF PASS with the same figures.

@@ -14,9 +14,10 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 The design is not signed off. The tile is: built by `make -j2 signoff` from
 an empty build folder on the current RTL, its `signoff run` gives SIGNOFF
 PASS (run 019, commit 62a3262). The top has been rebuilt on that tile
-through its first ECO round, with 0 router markers, and has no sign-off on
-the current flow; its last full `signoff run` (run 014) ends in SIGNOFF FAIL
-with 22 checks passed. Its misses are listed in `signoff/pending`.
+to GDS with 0 router markers and met setup and hold on the flow's
+extraction (run 019). Its `signoff run` of run 019 was stopped by the end
+of the session before its timing, IR and routing checks finished; its last
+full run (run 014) ends in SIGNOFF FAIL with 22 checks passed. Its misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -73,11 +74,20 @@ route of run 018 took 51), and the top's first round routed its 2,469
 changed nets from 8,100 markers to 0 (run 019). A route that still ends
 with markers falls back to the full route.
 
-Open: the top. Run 019 rebuilt it on the tile of record: setup +14.5 ps
-after the tree, -40.9 ps setup and -33.3 ps hold at FF after the route
-(0 markers), and -6.6 ps setup (TNS -33.0 ps) and -5.9 ps hold after its
-first ECO round (0 markers), on the flow's extraction. The second round,
-fill, views and the top's `signoff run` were not reached in this run. The
+Open: the top's sign-off. Run 019 rebuilt the top on the tile of record:
+setup +14.5 ps after the tree, -40.9 ps setup and -33.3 ps hold at FF after
+the route, -6.6 ps and -5.9 ps after the first ECO round, and +6.7 ps setup
+and +5.0 ps hold after the second, each with 0 router markers, on the
+flow's extraction; then fill, GDS and views. Its `signoff run --record -j
+8`, started by the make at 07:41, had passed lock, size (the corrected
+planned size), design, structure, equiv, bench, coverage, mutants, rtl,
+placement, grid, crossings, lvs, macros, drc and power when it was stopped
+with the session; gatesim passed all 24 runs on the synthesized and final
+netlists, the March C- BIST run among them from three random starts and
+from all ones, and failed only because its pending row was stale (the row
+is removed). Not finished, so not judged: routing, ir, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
+and record. The
 tree stage still takes 2,164 hold buffers; most of them sit on the gather
 data inputs, whose registers lie in large clock taps that spread 38 to 45
 ps inside at FF (run 019 record), and two trials of port taps moved the
