@@ -32,8 +32,8 @@ tile's inside or the SRAM's timing matters.
 | Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 019, 62a3262 |
 | Tile hold at FF, sign-off | at least 0 | +8.0 ps | 019, 62a3262 |
 | Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 019, 62a3262 |
-| Top setup at SS, routed, after the second ECO | at least 0 | +5.0 ps (flow's extraction) | 014, 130cf3b |
-| Top hold at FF, after the second ECO | at least 0 | +3.2 ps (flow's extraction) | 014, 130cf3b |
+| Top setup at SS, routed, after the second ECO | at least 0 | +6.7 ps (flow's extraction) | 019, 62a3262 |
+| Top hold at FF, after the second ECO | at least 0 | +5.0 ps (flow's extraction) | 019, 62a3262 |
 | Top sign-off timing | at least 0 | setup met in both modes at every corner; output hold -7.9 ps at SS on `scan_out[20]`, every other hold item met | 014, 130cf3b |
 | Clock insertion over both levels, flat | at most 600 ps | 455.3 min, 487.5 mean, 550.3 max at SS | 014 flat timing, 130cf3b |
 | Skew over both levels, flat | at most 100 ps | 95.0 ps at SS, 72.6 ps at FF | 014 flat timing, 130cf3b |
@@ -90,15 +90,16 @@ parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
 and record. The
 tree stage still takes 2,164 hold buffers; most of them sit on the gather
 data inputs, whose registers lie in large clock taps that spread 38 to 45
-ps inside at FF (run 019 record), and two trials of port taps moved the
-misses to the next register stage instead and were not taken. The top's
+ps inside at FF (run 019 record); six tree trials (port registers on
+early taps, taps split, other trim cells) were worse or no better and were
+not taken. The top's
 last full `signoff run` (run 014) fails on these misses, each in
 `signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
 workload current against the top's share of 1.8% (run 016's denser spine
 straps give 0.96% as an estimate), 59 pins over the slew limit, 18 clock
-pins over the clock slew limit at TT, an output hold of -7.9 ps on one scan
-output, and gate-level runs that stopped on a tile assertion (since changed,
-32c9403). Flat timing, the top's drop maps, the scan shift of all 81 chains
+pins over the clock slew limit at TT, and an output hold of -7.9 ps on one
+scan output. Its gate-level runs, which stopped on a tile assertion then,
+pass on run 019's netlists. Flat timing, the top's drop maps, the scan shift of all 81 chains
 and `check-final` wait for a finished top; the figures of run 014 stand in
 the table until then. `make -j2 signoff` runs the tile's sign-off beside the
 top's build; make stops when a level's sign-off fails.
