@@ -29,6 +29,13 @@ $(BUILD_ROOT)/$(1)/stamps/eco_2: FORCE $(BUILD_ROOT)/$(1)/5_eco.odb
 $(BUILD_ROOT)/$(1)/5_eco_2.odb: $(BUILD_ROOT)/$(1)/stamps/eco_2
 	$$(call run_stage,$(1),5_eco_2,env ECO_SOURCE=5_eco $$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
+# targeted edits on the second round: split clock leaves, repeaters on long wires and hold at the
+# tile crossings, for a block with its own settings for them
+$(BUILD_ROOT)/$(1)/stamps/eco_3: FORCE $(BUILD_ROOT)/$(1)/5_eco_2.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_2.odb flow/scripts/eco_fix.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/eco_fix.tcl
+$(BUILD_ROOT)/$(1)/5_eco_3.odb: $(BUILD_ROOT)/$(1)/stamps/eco_3
+	$$(call run_stage,$(1),5_eco_3,env ECO_SOURCE=5_eco_2 $$(OPENROAD_RUN) flow/scripts/eco_fix.tcl)
+
 # the finish takes the last repair round that the block asks for
 $(1)_FINISH_SOURCE ?= 5_eco
 $(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb

@@ -11,7 +11,9 @@ orinoco_spmv_MACRO_FILES := $(TILE_VIEWS)/orinoco_tile.lef $(foreach code,SS FF 
 orinoco_spmv_VIEWS_SOURCE := 6_final
 # The first repair's route leaves some markers and buffers that it judged on estimated wires, so
 # the top takes a second round on that route's extraction.
-orinoco_spmv_FINISH_SOURCE := 5_eco_2
+# A third stage makes targeted edits for what the second leaves to the sign-off: clock leaves over
+# the TT slew limit, a long wire over the slew limit and hold at the tile crossings.
+orinoco_spmv_FINISH_SOURCE := 5_eco_3
 
 TOP_DIR := $(BUILD_ROOT)/orinoco_spmv
 
