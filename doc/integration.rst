@@ -49,9 +49,9 @@ Clocks and port timing
 the register port and scan chain 80. ``reg_clk`` clocks those at 250 MHz,
 asynchronous to ``clk``. Both clocks run at 100 MHz in the shift mode. The
 ``clk`` tree runs from the pin down the central channel to an H-tree in the
-spine. Over both levels its insertion at SS is 455.3 ps at the earliest
-flop, 487.5 ps on average and 550.3 ps at the latest, with 95.0 ps of skew
-at SS and 72.6 ps at FF (run 014, flat timing). The limits are 600 ps and
+spine. Over both levels its insertion at SS is 499.9 ps at the earliest
+flop, 526.3 ps on average and 577.3 ps at the latest, with 77.3 ps of skew
+at SS and 86.4 ps at FF (run 020, flat timing). The limits are 600 ps and
 100 ps.
 
 The gather engine and the result writer are balanced to the insertion
@@ -141,7 +141,7 @@ outline.
 No run records a rail current as a figure of its own. The current of each
 rail follows from the sign-off's power over the stream phase of the
 power-virus workload at SS, and the power of the run of record will
-replace the present one. In run 014 the block's power is 296.9 mW, the
+replace the present one. In run 020 the block's power is 300 mW, the
 tile's sign-off gives 27.4 mW for one tile, and each SRAM counts 6 mW. The
 block's figure is an estimate, because it rests on the tile's view and on
 the SRAM's 6 mW.
@@ -173,7 +173,7 @@ flops with only an inverting output (SDFH), so the chains invert. The clock
 gates take ``scan_en`` on their test enable.
 
 =========  ===================================  ===========  ================
-Chains     Contents                             Clock        Flops (run 014)
+Chains     Contents                             Clock        Flops (run 020)
 =========  ===================================  ===========  ================
 0 to 63    chain c of tile t is chain 8t + c    ``clk``      952 or 953
 64 to 79   the top's ``clk`` flops              ``clk``      747 or 748
@@ -181,7 +181,7 @@ Chains     Contents                             Clock        Flops (run 014)
 =========  ===================================  ===========  ================
 
 No chain mixes clocks, and no lockup latch is needed. The shift of all 81
-chains passes on the finished netlists of both levels (run 014).
+chains passes on the finished netlists of both levels (run 020).
 
 The memory test runs March C- on all four banks at once, at speed. It is
 started by a write of BIST_START, which is refused while the loader is

@@ -9,15 +9,17 @@ unit for rows split between tiles, a register port and a March C- memory
 test. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
 Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
-![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final.png)
+![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_020.png)
 
-The design is not signed off. The tile is: built by `make -j2 signoff` from
-an empty build folder on the current RTL, its `signoff run` gives SIGNOFF
-PASS (run 019, commit 62a3262). The top has been rebuilt on that tile
-to GDS with 0 router markers and met setup and hold on the flow's
-extraction (run 019). Its `signoff run` of run 019 was stopped by the end
-of the session before its timing, IR and routing checks finished; its last
-full run (run 014) ends in SIGNOFF FAIL with 22 checks passed. Its misses are listed in `signoff/pending`.
+The design is not yet signed off. The tile is: built by `make -j2 signoff`
+from an empty build folder on the current RTL, its `signoff run` gives
+SIGNOFF PASS (run 019 at commit 62a3262, repeated in run 020). The top of
+run 020 (commit 9c385e7, run 019's databases with a third, targeted ECO
+stage) passes every check of its `signoff run` in substance, but the run
+ends in SIGNOFF FAIL because two of its pending rows (electrical, clocks)
+no longer had anything under them; the rows are removed, and the next full
+run of the top's sign-off is expected to give the verdict. Flat timing is
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,23 +34,24 @@ tile's inside or the SRAM's timing matters.
 | Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 019, 62a3262 |
 | Tile hold at FF, sign-off | at least 0 | +8.0 ps | 019, 62a3262 |
 | Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 019, 62a3262 |
-| Top setup at SS, routed, after the second ECO | at least 0 | +6.7 ps (flow's extraction) | 019, 62a3262 |
-| Top hold at FF, after the second ECO | at least 0 | +5.0 ps (flow's extraction) | 019, 62a3262 |
-| Top sign-off timing | at least 0 | setup met in both modes at every corner; output hold -7.9 ps at SS on `scan_out[20]`, every other hold item met | 014, 130cf3b |
-| Clock insertion over both levels, flat | at most 600 ps | 455.3 min, 487.5 mean, 550.3 max at SS | 014 flat timing, 130cf3b |
-| Skew over both levels, flat | at most 100 ps | 95.0 ps at SS, 72.6 ps at FF | 014 flat timing, 130cf3b |
-| Flat setup and hold over both levels | at least 0 | setup inside the top +5.0 ps, inside the tiles +5.6 ps; scan inputs into the tiles' chains in functional mode -47.2 ps; hold at the gather inputs -17.5 ps at FF (flat mean arrival, 20 ps earlier than the top's own) | 014 flat timing, 130cf3b |
-| Tile utilization | 58% | 61.4% routed (57.9% placed) | 014 check-final, 130cf3b |
-| Channels between tiles | at most 12 um | 10.530 um | 014 check-final, 130cf3b |
-| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 014 check-final, 130cf3b |
+| Top setup at SS, routed, after the third ECO stage | at least 0 | +6.6 ps (flow's extraction) | 020, 9c385e7 |
+| Top hold at FF, after the third ECO stage | at least 0 | +0.9 ps (flow's extraction, with 13 ps of hold uncertainty at the 3,196 tile-crossing registers) | 020, 9c385e7 |
+| Top sign-off timing | at least 0 | setup and hold met in both modes at every corner (slack, 36 of 36 items) | 020 sign-off, 9c385e7 |
+| Clock insertion over both levels, flat | at most 600 ps | 499.9 min, 526.3 mean, 577.3 max at SS; 348.0 to 434.4 at FF | 020 flat timing, 9c385e7 |
+| Skew over both levels, flat | at most 100 ps | 77.3 ps at SS, 86.4 ps at FF | 020 flat timing, 9c385e7 |
+| Flat setup and hold over both levels | at least 0 | setup +1.8 ps at SS (inside a tile), hold +3.8 ps at FF (tile 5 into its result arrive register) | 020 flat timing, 9c385e7 |
+| Tile utilization | 58% | 61.3% routed | 020 check-final, 9c385e7 |
+| Channels between tiles | at most 12 um | 10.530 um | 020 check-final, 9c385e7 |
+| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 020 check-final, 9c385e7 |
 | Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 019 sign-off, 62a3262 |
 | Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.439% VSS | 019 drop map, 62a3262 |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | 4.713% VDD and 3.895% VSS over both levels (top 4.205% and 3.476% at the spine beside the SRAM banks, tile 0.508% and 0.419%) | 014 drop maps, 130cf3b |
-| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 014, tile aa03b1c and top 130cf3b |
-| SLVT share | at most 32% of cells | 0.73% over the eight tiles and the top (tile 0.56%, top 1.96%) | 014 check-final, 130cf3b |
-| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 017, db48ba0 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 019, 62a3262 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; open on size, gatesim, ir, slack and electrical (figures above); failed on clocks (18 of 12,042 clock pins over the 60 ps slew limit at TT, worst 80.6 ps) and levels (the tile's RTL changed after its recorded run) | 014, 130cf3b |
+| Top static IR at workload current | 1.8% (top share) | 1.47% VDD, 1.02% VSS at 300 mW (an estimate: tile view and 6 mW SRAMs) | 020 sign-off, 9c385e7 |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | 2.257% VDD and 1.717% VSS over both levels (top 1.834% and 1.278% in the spine beside the SRAM banks, tile 0.423% and 0.439%) | 020 drop maps, 9c385e7 (tile 019, 62a3262) |
+| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 020, 9c385e7 |
+| SLVT share | at most 32% of cells | 0.82% over the eight tiles and the top (4,356 of 531,914 cells) | 020 check-final, 9c385e7 |
+| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 020, 9c385e7 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 019, 62a3262; repeated in 020 |
+| Top sign-off | SIGNOFF PASS | every check passes in substance (clock slew, electrical, slack, ir, drc, lvs, gatesim with the BIST among them); the verdict is SIGNOFF FAIL only on the two pending rows (electrical, clocks) that the run found empty, since removed | 020, 9c385e7 |
 
 ## What is closed and what is open
 
@@ -74,40 +77,43 @@ route of run 018 took 51), and the top's first round routed its 2,469
 changed nets from 8,100 markers to 0 (run 019). A route that still ends
 with markers falls back to the full route.
 
-Open: the top's sign-off. Run 019 rebuilt the top on the tile of record:
-setup +14.5 ps after the tree, -40.9 ps setup and -33.3 ps hold at FF after
-the route, -6.6 ps and -5.9 ps after the first ECO round, and +6.7 ps setup
-and +5.0 ps hold after the second, each with 0 router markers, on the
-flow's extraction; then fill, GDS and views. Its `signoff run --record -j
-8`, started by the make at 07:41, had passed lock, size (the corrected
-planned size), design, structure, equiv, bench, coverage, mutants, rtl,
-placement, grid, crossings, lvs, macros, drc and power when it was stopped
-with the session; gatesim passed all 24 runs on the synthesized and final
-netlists, the March C- BIST run among them from three random starts and
-from all ones, and failed only because its pending row was stale (the row
-is removed). Not finished, so not judged: routing, ir, corners,
-parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals
-and record. The
-tree stage still takes 2,164 hold buffers; most of them sit on the gather
-data inputs, whose registers lie in large clock taps that spread 38 to 45
-ps inside at FF (run 019 record); six tree trials (port registers on
-early taps, taps split, other trim cells) were worse or no better and were
-not taken. The top's
-last full `signoff run` (run 014) fails on these misses, each in
-`signoff/pending` with its figure: static drop 3.36% VDD and 2.78% VSS at
-workload current against the top's share of 1.8% (run 016's denser spine
-straps give 0.96% as an estimate), 59 pins over the slew limit, 18 clock
-pins over the clock slew limit at TT, and an output hold of -7.9 ps on one
-scan output. Its gate-level runs, which stopped on a tile assertion then,
-pass on run 019's netlists. Flat timing, the top's drop maps, the scan shift of all 81 chains
-and `check-final` wait for a finished top; the figures of run 014 stand in
-the table until then. `make -j2 signoff` runs the tile's sign-off beside the
-top's build; make stops when a level's sign-off fails.
+The top of record is run 020 (commit 9c385e7): run 019's databases
+(built by make from an empty build folder at 62a3262) with a third ECO
+stage, `5_eco_3`, made by make from committed files. Run 019's second round
+ended at +6.7 ps setup and +5.0 ps hold on the flow's extraction, and its
+sign-off failed only on clock slew at TT (38 pins up to 95.1 ps, an H-tree
+branch 70 um from eight of its sinks and clock-gate leaves of 32
+registers) and one gather wire at 321.6 ps against 320 ps; flat timing read
+-1.2 ps of hold at a tile crossing that the views put at +5.4 ps. The third
+stage splits each clock leaf over 50 ps at SS between its buffer and a copy
+of it, puts a repeater on each data net over 288 ps, and repairs hold at the
+3,196 registers fed by the tiles with 5 ps more uncertainty (8 leaves, 3
+repeaters, 119 hold buffers, 263 nets routed again to 0 markers, 24 min).
+The top's `signoff run --record -j 8` of run 020 then passes 27 checks, and
+clocks and electrical fail only because their pending rows were empty (no
+clock pin over 60 ps at TT, no pin over 320 ps). Those rows are removed, so
+`signoff/pending` is empty. Flat timing, the scan shift of all 81 chains,
+the reset simulation, `check-final` and the drop maps pass on run 020's
+databases.
 
-Known weakness of the ECO script: the router's marker report of an ECO
-round is written to a file named `$drc_file` in the working folder, because
-`tee` runs the route command without substituting its variables. The
-round's marker count is read from the router's log and is not affected.
+Open: the top's SIGNOFF PASS verdict, which needs one more `signoff run` of
+the top on the same databases (about 95 minutes at 8 cores), and then the
+release. The tree stage still takes 2,164 hold buffers; most sit on the
+gather data inputs, whose registers lie in large clock taps that spread 38
+to 45 ps inside at FF (run 019 record); six tree trials were worse or no
+better and were not taken. Skew over both levels is 86.4 ps at FF, above
+the 85 ps aimed at for the last ECO and under the 100 ps limit. The H-tree
+branch far from its sinks is a fault of the tree as built and is mended by
+the ECO stage, not in the clock script. `make -j2 signoff` runs the tile's
+sign-off beside the top's build; make stops when a level's sign-off fails,
+so run 020's own scripts were run by their make targets after it.
+
+Known weakness of the ECO rounds (`flow/scripts/eco.tcl`): the router's
+marker report is written to a file named `$drc_file` in the working folder,
+because `tee` runs the route command without substituting its variables.
+The round's marker count is read from the router's log and is not affected.
+The third stage (`flow/scripts/eco_fix.tcl`) passes the command as a list and
+writes its report where it belongs.
 
 ## RTL freeze
 
