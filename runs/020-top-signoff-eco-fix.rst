@@ -114,17 +114,22 @@ on 117 endpoints, 263 nets routed again to 0 markers, 24.2 min in all.
      - 58,120
    * - third stage, trial
      - +6.6 / 0
-     - +0.9 (with the crossings' 13 ps)
+     - +0.9 (between result-stage place registers)
      - 0
      - 58,250
    * - third stage, by make (run 020)
      - +6.6 / 0
-     - +0.9 (with the crossings' 13 ps)
+     - +0.9 (between result-stage place registers)
      - 0
      - 58,250
 
 Made by ``make -j2 signoff`` at commit 9c385e7 from run 019's saved stages,
-the stage repeated the trial's figures exactly (1,449 s). On its extraction
+the stage repeated the trial's figures exactly (1,449 s). Its worst hold on
+its own extraction, +0.9 ps, lies between two of the result stage's place
+registers (``g_port[4].g_place[6].word[51]`` into
+``g_port[4].g_place[5].word[62]``) at the constraints' 8 ps, not at a tile
+crossing: the repair aimed at 5 ps before the route, and the route took
+4 ps of it. The next paths are +2.6 and +4.2 ps, also in the result stage. On its extraction
 no clock pin is over 55 ps at TT or SS, and no data pin is over the limit.
 
 Sign-off and scripts on run 020

@@ -327,7 +327,7 @@ cell area in um^2.
      - third, targeted ECO stage, fill, GDS, views, sign-off: 27 checks pass, clocks and electrical fail only on their empty pending rows
      - +0.0066 (flow); sign-off slack passes
      - 0
-     - +0.0009 (FF, flow, with 13 ps at the tile crossings); flat +0.0038
+     - +0.0009 (FF, flow, between result-stage place registers); flat +0.0038
      - 0
      - 0
      - 9,771 (spine cells)

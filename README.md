@@ -35,7 +35,7 @@ tile's inside or the SRAM's timing matters.
 | Tile hold at FF, sign-off | at least 0 | +8.0 ps | 019, 62a3262 |
 | Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 019, 62a3262 |
 | Top setup at SS, routed, after the third ECO stage | at least 0 | +6.6 ps (flow's extraction) | 020, 9c385e7 |
-| Top hold at FF, after the third ECO stage | at least 0 | +0.9 ps (flow's extraction, with 13 ps of hold uncertainty at the 3,196 tile-crossing registers) | 020, 9c385e7 |
+| Top hold at FF, after the third ECO stage | at least 0 | +0.9 ps (flow's extraction, between two of the result stage's place registers at the constraints' 8 ps) | 020, 9c385e7 |
 | Top sign-off timing | at least 0 | setup and hold met in both modes at every corner (slack, 36 of 36 items) | 020 sign-off, 9c385e7 |
 | Clock insertion over both levels, flat | at most 600 ps | 499.9 min, 526.3 mean, 577.3 max at SS; 348.0 to 434.4 at FF | 020 flat timing, 9c385e7 |
 | Skew over both levels, flat | at most 100 ps | 77.3 ps at SS, 86.4 ps at FF | 020 flat timing, 9c385e7 |
