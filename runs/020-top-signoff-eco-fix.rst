@@ -95,7 +95,7 @@ extraction as stage ``5_eco_3`` (settings in
 
 On a copy of the build (trial, 4 threads and 8 for the router, as make
 runs it): 8 leaves split (13 result-port registers moved to copies of the
-two H-tree branches, 14 to 16 registers to the copy of each of six
+two H-tree branches, 13 to 16 registers to the copy of each of six
 clock-gate leaves), 3 repeaters, no setup repair needed, 119 hold buffers
 on 117 endpoints, 263 nets routed again to 0 markers, 24.2 min in all.
 

@@ -18,8 +18,8 @@ run 020 (commit 9c385e7, run 019's databases with a third, targeted ECO
 stage) passes every check of its `signoff run` in substance, but the run
 ends in SIGNOFF FAIL because two of its pending rows (electrical, clocks)
 no longer had anything under them; the rows are removed, and the next full
-run of the top's sign-off is expected to give the verdict. Flat timing is
-in `signoff/pending`.
+run of the top's sign-off is expected to give the verdict. `signoff/pending`
+is empty.
 
 ## Targets and results
 
@@ -65,7 +65,7 @@ its hand-off views, and every check of its `signoff run` passes. Its eight
 chains shift on its finished netlist, its four-state reset simulation
 passes, and its drop map at 1.25 times the virus current peaks at 0.439%
 (VSS). CI (`.ci/run`) passed from a clean clone with an empty HOME at
-f1e6b50 (14.2 min).
+e2db9f1 (13.5 min).
 
 The ECO stage routes incrementally. Its route stopped on pins without an
 access point (DRT-1231) in every incremental round of runs 014 to 018: the
