@@ -27,7 +27,8 @@ $(LIBERTY_DIR)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib.gz
 
 liberty: $(LIBERTY)
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+# the ECO steps are read by the ECO stages alone, whose stamps name them
+FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
 BLOCKS :=
 include $(wildcard flow/*/block.mk)
 include tests/tests.mk

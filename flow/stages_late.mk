@@ -19,20 +19,20 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/stamps/route
 
 # timing repair on the routed database, then a new route of the repaired placement
 $(BUILD_ROOT)/$(1)/stamps/eco: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb flow/scripts/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
 $(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco
 	$$(call run_stage,$(1),5_eco,$$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # a second round of the same repair, on the first round's route and extraction
 $(BUILD_ROOT)/$(1)/stamps/eco_2: FORCE $(BUILD_ROOT)/$(1)/5_eco.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco.odb flow/scripts/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
 $(BUILD_ROOT)/$(1)/5_eco_2.odb: $(BUILD_ROOT)/$(1)/stamps/eco_2
 	$$(call run_stage,$(1),5_eco_2,env ECO_SOURCE=5_eco $$(OPENROAD_RUN) flow/scripts/eco.tcl)
 
 # targeted edits on the second round: split clock leaves, repeaters on long wires and hold at the
 # tile crossings, for a block with its own settings for them
 $(BUILD_ROOT)/$(1)/stamps/eco_3: FORCE $(BUILD_ROOT)/$(1)/5_eco_2.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_2.odb flow/scripts/eco_fix.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/eco_fix.tcl
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_2.odb flow/scripts/eco_fix.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/eco_fix.tcl
 $(BUILD_ROOT)/$(1)/5_eco_3.odb: $(BUILD_ROOT)/$(1)/stamps/eco_3
 	$$(call run_stage,$(1),5_eco_3,env ECO_SOURCE=5_eco_2 $$(OPENROAD_RUN) flow/scripts/eco_fix.tcl)
 
