@@ -75,7 +75,10 @@ runs under ``runs/``.
        gives 3.36% VDD and 2.78% VSS, over the share. Run 015 finds the
        mesh a small part of it (1.6 of 17.7 mV in the grid analysis) and
        the spine's rail stacks and M5 to M7 straps the rest, which are made
-       denser in run 016; open.
+       denser in run 016. The top's sign-off of run 021 gives 1.47% VDD
+       and 1.02% VSS at 300 mW (an estimate on the tile's view and the
+       SRAMs' 6 mW), and the drop maps at 1.25 times the virus current add
+       up to 2.257% VDD and 1.717% VSS over both levels (run 020).
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate
@@ -105,7 +108,8 @@ runs under ``runs/``.
        measured at the first placement.
      - Run 002: growth 1.071, placed utilization 58.0%. Run 008: the
        routed tile after its ECO is at 61.6% (60,059 cells), inside the
-       53 to 63% band but above 58%.
+       53 to 63% band but above 58%. The tile of record is at 61.3%
+       (run 020, ``check-final``).
    * - DR-12
      - The plan turned the SRAMs by 90 degrees, which turns their gates;
        ASAP7 allows one gate direction only. Unrotated, each macro blocks

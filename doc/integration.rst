@@ -51,7 +51,7 @@ asynchronous to ``clk``. Both clocks run at 100 MHz in the shift mode. The
 ``clk`` tree runs from the pin down the central channel to an H-tree in the
 spine. Over both levels its insertion at SS is 499.9 ps at the earliest
 flop, 526.3 ps on average and 577.3 ps at the latest, with 77.3 ps of skew
-at SS and 86.4 ps at FF (run 020, flat timing). The limits are 600 ps and
+at SS and 86.4 ps at FF (run 021, flat timing). The limits are 600 ps and
 100 ps.
 
 The gather engine and the result writer are balanced to the insertion
@@ -80,9 +80,12 @@ at most 0. A gather-engine input therefore has 375 ps from the edge at the
 gather engine's registers to the block's pin in each corner, and an output
 holds its value until the edge reaches the result writer. The output
 maximum of 420 ps counts from the block's mean arrival and is not moved by
-the offset. In run 014 the mean arrival at the spine's registers was
-507.6 ps at SS. Before the clock tree is built, the constraints take the
-planned mean arrival of 550 ps at SS, scaled the same way. The resets are
+the offset. In run 021 the mean arrival at the spine's registers is 534.7 ps
+at SS, so the input maximum there is 440.3 ps and the output minimum
+-65.3 ps. At FF the mean arrival lies later than the neighbours' 330 ps,
+and the delays stay at 375 ps and 0. Before the clock tree is built, the
+constraints take the planned mean arrival of 550 ps at SS, scaled the same
+way. The resets are
 asynchronous and are bounded to 1 ns into their synchronizers, with no hold
 check.
 
@@ -134,17 +137,18 @@ takes 14 by 5 bumps, 35 for each rail, and the south-west bump, at
 (11.879, 34.730) um, is VDD. The M9 straps are 2 um wide at a 6 um pitch
 for each rail, with VSS on the west edge. The sign-off feeds each rail on
 the centre line of its M9 straps under each pad, at points 4 um apart (585
-a rail). The drop in the bumps and above them is not part of the figures
-below. ``flow/orinoco_spmv/bumps.tcl`` prints these points for a given
-outline.
+for VDD and 575 for VSS in run 021). The drop in the bumps and above them
+is not part of the figures below. ``flow/orinoco_spmv/bumps.tcl`` prints
+these points for a given outline.
 
-No run records a rail current as a figure of its own. The current of each
-rail follows from the sign-off's power over the stream phase of the
-power-virus workload at SS, and the power of the run of record will
-replace the present one. In run 020 the block's power is 300 mW, the
-tile's sign-off gives 27.4 mW for one tile, and each SRAM counts 6 mW. The
-block's figure is an estimate, because it rests on the tile's view and on
-the SRAM's 6 mW.
+Each rail carries the block's power over the supply voltage. In run 021 the
+sign-off's power over the stream phase of the power-virus workload at SS is
+300.3 mW, of which 254.8 mW are the macros (the eight tiles, each at the
+27.4 mW of the tile's own sign-off, and the four SRAMs). At 0.63 V that is 477 mA on
+each rail, 596 mA at 1.25 times the virus current, or about 13.6 mA and
+17.0 mA for each of the 35 bumps of a rail if they share it evenly. These
+figures are estimates, because they rest on the tile's view and on the
+SRAM's 6 mW.
 
 Static drop is linear in current. The limit of 3% at 1.25 times the
 power-virus current is therefore 2.4% at the workload current. It is shared
@@ -173,7 +177,7 @@ flops with only an inverting output (SDFH), so the chains invert. The clock
 gates take ``scan_en`` on their test enable.
 
 =========  ===================================  ===========  ================
-Chains     Contents                             Clock        Flops (run 020)
+Chains     Contents                             Clock        Flops (run 021)
 =========  ===================================  ===========  ================
 0 to 63    chain c of tile t is chain 8t + c    ``clk``      952 or 953
 64 to 79   the top's ``clk`` flops              ``clk``      747 or 748
@@ -181,7 +185,7 @@ Chains     Contents                             Clock        Flops (run 020)
 =========  ===================================  ===========  ================
 
 No chain mixes clocks, and no lockup latch is needed. The shift of all 81
-chains passes on the finished netlists of both levels (run 020).
+chains passes on the finished netlists of both levels (run 021).
 
 The memory test runs March C- on all four banks at once, at speed. It is
 started by a write of BIST_START, which is refused while the loader is
@@ -199,7 +203,11 @@ Views
 ``build/handoff/<level>/`` the GDS, the abstract LEF, Liberty timing
 models at SS, TT and FF, the gate-level netlist, its SPEF and the
 constraints file. The top's GDS holds the tile's layout in all eight
-places.
+places. The top's netlist and SPEF stop at the eight tile instances
+(``u_tile_0`` to ``u_tile_7``), and the tile's own netlist, SPEF and
+Liberty files describe each of them. For timing at the chip level the
+top's Liberty model is enough, and flat timing reads both netlists with
+the tile's SPEF once for each copy.
 
 Each Liberty file is written in a session that loads only its corner,
 because with several corners loaded the models all took the slow
@@ -223,13 +231,20 @@ These figures are estimates:
 
 The tile's outputs came about 150 ps early in the top's timing of run 014,
 because the views of that run carried no wire parasitics. The present
-views read each level's SPEF.
+views read each level's SPEF. On the worst hold path from a tile output
+into the spine at FF, the top's timing on the views still read 6.6 ps more
+slack than flat timing (+5.4 against -1.2 ps, run 020 before its last ECO
+stage). That stage therefore repairs hold at the registers fed by the
+tiles with 5 ps more uncertainty than the constraints give. Other paths
+were not compared one by one, so a chip-level hold check on the views
+should keep a similar margin at the tile outputs.
 
 Known misses
 ------------
 
-The block is not signed off. The tile passes its sign-off, and the top's
-open checks stand in the sign-off's pending list (``signoff/pending``),
-each with its figure and the run that gave it. The README, section What is
-closed and what is open, says which are being worked. Where a figure in
-these notes names run 014, the run of record will replace it.
+Both levels pass their sign-off on the databases of record (run 021), and
+the sign-off's pending list is empty. Skew over both levels is 86.4 ps at
+FF against the 100 ps limit. A rebuild of the block from a clean checkout
+does not repeat those databases exactly, and its own sign-off is still to
+come. The README, section What is closed and what is open, keeps the
+current list.

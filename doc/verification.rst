@@ -343,6 +343,22 @@ files of ``design.json``. A build outside sign-off also needs a model of
 the kit cell ``ICGx1_ASAP7_75t_R``. The twelve runs together take about
 2.5 seconds on the RTL.
 
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off's gatesim check runs the same twelve runs on the synthesized
+netlist and on the final netlist of each level, each from four fills of the
+flops that have no reset (all ones and three random fills). In the top's
+runs the netlist of the top holds the register port, the SRAM wrappers and
+the BIST as placed and routed, with the project's SRAM model and the tiles
+from their RTL. The tile's own runs use the tile's netlists.
+
+In run 021 (commit ba17245) all 24 items of the top pass, and so do those
+of the tile. The run ``+test=bist`` ends with ``BENCH PASS`` from all four
+fills on the top's final netlist, so the March C- test, its refusals and
+its status fields behave on the final netlist as on the RTL. The workload
+run gives 23.35 nonzeros a cycle on both netlists, the figure of the RTL.
+
 The mutant check of sign-off repeats these runs on each mutant. The mutants
 below survived them in one of the runs of the check on the top (the last
 run, at the commit that moved the accumulator's slot read, had the second,

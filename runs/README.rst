@@ -331,3 +331,23 @@ cell area in um^2.
      - 0
      - 0
      - 9,771 (spine cells)
+   * - 021-signoff-both-levels
+     - both, on the databases of 019 and 020
+     - ba17245
+     - sign-off of both levels and the own scripts, no stage redone: SIGNOFF PASS at both
+     - +0.0017 tile, +0.0067 top (sign-off)
+     - 0
+     - +0.0080 tile, +0.0009 top (FF, sign-off); flat +0.0038
+     - 0
+     - 0
+     - 7,716 tile, 9,472 top (sign-off count)
+   * - 022-clean-rebuild
+     - both, from a clean checkout
+     - ba17245, continued at bedea55
+     - tile's first ECO round stopped (DRT-1231); continued with the full-route fallback, not finished
+     - -0.0055 (tile route)
+     - -0.0248
+     - not reported
+     - 0
+     - 0 (tile route)
+     - not read

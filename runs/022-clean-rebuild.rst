@@ -1,0 +1,71 @@
+022 Rebuild from a clean checkout
+=================================
+
+A fresh clone of commit ba17245 with an empty build folder of its own ran
+``make -j2 signoff`` from 15:25, beside run 021. It is the run that a
+release needs: both levels built and signed off from committed files in one
+make.
+
+The rebuild does not repeat the databases of record
+---------------------------------------------------
+
+Synthesis, floorplan and both placement stages of the tile gave files
+identical to those of runs 019 to 021 (same checksums). The clock tree stage
+did not, at the same thread count (4). Its logs differ in one line of the
+detailed placement's mirroring step, and in nothing before it::
+
+   run 019:  [INFO DPL-0020] Mirrored 24663 instances
+   run 022:  [INFO DPL-0020] Mirrored 24664 instances
+
+From there every database differs. The tile's route ended with 0 markers
+at -5.5 ps and -24.8 ps TNS of setup on its extraction (run 019: -7.2 and
+-21.5 ps). A stage of the flow therefore can't be taken to repeat exactly,
+and a rebuild must be judged by its own sign-off.
+
+The tile's first ECO round stopped
+----------------------------------
+
+The round repaired 9 slew nets with 13 buffers, resized 13 cells and added
+366 hold buffers, freed 781 nets and routed them incrementally: 900 and 96
+markers over the first two iterations, then::
+
+   [ERROR DRT-1231] Pin u_input_buffer.storage\[7\]\[134\]$_DFFE_PP_/SE does not have access point
+   Error: eco.tcl, 179 DRT-1231
+
+The script of ba17245 had no fallback for a stop (only for markers), so the
+stage failed and make ended at 16:37.
+
+A trial on a copy of this tile route repeated the stop on the same pin. The
+flop, every cell within 0.6 um of it in its own and the neighbouring rows,
+and its scan-enable net (24 pins, wires kept) are the same before and after
+the repair's placement, so the stop is not caused by a new cell beside the
+pin. A likely reading, not confirmed in the router's code, is that the
+router rips up unchanged nets near markers in its repair iterations and
+then needs an access point that its incremental setup never gave this pin.
+Computing the
+access points of every cell again (``pin_access``) and repeating the
+incremental route stopped on the same pin in the same iteration.
+
+Fix
+---
+
+Commit bedea55 moves the steps that the repair rounds and the third stage
+share into ``flow/lib/eco.tcl`` and sends a stopped incremental route to
+the full route from no wires, which the markers already took (run 018 routed
+the repaired tile that way to 0 markers in 51 minutes). The marker report
+now goes to the stage's report folder, because the route command is passed
+as a list. With the shared steps, the top's third stage on run 019's second
+round (trial, 4 threads and 8 for the router) gave a database identical to
+run 020's ``5_eco_3.odb`` (263 nets routed again, 0 markers, +6.6 ps
+setup, +0.9 ps hold).
+
+The same clone was moved to bedea55 and make was started again at 18:08
+from its saved stages. Nothing before the ECO was redone, because the
+stamps of those stages do not name the ECO files.
+
+Status
+------
+
+Not finished in this session. The stages that make completed are kept in
+the run's build folder, and the next ``make -j2 signoff`` in the same clone
+goes on from them.

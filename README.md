@@ -11,15 +11,20 @@ Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
 ![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_020.png)
 
-The design is not yet signed off. The tile is: built by `make -j2 signoff`
-from an empty build folder on the current RTL, its `signoff run` gives
-SIGNOFF PASS (run 019 at commit 62a3262, repeated in run 020). The top of
-run 020 (commit 9c385e7, run 019's databases with a third, targeted ECO
-stage) passes every check of its `signoff run` in substance, but the run
-ends in SIGNOFF FAIL because two of its pending rows (electrical, clocks)
-no longer had anything under them; the rows are removed, and the next full
-run of the top's sign-off is expected to give the verdict. `signoff/pending`
-is empty.
+Both levels are signed off on the databases of record: one `make -j2
+signoff` run (run 021, commit ba17245) gave SIGNOFF PASS at `orinoco_tile`
+and at `orinoco_spmv`, and the project's own scripts passed (scan shift of
+all 81 chains, four-state reset, flat timing with insertion and skew over
+both levels, drop maps, SLVT share, utilization and channels).
+`signoff/pending` is empty. Those databases were built by make from
+committed files over runs 019 and 020; run 021 found every stage up to
+date.
+
+A rebuild from a clean checkout (run 022) does not repeat them exactly,
+and its tile stopped in the first ECO round on a pin without an access
+point. The ECO stages now fall back to the full route on such a stop
+(commit bedea55), and the rebuild goes on from its saved stages. It has no
+verdict yet, so release 1.0 is not yet cut (see Release 1.0 below).
 
 ## Targets and results
 
@@ -30,90 +35,101 @@ tile's inside or the SRAM's timing matters.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 | bench `workload`, sign-off of 014 on the RTL of a9b450d |
-| Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 019, 62a3262 |
-| Tile hold at FF, sign-off | at least 0 | +8.0 ps | 019, 62a3262 |
-| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 019, 62a3262 |
-| Top setup at SS, routed, after the third ECO stage | at least 0 | +6.6 ps (flow's extraction) | 020, 9c385e7 |
-| Top hold at FF, after the third ECO stage | at least 0 | +0.9 ps (flow's extraction, between two of the result stage's place registers at the constraints' 8 ps) | 020, 9c385e7 |
-| Top sign-off timing | at least 0 | setup and hold met in both modes at every corner (slack, 36 of 36 items) | 020 sign-off, 9c385e7 |
-| Clock insertion over both levels, flat | at most 600 ps | 499.9 min, 526.3 mean, 577.3 max at SS; 348.0 to 434.4 at FF | 020 flat timing, 9c385e7 |
-| Skew over both levels, flat | at most 100 ps | 77.3 ps at SS, 86.4 ps at FF | 020 flat timing, 9c385e7 |
-| Flat setup and hold over both levels | at least 0 | setup +1.8 ps at SS (inside a tile), hold +3.8 ps at FF (tile 5 into its result arrive register) | 020 flat timing, 9c385e7 |
-| Tile utilization | 58% | 61.3% routed | 020 check-final, 9c385e7 |
-| Channels between tiles | at most 12 um | 10.530 um | 020 check-final, 9c385e7 |
-| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 020 check-final, 9c385e7 |
-| Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 019 sign-off, 62a3262 |
-| Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.439% VSS | 019 drop map, 62a3262 |
-| Top static IR at workload current | 1.8% (top share) | 1.47% VDD, 1.02% VSS at 300 mW (an estimate: tile view and 6 mW SRAMs) | 020 sign-off, 9c385e7 |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | 2.257% VDD and 1.717% VSS over both levels (top 1.834% and 1.278% in the spine beside the SRAM banks, tile 0.423% and 0.439%) | 020 drop maps, 9c385e7 (tile 019, 62a3262) |
-| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 020, 9c385e7 |
-| SLVT share | at most 32% of cells | 0.82% over the eight tiles and the top (4,356 of 531,914 cells) | 020 check-final, 9c385e7 |
-| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 020, 9c385e7 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 019, 62a3262; repeated in 020 |
-| Top sign-off | SIGNOFF PASS | every check passes in substance (clock slew, electrical, slack, ir, drc, lvs, gatesim with the BIST among them); the verdict is SIGNOFF FAIL only on the two pending rows (electrical, clocks) that the run found empty, since removed | 020, 9c385e7 |
+| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 on the RTL and on the synthesized and final netlists | bench `workload` in the sign-off of 021, ba17245 |
+| Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 021, ba17245 (databases of 019) |
+| Tile hold at FF, sign-off | at least 0 | +8.0 ps | 021, ba17245 (databases of 019) |
+| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 021, ba17245 (databases of 019) |
+| Top setup at SS, sign-off | at least 0 | +6.7 ps (an estimate on the tile's view) | 021, ba17245 (databases of 020) |
+| Top hold at FF, sign-off | at least 0 | +0.9 ps, between two of the result stage's place registers (an estimate on the tile's view) | 021, ba17245 (databases of 020) |
+| Clock insertion over both levels, flat | at most 600 ps | 499.9 min, 526.3 mean, 577.3 max at SS; 348.0 to 434.4 at FF | 021 flat timing, ba17245 |
+| Skew over both levels, flat | at most 100 ps | 77.3 ps at SS, 86.4 ps at FF | 021 flat timing, ba17245 |
+| Flat setup and hold over both levels | at least 0 | setup +1.8 ps at SS (inside a tile), hold +3.8 ps at FF (tile 5 into its result arrive register) | 021 flat timing, ba17245 |
+| Tile utilization | 58% | 61.3% routed | 021 check-final, ba17245 |
+| Channels between tiles | at most 12 um | 10.530 um | 021 check-final, ba17245 |
+| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 021 check-final, ba17245 |
+| Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 021 sign-off, ba17245 |
+| Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.439% VSS | 021 drop map, ba17245 |
+| Top static IR at workload current | 1.8% (top share) | 1.47% VDD, 1.02% VSS at 300 mW (an estimate: tile view and 6 mW SRAMs) | 021 sign-off, ba17245 |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | 2.257% VDD and 1.717% VSS over both levels (top 1.834% and 1.278% in the spine beside the SRAM banks, tile 0.423% and 0.439%) | 021 drop maps, ba17245 |
+| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 021, ba17245 |
+| SLVT share | at most 32% of cells | 0.82% over the eight tiles and the top (4,356 of 531,914 cells) | 021 check-final, ba17245 |
+| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 021, ba17245 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 021, ba17245 (databases of 019) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.9 ps, IR 1.47%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 021, ba17245 (databases of 020) |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels (frozen,
-see below), a testbench of twelve runs that passes at both levels, coverage
-of both levels and mutants in CI, and the tile. The tile of record (run 019)
-was built by `make -j2 signoff` from an empty build folder on commit 62a3262,
-through placement, clock tree, routing, two ECO rounds, fill and GDS with
-its hand-off views, and every check of its `signoff run` passes. Its eight
-chains shift on its finished netlist, its four-state reset simulation
-passes, and its drop map at 1.25 times the virus current peaks at 0.439%
-(VSS). CI (`.ci/run`) passed from a clean clone with an empty HOME at
+see below), a testbench of twelve runs that passes on the RTL and on the
+synthesized and final netlists of both levels, coverage of both levels and
+mutants in CI, and the sign-off of both levels (run 021). The March C-
+memory test passes on the top's final netlist in the sign-off's gate-level
+runs (run 021, the `bist` run from four fills of the unreset flops).
+
+The databases of record were made by make from committed files. The tile
+and the top's first stages were built from an empty build folder and
+continued from their saved stages at 62a3262 (run 019): placement, clock
+tree, routing, two ECO rounds with incremental routes, fill and GDS. The
+top then took a third, targeted ECO stage at 9c385e7 (run 020), which
+splits clock leaves over 50 ps, puts repeaters on data wires over 288 ps
+and repairs hold at the registers fed by the tiles with 5 ps more
+uncertainty. Run 021 ran both sign-offs and the own scripts on them at
+ba17245. CI (`.ci/run`) passed from a clean clone with an empty HOME at
 e2db9f1 (13.5 min).
 
-The ECO stage routes incrementally. Its route stopped on pins without an
-access point (DRT-1231) in every incremental round of runs 014 to 018: the
-access points were computed before the repair and kept by the router for the
-old placement. Without that call, the router computes them on the repaired
-placement, and only the nets that the repair touched are routed again. The
-tile's two rounds end with 0 markers in about 16 minutes each (the full
-route of run 018 took 51), and the top's first round routed its 2,469
-changed nets from 8,100 markers to 0 (run 019). A route that still ends
-with markers falls back to the full route.
+Open:
 
-The top of record is run 020 (commit 9c385e7): run 019's databases
-(built by make from an empty build folder at 62a3262) with a third ECO
-stage, `5_eco_3`, made by make from committed files. Run 019's second round
-ended at +6.7 ps setup and +5.0 ps hold on the flow's extraction, and its
-sign-off failed only on clock slew at TT (38 pins up to 95.1 ps, an H-tree
-branch 70 um from eight of its sinks and clock-gate leaves of 32
-registers) and one gather wire at 321.6 ps against 320 ps; flat timing read
--1.2 ps of hold at a tile crossing that the views put at +5.4 ps. The third
-stage splits each clock leaf over 50 ps at SS between its buffer and a copy
-of it, puts a repeater on each data net over 288 ps, and repairs hold at the
-3,196 registers fed by the tiles with 5 ps more uncertainty (8 leaves, 3
-repeaters, 119 hold buffers, 263 nets routed again to 0 markers, 24 min).
-The top's `signoff run --record -j 8` of run 020 then passes 27 checks, and
-clocks and electrical fail only because their pending rows were empty (no
-clock pin over 60 ps at TT, no pin over 320 ps). Those rows are removed, so
-`signoff/pending` is empty. Flat timing, the scan shift of all 81 chains,
-the reset simulation, `check-final` and the drop maps pass on run 020's
-databases.
+* A rebuild from a clean checkout does not repeat the databases of record.
+  The clock tree stage's mirroring step flipped one cell more in run 022 at
+  the same thread count, and every later stage differs. The rebuilt tile's
+  first ECO round then stopped on a pin without an access point
+  (DRT-1231), and a second computation of all access points did not clear
+  it. Since bedea55 such a stop sends the round to the full route, as
+  markers already did. The rebuild (run 022) goes on from its saved stages
+  and has no sign-off yet. Until it passes, the sign-off of record rests on
+  databases that the current flow would not make bit for bit, and the
+  ECO stages of the current flow differ from those that made them in the
+  fallback and in the shared file `flow/lib/eco.tcl` (the top's third
+  stage with the shared steps gave the same database, run 022 record).
+* The tree stage of the top takes 2,164 hold buffers. Most sit on the
+  gather data inputs, whose registers lie in large clock taps that spread
+  38 to 45 ps inside at FF (run 019 record); six tree trials were worse or
+  no better and were not taken.
+* Skew over both levels is 86.4 ps at FF, above the 85 ps aimed at for the
+  last ECO and under the 100 ps limit.
+* The H-tree branch placed 70 um from its sinks is a fault of the tree as
+  built and is mended by the third ECO stage, not in the clock script.
+* The views' difference at the tile crossings was measured on the worst
+  hold path only (6.6 ps, run 020); the third stage keeps 5 ps for it.
 
-Open: the top's SIGNOFF PASS verdict, which needs one more `signoff run` of
-the top on the same databases (about 95 minutes at 8 cores), and then the
-release. The tree stage still takes 2,164 hold buffers; most sit on the
-gather data inputs, whose registers lie in large clock taps that spread 38
-to 45 ps inside at FF (run 019 record); six tree trials were worse or no
-better and were not taken. Skew over both levels is 86.4 ps at FF, above
-the 85 ps aimed at for the last ECO and under the 100 ps limit. The H-tree
-branch far from its sinks is a fault of the tree as built and is mended by
-the ECO stage, not in the clock script. `make -j2 signoff` runs the tile's
-sign-off beside the top's build; make stops when a level's sign-off fails,
-so run 020's own scripts were run by their make targets after it.
+## Release 1.0
 
-Known weakness of the ECO rounds (`flow/scripts/eco.tcl`): the router's
-marker report is written to a file named `$drc_file` in the working folder,
-because `tee` runs the route command without substituting its variables.
-The round's marker count is read from the router's log and is not affected.
-The third stage (`flow/scripts/eco_fix.tcl`) passes the command as a list and
-writes its report where it belongs.
+Release 1.0 is the commit from which `make signoff` and `make handoff`
+pass on a clean checkout. No commit has done so yet: run 022 is that run
+for bedea55 and is not finished. The release will be named here with the
+run and its wall time. A clean checkout is rebuilt with
+
+```
+make -j2 signoff    # both levels to GDS, both sign-offs, the own scripts
+make handoff        # views of both levels in build/handoff/
+```
+
+which takes about seven hours on 15 cores when no stage has to be routed
+twice.
+
+## Hand-off views
+
+`make handoff` writes, for each level, the GDS, the LEF abstract, Liberty
+at SS, TT and FF (each in a session of its own with the level's SPEF), the
+final netlist, the SPEF, the constraints as written and a plain SDC for
+each mode at the slow and fast corners. The top's sign-off of run 021
+checked the tile's views as the top uses them: its `macros` check compared
+the pins of the tile's LEF and Liberty, its timing used the tile's
+Liberty at all three corners, and `levels` confirmed that the tile's GDS is
+the one that passed its own sign-off. The top's own LEF and Liberty and the
+SDC files are not checked by any run, because no level above uses them and
+no view is committed for the `rebuilt` check.
 
 ## RTL freeze
 
