@@ -19,8 +19,14 @@ detailed placement's mirroring step, and in nothing before it::
 
 From there every database differs. The tile's route ended with 0 markers
 at -5.5 ps and -24.8 ps TNS of setup on its extraction (run 019: -7.2 and
--21.5 ps). A stage of the flow therefore can't be taken to repeat exactly,
-and a rebuild must be judged by its own sign-off.
+-21.5 ps).
+
+Two more runs of the clock tree stage on run 019's placement, side by side
+at 4 threads each, both gave this run's result (24,664 cells mirrored, the
+same database to the byte). The stage repeats today, then, but run 019's
+database, made on the same machine with the same program and the same
+inputs as far as the stamp names them, differs from it by that one cell.
+The cause was not found. A rebuild must be judged by its own sign-off.
 
 The tile's first ECO round stopped
 ----------------------------------

@@ -81,8 +81,10 @@ e2db9f1 (13.5 min).
 Open:
 
 * A rebuild from a clean checkout does not repeat the databases of record.
-  The clock tree stage's mirroring step flipped one cell more in run 022 at
-  the same thread count, and every later stage differs. The rebuilt tile's
+  The clock tree stage's mirroring step flipped one cell more in run 022
+  than in run 019 at the same thread count (two further runs of the stage
+  agree with run 022; the cause was not found), and every later stage
+  differs. The rebuilt tile's
   first ECO round then stopped on a pin without an access point
   (DRT-1231), and a second computation of all access points did not clear
   it. Since bedea55 such a stop sends the round to the full route, as
