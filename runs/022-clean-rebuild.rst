@@ -69,9 +69,46 @@ The same clone was moved to bedea55 and make was started again at 18:08
 from its saved stages. Nothing before the ECO was redone, because the
 stamps of those stages do not name the ECO files.
 
-Status
-------
+Progress at bedea55
+-------------------
 
-Not finished in this session. The stages that make completed are kept in
-the run's build folder, and the next ``make -j2 signoff`` in the same clone
-goes on from them.
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS (ps, SS)
+     - Markers
+     - Notes
+   * - tile, first ECO round
+     - -1.8 / -1.8
+     - 0
+     - incremental route stopped on the same pin, full route of all nets
+       to 0 markers; 781 nets changed; 52.7 min
+   * - tile, second ECO round
+     - +5.1 / 0
+     - 0
+     - incremental route of 193 nets; 16.3 min
+   * - tile sign-off
+     - +5.1 (hold +8.0 at FF)
+     - 0
+     - SIGNOFF PASS, 26 checks; IR 0.351% VDD at 27.4 mW, skew 30.5 ps,
+       clock slew 40.7 ps, utilization 61.3%
+   * - top, tree
+     - not read
+     - not routed
+     - 2,415 slew buffers on 698 nets, 2,178 hold buffers (run 019: 2,164)
+   * - top, route
+     - -12.1 / -20.3
+     - 0
+     - run 019: -40.9 / -367.6; 42.8 min
+
+The tile's ``lock`` check was not applicable in this clone, because its
+folder has no copy of the locked limits beside it. Every other check of the
+tile passed. The rebuilt tile is a different database from the tile of
+record (run 019) and passes on its own.
+
+The top's first ECO round was running when the session ended, and the run
+stopped with it. The completed stages are kept in the run's build folder,
+and the next ``make -j2 signoff`` in the same clone goes on from the top's
+first ECO round. Before that, the clone must be placed where the lock
+check can read its copy of the limits, so that the run is whole.

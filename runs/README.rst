@@ -344,10 +344,10 @@ cell area in um^2.
    * - 022-clean-rebuild
      - both, from a clean checkout
      - ba17245, continued at bedea55
-     - tile's first ECO round stopped (DRT-1231); continued with the full-route fallback, not finished
-     - -0.0055 (tile route)
-     - -0.0248
-     - not reported
+     - tile: first ECO round stopped (DRT-1231), full-route fallback from bedea55, second round, sign-off SIGNOFF PASS; top: routed, first ECO round stopped by the session's end
+     - +0.0051 tile (sign-off); -0.0121 top route
+     - 0 tile; -0.0203 top route
+     - +0.0080 tile (FF, sign-off); top not read
      - 0
-     - 0 (tile route)
-     - not read
+     - 0 (tile, top route)
+     - 7,721 tile (sign-off count)

@@ -23,8 +23,10 @@ date.
 A rebuild from a clean checkout (run 022) does not repeat them exactly,
 and its tile stopped in the first ECO round on a pin without an access
 point. The ECO stages now fall back to the full route on such a stop
-(commit bedea55), and the rebuild goes on from its saved stages. It has no
-verdict yet, so release 1.0 is not yet cut (see Release 1.0 below).
+(commit bedea55). With it the rebuilt tile passed its own sign-off
+(SIGNOFF PASS, setup +5.1 ps, hold +8.0 ps), and the rebuilt top has been
+routed with 0 markers; its ECO rounds and sign-off are still to run, so
+release 1.0 is not yet cut (see Release 1.0 below).
 
 ## Targets and results
 
@@ -76,7 +78,7 @@ splits clock leaves over 50 ps, puts repeaters on data wires over 288 ps
 and repairs hold at the registers fed by the tiles with 5 ps more
 uncertainty. Run 021 ran both sign-offs and the own scripts on them at
 ba17245. CI (`.ci/run`) passed from a clean clone with an empty HOME at
-e2db9f1 (13.5 min).
+b04115e (13.0 min).
 
 Open:
 
@@ -94,6 +96,8 @@ Open:
   ECO stages of the current flow differ from those that made them in the
   fallback and in the shared file `flow/lib/eco.tcl` (the top's third
   stage with the shared steps gave the same database, run 022 record).
+  The rebuilt tile passes its sign-off (run 022); the rebuilt top stopped
+  in its first ECO round with the session and goes on from there.
 * The tree stage of the top takes 2,164 hold buffers. Most sit on the
   gather data inputs, whose registers lie in large clock taps that spread
   38 to 45 ps inside at FF (run 019 record); six tree trials were worse or
@@ -109,7 +113,8 @@ Open:
 
 Release 1.0 is the commit from which `make signoff` and `make handoff`
 pass on a clean checkout. No commit has done so yet: run 022 is that run
-for bedea55 and is not finished. The release will be named here with the
+for bedea55 (started at ba17245, whose stages before the ECO it kept) and
+is not finished. The release will be named here with the
 run and its wall time. A clean checkout is rebuilt with
 
 ```
