@@ -107,8 +107,7 @@ folder has no copy of the locked limits beside it. Every other check of the
 tile passed. The rebuilt tile is a different database from the tile of
 record (run 019) and passes on its own.
 
-The top's first ECO round was running when the session ended, and the run
-stopped with it. The completed stages are kept in the run's build folder,
+The run was stopped during the top's first ECO round. The completed stages are kept in the run's build folder,
 and the next ``make -j2 signoff`` in the same clone goes on from the top's
 first ECO round. Before that, the clone must be placed where the lock
 check can read its copy of the limits, so that the run is whole.

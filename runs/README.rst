@@ -344,7 +344,7 @@ cell area in um^2.
    * - 022-clean-rebuild
      - both, from a clean checkout
      - ba17245, continued at bedea55
-     - tile: first ECO round stopped (DRT-1231), full-route fallback from bedea55, second round, sign-off SIGNOFF PASS; top: routed, first ECO round stopped by the session's end
+     - tile: first ECO round stopped (DRT-1231), full-route fallback from bedea55, second round, sign-off SIGNOFF PASS; top: routed, stopped in its first ECO round
      - +0.0051 tile (sign-off); -0.0121 top route
      - 0 tile; -0.0203 top route
      - +0.0080 tile (FF, sign-off); top not read

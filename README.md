@@ -86,18 +86,17 @@ Open:
   The clock tree stage's mirroring step flipped one cell more in run 022
   than in run 019 at the same thread count (two further runs of the stage
   agree with run 022; the cause was not found), and every later stage
-  differs. The rebuilt tile's
-  first ECO round then stopped on a pin without an access point
-  (DRT-1231), and a second computation of all access points did not clear
-  it. Since bedea55 such a stop sends the round to the full route, as
-  markers already did. The rebuild (run 022) goes on from its saved stages
-  and has no sign-off yet. Until it passes, the sign-off of record rests on
-  databases that the current flow would not make bit for bit, and the
-  ECO stages of the current flow differ from those that made them in the
-  fallback and in the shared file `flow/lib/eco.tcl` (the top's third
-  stage with the shared steps gave the same database, run 022 record).
-  The rebuilt tile passes its sign-off (run 022); the rebuilt top stopped
-  in its first ECO round with the session and goes on from there.
+  differs. The rebuilt tile's first ECO round then stopped on a pin
+  without an access point (DRT-1231), and a second computation of all
+  access points did not clear it. Since bedea55 such a stop sends the
+  round to the full route, as markers already did. The rebuilt tile passes
+  its sign-off (run 022). The rebuilt top was stopped in its first ECO
+  round, goes on from its saved stages and has no sign-off yet. Until it
+  passes, the sign-off of record rests on databases that the current flow
+  would not make bit for bit, and the ECO stages of the current flow
+  differ from those that made them in the fallback and in the shared file
+  `flow/lib/eco.tcl` (the top's third stage with the shared steps gave the
+  same database, run 022 record).
 * The tree stage of the top takes 2,164 hold buffers. Most sit on the
   gather data inputs, whose registers lie in large clock taps that spread
   38 to 45 ps inside at FF (run 019 record); six tree trials were worse or
@@ -114,8 +113,8 @@ Open:
 Release 1.0 is the commit from which `make signoff` and `make handoff`
 pass on a clean checkout. No commit has done so yet: run 022 is that run
 for bedea55 (started at ba17245, whose stages before the ECO it kept) and
-is not finished. The release will be named here with the
-run and its wall time. A clean checkout is rebuilt with
+is not finished. The release will be named here with the run and its
+wall time. A clean checkout is rebuilt with
 
 ```
 make -j2 signoff    # both levels to GDS, both sign-offs, the own scripts
