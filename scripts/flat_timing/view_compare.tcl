@@ -1,0 +1,139 @@
+# slack at the top's side of every tile pin, with the tiles as netlists (flat) or as their Liberty view
+set mode $::env(VC_MODE)
+set corner $::env(VC_CORNER)
+set tile_count 8
+set started [clock seconds]
+
+proc progress {step} {
+    puts "view_compare: $step after [expr {[clock seconds] - $::started}] s"
+}
+
+source flow/lib/kit.tcl
+foreach flavour {LVT SLVT RVT} {
+    foreach file [kit_liberty $corner $flavour] {
+        # RVT gives only the clock gates and the ports' driving cells, as in the flow
+        if {$flavour eq "RVT" && ![regexp {_(SEQ|INVBUF)_} $file]} {
+            continue
+        }
+        read_liberty $file
+    }
+}
+read_liberty [kit_macro_liberty fakeram_256x64]
+
+if {$mode eq "flat"} {
+    read_verilog $::env(VC_TILE_NETLIST)
+} elseif {$mode eq "view"} {
+    read_liberty $::env(VC_TILE_LIB)
+} else {
+    error "view_compare: unknown mode $mode"
+}
+read_verilog $::env(VC_TOP_NETLIST)
+link_design orinoco_spmv
+
+set tiles {}
+for {set index 0} {$index < $tile_count} {incr index} {
+    set tile [get_cells -quiet u_tile_$index]
+    if {[llength $tile] != 1 || [get_property $tile ref_name] ne "orinoco_tile"} {
+        error "view_compare: u_tile_$index is not an instance of orinoco_tile"
+    }
+    set inside [llength [get_cells -quiet u_tile_$index/*]]
+    if {($mode eq "flat") != ($inside > 0)} {
+        error "view_compare: u_tile_$index has $inside cells inside in $mode mode"
+    }
+    lappend tiles u_tile_$index
+}
+read_spef $::env(VC_TOP_SPEF)
+if {$mode eq "flat"} {
+    foreach tile $tiles {
+        read_spef -path $tile $::env(VC_TILE_SPEF)
+    }
+}
+progress linked
+
+# the constraints as flat timing reads them: functional mode, this corner's role, the port
+# reference found with the tile clocks cut
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_ROLE) $corner
+set ::clock_tree_built 1
+set tile_clocks [get_pins u_tile_*/clk]
+if {[llength $tile_clocks] != $tile_count} {
+    error "view_compare: found [llength $tile_clocks] tile clock pins"
+}
+set_disable_timing $tile_clocks
+read_sdc $::env(VC_SDC)
+set words [at_mean_arrival clk]
+if {[lindex $words end-1] ne "-reference_pin"} {
+    error "view_compare: the constraints found no clock arrival at the top's registers"
+}
+set reference [get_full_name [lindex $words end]]
+set reference_mean [format %.2f [mean_clock_arrival clk]]
+unset_disable_timing $tile_clocks
+set_propagated_clock [all_clocks]
+
+# scan inputs of flops whose SE the case analysis holds at 0 are cut, as in flat timing
+set scan_inputs {}
+foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
+    set pins {}
+    foreach pin [get_pins -of_objects $flop] {
+        dict set pins [get_property $pin lib_pin_name] $pin
+    }
+    if {[sta::pin_sim_logic_value [dict get $pins SE]] eq "0"} {
+        lappend scan_inputs [dict get $pins SI]
+    }
+}
+if {[llength $scan_inputs]} {
+    set_false_path -to $scan_inputs
+}
+progress "constraints read"
+
+# For a tile output the points are the top's loads on its net, for a tile input the top's driver
+# and loads; a top port on the net is a point too. Every path through the tile pin passes one of
+# them, and the same names exist in both modes.
+set property [dict get {slow slack_max fast slack_min} $corner]
+set lines {}
+set count 0
+foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+        set name [get_full_name $pin]
+        set port [lindex [split $name /] end]
+        if {$port in {clk VDD VSS}} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            lappend lines "$name - unconnected"
+            continue
+        }
+        set points {}
+        foreach other [get_pins -quiet -of_objects $net] {
+            set other_name [get_full_name $other]
+            if {![regexp {^u_tile_\d+/} $other_name]} {
+                lappend points $other_name $other
+            }
+        }
+        foreach top_port [get_ports -quiet -of_objects $net] {
+            lappend points [get_full_name $top_port] $top_port
+        }
+        if {![llength $points]} {
+            lappend lines "$name - tile_to_tile"
+            continue
+        }
+        foreach {point_name point} $points {
+            set slack [get_property $point $property]
+            if {$slack eq "" || [string is double -strict $slack] == 0 || abs($slack) > 1e20} {
+                set value untimed
+            } else {
+                set value [format %.2f $slack]
+            }
+            lappend lines "$name $point_name $value"
+            incr count
+        }
+    }
+}
+progress "$count points read"
+set file [open $::env(VC_RESULT) w]
+puts $file "reference $reference"
+puts $file "reference_mean $reference_mean"
+puts $file [join $lines \n]
+puts $file "complete 1"
+close $file
