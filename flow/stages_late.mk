@@ -36,6 +36,13 @@ $(BUILD_ROOT)/$(1)/stamps/eco_3: FORCE $(BUILD_ROOT)/$(1)/5_eco_2.odb
 $(BUILD_ROOT)/$(1)/5_eco_3.odb: $(BUILD_ROOT)/$(1)/stamps/eco_3
 	$$(call run_stage,$(1),5_eco_3,env ECO_SOURCE=5_eco_2 $$(OPENROAD_RUN) flow/scripts/eco_fix.tcl)
 
+# a repair round on the targeted stage's route and extraction: that stage judges hold on the
+# wires of the round before it, and the nets that its route lays again can come out shorter
+$(BUILD_ROOT)/$(1)/stamps/eco_4: FORCE $(BUILD_ROOT)/$(1)/5_eco_3.odb
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_3.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+$(BUILD_ROOT)/$(1)/5_eco_4.odb: $(BUILD_ROOT)/$(1)/stamps/eco_4
+	$$(call run_stage,$(1),5_eco_4,env ECO_SOURCE=5_eco_3 $$(OPENROAD_RUN) flow/scripts/eco.tcl)
+
 # the finish takes the last repair round that the block asks for
 $(1)_FINISH_SOURCE ?= 5_eco
 $(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb

@@ -13,7 +13,10 @@ orinoco_spmv_VIEWS_SOURCE := 6_final
 # the top takes a second round on that route's extraction.
 # A third stage makes targeted edits for what the second leaves to the sign-off: clock leaves over
 # the TT slew limit, a long wire over the slew limit and hold at the tile crossings.
-orinoco_spmv_FINISH_SOURCE := 5_eco_3
+# Its hold repair reads the second round's wires, and its route laid some nets again shorter: in
+# the rebuild of run 022 a gather input lost 25 ps of wire delay and ended at -23.3 ps of hold at
+# FF. A fourth stage repeats the repair round on the third stage's own extraction.
+orinoco_spmv_FINISH_SOURCE := 5_eco_4
 
 TOP_DIR := $(BUILD_ROOT)/orinoco_spmv
 
