@@ -155,7 +155,7 @@ def compare(corner, flat, view, report):
 
 
 def read(options, out):
-    """Four sta readings side by side, two threads each; returns the count of log misses."""
+    """Four sta readings side by side, one thread each; returns the count of log misses."""
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -177,7 +177,7 @@ def read(options, out):
                                    VC_RESULT=str(out / f"{mode}_{corner}.txt"))
             log = out / f"sta_{mode}_{corner}.log"
             handle = log.open("w")
-            process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "2", "-exit",
+            process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                         str(HERE / "view_compare.tcl")], cwd=ROOT, stdout=handle,
                                        stderr=subprocess.STDOUT, text=True, env=job_environment)
             jobs.append((process, handle, log))
@@ -211,7 +211,7 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/view_compare"))
     parser.add_argument("--compare-only", action="store_true",
                         help="compare the readings already in --out without running sta")
-    parser.add_argument("--timeout", type=float, default=2400, help="seconds for each tool run")
+    parser.add_argument("--timeout", type=float, default=5400, help="seconds for each tool run")
     options = parser.parse_args()
     out = options.out if options.out.is_absolute() else ROOT / options.out
 

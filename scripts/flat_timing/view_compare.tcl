@@ -89,7 +89,9 @@ progress "constraints read"
 # For a tile output the points are the top's loads on its net, for a tile input the top's driver
 # and loads; a top port on the net is a point too. Every path through the tile pin passes one of
 # them, and the same names exist in both modes.
-set property [dict get {slow slack_max fast slack_min} $corner]
+# The pin's slack property disagreed with the path search on the tile's view (99.11 against
+# 53.40 ps at one point), so each point's worst path is searched.
+set delay [dict get {slow max fast min} $corner]
 set lines {}
 set count 0
 foreach tile $tiles {
@@ -119,14 +121,18 @@ foreach tile $tiles {
             continue
         }
         foreach {point_name point} $points {
-            set slack [get_property $point $property]
-            if {$slack eq "" || [string is double -strict $slack] == 0 || abs($slack) > 1e20} {
+            set ends [find_timing_paths -through $point -path_delay $delay -group_path_count 1 \
+                -endpoint_path_count 1]
+            if {![llength $ends]} {
                 set value untimed
             } else {
-                set value [format %.2f $slack]
+                set value [format %.2f [get_property [lindex $ends 0] slack]]
             }
             lappend lines "$name $point_name $value"
             incr count
+            if {$count % 1000 == 0} {
+                progress "$count points"
+            }
         }
     }
 }
