@@ -235,9 +235,19 @@ views read each level's SPEF. On the worst hold path from a tile output
 into the spine at FF, the top's timing on the views still read 6.6 ps more
 slack than flat timing (+5.4 against -1.2 ps, run 020 before its last ECO
 stage). That stage therefore repairs hold at the registers fed by the
-tiles with 5 ps more uncertainty than the constraints give. Other paths
-were not compared one by one, so a chip-level hold check on the views
-should keep a similar margin at the tile outputs.
+tiles with 5 ps more uncertainty than the constraints give.
+
+Run 023 compared the two at every tile pin (``make view-compare``). The
+view reads more slack than the layout has: up to 45 ps of setup at SS at
+the tile's inputs, and up to 6.9 ps of hold at FF on the crossing paths
+within 20 ps of a miss (figures from the first version of the check,
+which read the timer's pin slack property; single paths read by path
+search agree). Two causes are shown: the view's input constraints are
+scalars computed for an input that switches in no time, and the timing
+model carries none of the constraints' on-chip-variation derate. Flat
+timing over both netlists passes and is the timing of record across the
+tile boundary. A chip-level check on the views should keep at least 45
+ps of setup and 7 ps of hold at the tile pins, or read the tiles flat.
 
 Known misses
 ------------

@@ -390,10 +390,10 @@ third and fourth), and no test of the results can catch them:
 Own scripts
 -----------
 
-Five scripts make checks that the sign-off command does not make: the
+Six scripts make checks that the sign-off command does not make: the
 four-state reset simulation, the scan shift simulation, flat timing over both
-levels, the drop maps at 1.25 times the virus current and the final layout
-figures. Each prints one PASS or FAIL line per check and exits with a non-zero status when a check
+levels, the comparison of the tile's view with flat timing, the drop maps at
+1.25 times the virus current and the final layout figures. Each prints one PASS or FAIL line per check and exits with a non-zero status when a check
 fails, and also when a file or tool is missing, a compile fails, an output
 line cannot be read or a run times out. Their work files go to
 ``build/own/``.
@@ -585,6 +585,36 @@ kit Liberty's output-port timing groups, a result line cannot be read, or
 a tool run passes 40 minutes. A corner takes about 10 minutes and 9.4 GB
 with four threads. A missing SPEF and a renamed tile pin were each seen to
 fail the run.
+
+Tile view against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-compare`` (``python3 scripts/flat_timing/run_view_compare.py``)
+compares the top's timing on the tile's Liberty view with flat timing at
+every tile pin. The points of a tile pin are the top's driver, loads and
+ports on its net; each path through the pin passes one of them, and their
+names are the same in both readings. Four OpenSTA sessions, one thread
+each, read the top with the tiles as netlists with their SPEF and as the
+view of the corner, at SS for setup and at FF for hold, with the
+constraints and scan cuts of flat timing, and search each point's worst
+path. The figure is the view's slack less the flat slack; more than 5 ps
+(the extra hold uncertainty that the top's third ECO stage keeps at the
+registers fed by the tiles) fails. A point that is timed flat and not on
+the view, a point that only one reading has, an incomplete reading, an
+OpenSTA message of the kinds that fail flat timing, or a time-out fails
+the run. Points timed on the view only (the tiles' scan inputs, which
+functional mode cuts flat) are counted. ``--compare-only`` compares the
+readings already written. On copies of a reading: the flat reading given
+as both passed, a cut reading and one point marked untimed on the view
+failed.
+
+The first version read the timer's pin slack property, which differs from
+the path search at some points (run 023 record). The flat path search
+takes about 1.3 s a point, about two hours a corner, and 10 GB a flat
+session. No complete reading of the current version exists; the figures of
+run 023 come from the first version and from single paths. The check fails
+its limit there (setup up to +44.9 ps at the tile inputs, hold up to +6.9
+ps on crossing paths within 20 ps of a miss) and is a listed miss.
 
 IR maps
 ~~~~~~~

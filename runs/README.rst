@@ -351,3 +351,13 @@ cell area in um^2.
      - 0
      - 0 (tile, top route)
      - 7,721 tile (sign-off count)
+   * - 023-tile-view-accuracy
+     - top with tiles, on the databases of 019 and 020
+     - ba16df2, 7ac712a
+     - tile view against flat timing at every tile pin (pin slack property; path search stopped a third through)
+     - view up to +0.0449 above flat at the tile inputs
+     - not read
+     - view up to +0.0069 above flat within 0.020 of a miss; flat +0.0038
+     - not run
+     - not run
+     - not read

@@ -105,8 +105,16 @@ Open:
   last ECO and under the 100 ps limit.
 * The H-tree branch placed 70 um from its sinks is a fault of the tree as
   built and is mended by the third ECO stage, not in the clock script.
-* The views' difference at the tile crossings was measured on the worst
-  hold path only (6.6 ps, run 020); the third stage keeps 5 ps for it.
+* The tile's Liberty view reads more slack than flat timing at the tile
+  pins (run 023): up to 44.9 ps of setup at SS at the tile's inputs and up
+  to 6.9 ps of hold at FF on crossing paths within 20 ps of a miss, against
+  the 5 ps that the third ECO stage keeps. The view's input checks are
+  scalars for an input that switches in no time, and the model carries no
+  on-chip-variation derate. `make view-compare` fails its 5 ps limit and
+  is a listed miss; its figures come from the timer's pin slack property
+  (wrong at some points, run 023 record), and no complete reading by path
+  search has been made. Flat timing passes and is the timing of record
+  across the tile boundary.
 
 ## Release 1.0
 
@@ -173,6 +181,7 @@ arrival.
 | `make -j2 signoff` | every level from its sources to GDS, `signoff run --record` of each level (the tile's beside the top's build), then the own scripts |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation in Icarus; scan shift through all 81 chains of the placed levels (`SCAN_STAGE=6_final` for the finished ones, as `make signoff` does) |
 | `make flat-timing`, `make ir-maps`, `make check-final` | flat timing over both levels, drop maps at 1.25 times the virus current, SLVT share, utilization, channels and aspect |
+| `make view-compare` | slack at every tile pin on the tile's Liberty view against flat timing (SS setup, FF hold); not part of `make signoff`, about two hours a corner |
 | `make ci` | what CI runs: coverage of both levels and the top's mutants, the tile through placement with the floorplan check, `signoff run --early` and the scan shift of its chains, and the top's early check on its netlist |
 
 The test command is `make test`. Build results go to `build/`.
