@@ -102,12 +102,69 @@ Progress at bedea55
      - 0
      - run 019: -40.9 / -367.6; 42.8 min
 
-The tile's ``lock`` check was not applicable in this clone, because its
-folder has no copy of the locked limits beside it. Every other check of the
-tile passed. The rebuilt tile is a different database from the tile of
-record (run 019) and passes on its own.
+The tile's ``lock`` check was not applicable in that clone, because its
+folder had no copy of the locked limits beside it. The clone was then
+moved beside them (its build folder stayed where it was) and pulled to
+5e0720d, which changed no file that a stage reads; its tile sign-off of
+21:00 passed all 27 checks, ``lock`` included.
 
-The run was stopped during the top's first ECO round. The completed stages are kept in the run's build folder,
-and the next ``make -j2 signoff`` in the same clone goes on from the top's
-first ECO round. Before that, the clone must be placed where the lock
-check can read its copy of the limits, so that the run is whole.
+The top's ECO rounds
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (commit)
+     - Edits
+     - Nets routed again, markers
+     - Setup WNS (ps, SS) / hold WNS (ps, FF) after
+     - Time
+   * - first round (5e0720d)
+     - 220 slew buffers on 168 nets, 10 resized, 403 hold buffers
+     - 1,064 incremental, 0
+     - +7.5 / -2.9
+     - 29.3 min
+   * - second round (5e0720d)
+     - 15 slew buffers, 88 hold buffers
+     - 159 incremental, 0
+     - +3.7 / +0.3
+     - 27.8 min
+   * - third, targeted stage (5e0720d)
+     - 6 clock leaves split, 4 repeaters, 255 hold buffers (3,196 crossing
+       registers at 13 ps)
+     - 478 incremental, 0
+     - +16.7 / -23.3
+     - 27.7 min
+   * - fourth stage, a repair round (5a96f5d)
+     - 4 hold buffers
+     - 8 incremental, 60 markers in the first iteration, 0 after
+     - +11.6 / +5.0
+     - 24.4 min
+
+Every round routed incrementally and ended with no marker.
+
+The third stage's hold
+----------------------
+
+The third stage repairs hold on the second round's extraction, then routes
+the changed nets again. Its worst path after the route::
+
+   Startpoint: gather_data[1412] (input port clocked by clk)
+   Endpoint: u_gather_stage.west_data[1412]$_DFF_P_
+   5_eco_2:  wire5846/Y -> D  30.2 fF, slew 170.4, wire 50.9 ps   slack   +1.2
+   5_eco_3:  wire5846/Y -> D  20.7 fF, slew  84.9, wire 25.2 ps   slack  -23.0
+
+(FF, one corner loaded, the constraints alone.) Neither cell moved or
+changed; the wire from the input's buffer to the register came out 10 fF
+shorter in the stage's route, and 25 ps faster, after the hold repair had
+judged it on the old wire. The run of record (020) had met hold at +0.9 ps
+with the same stage, so the stage's result depends on which nets the route
+lays again. Commit 5a96f5d adds a fourth stage that repeats the repair round
+(``eco.tcl``) on the third stage's own extraction, and the finish takes it.
+Nothing before it was redone, because no stamp names the stage list.
+
+The first attempt of the fourth stage was killed by the kernel at 22:50
+(out of memory, 16 GB in the router) while two flat readings of run 023
+(10 GB each) and a probe ran beside it; the stage was started again
+without them.
+
