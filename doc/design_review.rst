@@ -75,10 +75,11 @@ runs under ``runs/``.
        gives 3.36% VDD and 2.78% VSS, over the share. Run 015 finds the
        mesh a small part of it (1.6 of 17.7 mV in the grid analysis) and
        the spine's rail stacks and M5 to M7 straps the rest, which are made
-       denser in run 016. The top's sign-off of run 021 gives 1.47% VDD
-       and 1.02% VSS at 300 mW (an estimate on the tile's view and the
-       SRAMs' 6 mW), and the drop maps at 1.25 times the virus current add
-       up to 2.257% VDD and 1.717% VSS over both levels (run 020).
+       denser in run 016. The top's sign-off of run 022 (the release)
+       gives 1.39% VDD and 1.02% VSS at 300 mW (an estimate on the tile's
+       view and the SRAMs' 6 mW), and the drop maps at 1.25 times the
+       virus current add up to 2.157% VDD and 1.708% VSS over both levels
+       (run 022).
    * - DR-8
      - Fix-up in arrival order rounds differently from run to run.
      - moderate

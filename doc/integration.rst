@@ -49,9 +49,9 @@ Clocks and port timing
 the register port and scan chain 80. ``reg_clk`` clocks those at 250 MHz,
 asynchronous to ``clk``. Both clocks run at 100 MHz in the shift mode. The
 ``clk`` tree runs from the pin down the central channel to an H-tree in the
-spine. Over both levels its insertion at SS is 499.9 ps at the earliest
-flop, 526.3 ps on average and 577.3 ps at the latest, with 77.3 ps of skew
-at SS and 86.4 ps at FF (run 021, flat timing). The limits are 600 ps and
+spine. Over both levels its insertion at SS is 505.9 ps at the earliest
+flop, 531.8 ps on average and 583.3 ps at the latest, with 77.4 ps of skew
+at SS and 60.8 ps at FF (run 022, flat timing). The limits are 600 ps and
 100 ps.
 
 The gather engine and the result writer are balanced to the insertion
@@ -80,9 +80,9 @@ at most 0. A gather-engine input therefore has 375 ps from the edge at the
 gather engine's registers to the block's pin in each corner, and an output
 holds its value until the edge reaches the result writer. The output
 maximum of 420 ps counts from the block's mean arrival and is not moved by
-the offset. In run 021 the mean arrival at the spine's registers is 534.7 ps
-at SS, so the input maximum there is 440.3 ps and the output minimum
--65.3 ps. At FF the mean arrival lies later than the neighbours' 330 ps,
+the offset. In run 022 the mean arrival at the spine's registers is 534.1 ps
+at SS, so the input maximum there is 440.9 ps and the output minimum
+-65.9 ps. At FF the mean arrival lies later than the neighbours' 330 ps,
 and the delays stay at 375 ps and 0. Before the clock tree is built, the
 constraints take the planned mean arrival of 550 ps at SS, scaled the same
 way. The resets are
@@ -137,15 +137,15 @@ takes 14 by 5 bumps, 35 for each rail, and the south-west bump, at
 (11.879, 34.730) um, is VDD. The M9 straps are 2 um wide at a 6 um pitch
 for each rail, with VSS on the west edge. The sign-off feeds each rail on
 the centre line of its M9 straps under each pad, at points 4 um apart (585
-for VDD and 575 for VSS in run 021). The drop in the bumps and above them
+for VDD and 575 for VSS in run 022). The drop in the bumps and above them
 is not part of the figures below. ``flow/orinoco_spmv/bumps.tcl`` prints
 these points for a given outline.
 
-Each rail carries the block's power over the supply voltage. In run 021 the
+Each rail carries the block's power over the supply voltage. In run 022 the
 sign-off's power over the stream phase of the power-virus workload at SS is
-300.3 mW, of which 254.8 mW are the macros (the eight tiles, each at the
-27.4 mW of the tile's own sign-off, and the four SRAMs). At 0.63 V that is 477 mA on
-each rail, 596 mA at 1.25 times the virus current, or about 13.6 mA and
+300.0 mW, of which 254.8 mW are the macros (the eight tiles, each at the
+27.4 mW of the tile's own sign-off, and the four SRAMs). At 0.63 V that is 476 mA on
+each rail, 595 mA at 1.25 times the virus current, or about 13.6 mA and
 17.0 mA for each of the 35 bumps of a rail if they share it evenly. These
 figures are estimates, because they rest on the tile's view and on the
 SRAM's 6 mW.
@@ -177,7 +177,7 @@ flops with only an inverting output (SDFH), so the chains invert. The clock
 gates take ``scan_en`` on their test enable.
 
 =========  ===================================  ===========  ================
-Chains     Contents                             Clock        Flops (run 021)
+Chains     Contents                             Clock        Flops (run 022)
 =========  ===================================  ===========  ================
 0 to 63    chain c of tile t is chain 8t + c    ``clk``      952 or 953
 64 to 79   the top's ``clk`` flops              ``clk``      747 or 748
@@ -185,7 +185,7 @@ Chains     Contents                             Clock        Flops (run 021)
 =========  ===================================  ===========  ================
 
 No chain mixes clocks, and no lockup latch is needed. The shift of all 81
-chains passes on the finished netlists of both levels (run 021).
+chains passes on the finished netlists of both levels (run 022).
 
 The memory test runs March C- on all four banks at once, at speed. It is
 started by a write of BIST_START, which is refused while the loader is
@@ -252,9 +252,9 @@ ps of setup and 7 ps of hold at the tile pins, or read the tiles flat.
 Known misses
 ------------
 
-Both levels pass their sign-off on the databases of record (run 021), and
-the sign-off's pending list is empty. Skew over both levels is 86.4 ps at
-FF against the 100 ps limit. A rebuild of the block from a clean checkout
-does not repeat those databases exactly, and its own sign-off is still to
-come. The README, section What is closed and what is open, keeps the
-current list.
+Both levels pass their sign-off on the databases of release 1.0, rebuilt
+from a clean checkout (run 022, commit 7ac712a), and the sign-off's
+pending list is empty. Skew over both levels is 77.4 ps at SS and 60.8 ps
+at FF against the 100 ps limit. The tile's Liberty view reads more slack than flat timing
+at the tile pins (above). The README, section What is closed and what is
+open, keeps the current list.

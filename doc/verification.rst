@@ -353,7 +353,7 @@ runs the netlist of the top holds the register port, the SRAM wrappers and
 the BIST as placed and routed, with the project's SRAM model and the tiles
 from their RTL. The tile's own runs use the tile's netlists.
 
-In run 021 (commit ba17245) all 24 items of the top pass, and so do those
+In run 022 (commit 7ac712a, the release) all 24 items of the top pass, and so do those
 of the tile. The run ``+test=bist`` ends with ``BENCH PASS`` from all four
 fills on the top's final netlist, so the March C- test, its refusals and
 its status fields behave on the final netlist as on the RTL. The workload

@@ -1,10 +1,11 @@
-022 Rebuild from a clean checkout
-=================================
+022 Rebuild from a clean checkout (release 1.0)
+================================================
 
 A fresh clone of commit ba17245 with an empty build folder of its own ran
 ``make -j2 signoff`` from 15:25, beside run 021. It is the run that a
-release needs: both levels built and signed off from committed files in one
-make.
+release needs: both levels built and signed off from committed files by
+make. It ended at commit 7ac712a with SIGNOFF PASS at both levels, the own
+scripts passing and ``make handoff`` done; 7ac712a is release 1.0.
 
 The rebuild does not repeat the databases of record
 ---------------------------------------------------
@@ -168,3 +169,42 @@ The first attempt of the fourth stage was killed by the kernel at 22:50
 (10 GB each) and a probe ran beside it; the stage was started again
 without them.
 
+Sign-off, own scripts and hand-off at 7ac712a
+---------------------------------------------
+
+``make -j2 signoff`` from 22:51 went on from the fourth stage and ended at
+01:50:
+
+* ``orinoco_tile``: SIGNOFF PASS, 27 checks (``lock`` included); setup
+  +5.1 ps at SS, hold +8.0 ps at FF, IR 0.351% VSS and 0.338% VDD at 27.41
+  mW, skew 30.5 ps, clock slew 40.7 ps at TT, mean insertion 214.8 ps.
+* ``orinoco_spmv``: SIGNOFF PASS, 29 checks; setup +10.1 ps at SS
+  (``gather_data[402]`` into its west register), hold +5.0 ps at FF (the
+  pointer arbiter's return stage), slack 36 of 36 items, IR 1.388% VDD (8.74
+  mV) and 1.016% VSS (6.40 mV) at 300.0 mW (macros 254.8 mW), skew 68.6 ps,
+  clock slew 45.8 ps at TT, mean arrival 534.1 ps at SS and 384.6 ps at FF,
+  gate-level runs 24 of 24 with the BIST on the final netlist, DRC and LVS
+  clean. These rest on the tile's view (run 023).
+* Own scripts: scan shift of all 81 chains (72,998 flops), four-state
+  reset simulation, flat timing (setup +6.7 ps at SS inside tile 3, hold
+  +4.2 ps at FF from tile 1's ``result_data[41]`` into its arrive
+  register; insertion 505.9 to 583.3 ps at SS and 356.5 to 417.3 ps at FF,
+  skew 77.4 ps at SS and 60.8 ps at FF), drop maps at 1.25 times (2.157%
+  VDD and 1.708% VSS over both levels), check-final (SLVT 0.81%, tile
+  utilization 61.3%, channels 10.530 um, aspect 2.500).
+
+``make handoff`` then ran at 7ac712a. It recomputed the stamp of every
+stage of both levels, ran none of them, and wrote the views of both levels
+to ``build/handoff/`` (12 files a level, 6.3 min). No stamp file changed its date, so
+every database of the run is the one that 7ac712a builds.
+
+Make time: 15:25 to 16:37, 18:08 to 20:35, 20:52 to 22:24, 22:24 to 22:50
+and 22:51 to 01:50, 8 h 37 min in all. About 1.5 h of it was redone after
+stops: the tile's first ECO round before its fallback, the top's first
+ECO round stopped by a landing, the top's finish and views after the third
+stage, and the fourth stage killed for memory. The tile's sign-off ran in
+each invocation that reached it.
+
+Pictures: ``pictures/top_final_022.png``, ``pictures/tile_final_022.png``,
+``pictures/top_ir_vdd_022.png``, ``pictures/top_ir_vss_022.png``,
+``pictures/tile_ir_vdd_022.png`` and ``pictures/tile_ir_vss_022.png``.

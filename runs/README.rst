@@ -342,15 +342,15 @@ cell area in um^2.
      - 0
      - 7,716 tile, 9,472 top (sign-off count)
    * - 022-clean-rebuild
-     - both, from a clean checkout
-     - ba17245, continued at bedea55
-     - tile: first ECO round stopped (DRT-1231), full-route fallback from bedea55, second round, sign-off SIGNOFF PASS; top: routed, stopped in its first ECO round
-     - +0.0051 tile (sign-off); -0.0121 top route
-     - 0 tile; -0.0203 top route
-     - +0.0080 tile (FF, sign-off); top not read
+     - both, from a clean checkout (release 1.0)
+     - ba17245, continued at bedea55, 5e0720d and 7ac712a
+     - both levels to GDS, four ECO stages at the top, sign-off SIGNOFF PASS at both, own scripts pass, make handoff
+     - +0.0051 tile, +0.0101 top (sign-off); flat +0.0067
      - 0
-     - 0 (tile, top route)
-     - 7,721 tile (sign-off count)
+     - +0.0080 tile, +0.0050 top (FF, sign-off); flat +0.0042
+     - 0
+     - 0
+     - 7,721 tile, 9,429 top (sign-off count)
    * - 023-tile-view-accuracy
      - top with tiles, on the databases of 019 and 020
      - ba16df2, 7ac712a

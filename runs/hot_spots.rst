@@ -45,14 +45,17 @@ of runs 015 and 016 use a load model of their own and are estimates.
      - worst anywhere VDD 0.96% and VSS 0.95% at workload current, grid
        analysis (run 016, an estimate); sign-off 1.47% VDD and 1.02% VSS at
        workload current, 1.834% and 1.278% at 1.25 times beside banks 2 and
-       3 (run 020)
+       3 (run 020); rebuilt from a clean checkout, 1.39% VDD and 1.02% VSS
+       at workload current, 1.734% and 1.270% at 1.25 times at the same
+       place (run 022)
      - cleared: under the top's 1.8% and 2.25%
    * - 3
      - Top, west end of the spine, (1.7, 183.6) um, hold buffer
      - VDD 2.410% at 1.25 times (run 014)
      - none aimed at it, covered by the straps of spot 2 (run 016)
      - below the worst node of the grid analysis, 0.96% (run 016, an
-       estimate); not among the five worst spots of run 020's map
+       estimate); not among the five worst spots of the maps of runs 020
+       and 022
      - cleared
 
 Over both levels at 1.25 times, run 014 gives 4.713% VDD and 3.895% VSS
@@ -60,8 +63,11 @@ Over both levels at 1.25 times, run 014 gives 4.713% VDD and 3.895% VSS
 adds the worst spot of each level, which lie at different places. Run 016
 has no combined figure. Run 020 gives 2.257% VDD and 1.717% VSS over both
 levels (top 1.834% and 1.278%, tile 0.423% and 0.439% of run 019), against
-3%. The top's worst spots of run 020 sit under clock buffers beside the
-SRAM banks (``runs/top_hot_spots.tsv``).
+3%. The rebuild of run 022, the release, gives 2.157% VDD and 1.708% VSS
+over both levels (top 1.734% and 1.270%, tile 0.423% and 0.438%). Its
+worst spots, like those of run 020, sit under clock leaf buffers in the
+spine beside the SRAM banks (``runs/top_hot_spots.tsv`` and
+``runs/tile_hot_spots.tsv`` are from run 022).
 
 Spot 1, the tile's input-buffer clock tree (runs 008 to 012)
 -------------------------------------------------------------

@@ -9,24 +9,18 @@ unit for rows split between tiles, a register port and a March C- memory
 test. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
 Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
-![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_020.png)
+![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_022.png)
 
-Both levels are signed off on the databases of record: one `make -j2
-signoff` run (run 021, commit ba17245) gave SIGNOFF PASS at `orinoco_tile`
-and at `orinoco_spmv`, and the project's own scripts passed (scan shift of
-all 81 chains, four-state reset, flat timing with insertion and skew over
-both levels, drop maps, SLVT share, utilization and channels).
-`signoff/pending` is empty. Those databases were built by make from
-committed files over runs 019 and 020; run 021 found every stage up to
-date.
-
-A rebuild from a clean checkout (run 022) does not repeat them exactly,
-and its tile stopped in the first ECO round on a pin without an access
-point. The ECO stages now fall back to the full route on such a stop
-(commit bedea55). With it the rebuilt tile passed its own sign-off
-(SIGNOFF PASS, setup +5.1 ps, hold +8.0 ps), and the rebuilt top has been
-routed with 0 markers; its ECO rounds and sign-off are still to run, so
-release 1.0 is not yet cut (see Release 1.0 below).
+Release 1.0 is commit 7ac712a. Both levels were rebuilt from a clean
+checkout with an empty build folder by `make -j2 signoff` (run 022), and
+signed off: SIGNOFF PASS at `orinoco_tile` (27 checks) and at
+`orinoco_spmv` (29 checks). The project's own scripts passed on the same
+databases (scan shift of all 81 chains, four-state reset, flat timing with
+insertion and skew over both levels, drop maps, SLVT share, utilization
+and channels), and `make handoff` wrote the views of both levels.
+`signoff/pending` is empty. The comparison of the tile's Liberty view with
+flat timing (`make view-compare`, run 023) fails its 5 ps limit and is a
+listed miss; see the open list.
 
 ## Targets and results
 
@@ -37,27 +31,28 @@ tile's inside or the SRAM's timing matters.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 on the RTL and on the synthesized and final netlists | bench `workload` in the sign-off of 021, ba17245 |
-| Tile setup at SS, routed, sign-off | at least 0 | +1.7 ps | 021, ba17245 (databases of 019) |
-| Tile hold at FF, sign-off | at least 0 | +8.0 ps | 021, ba17245 (databases of 019) |
-| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.7 ps mean, skew 29.3 ps | 021, ba17245 (databases of 019) |
-| Top setup at SS, sign-off | at least 0 | +6.7 ps (an estimate on the tile's view) | 021, ba17245 (databases of 020) |
-| Top hold at FF, sign-off | at least 0 | +0.9 ps, between two of the result stage's place registers (an estimate on the tile's view) | 021, ba17245 (databases of 020) |
-| Clock insertion over both levels, flat | at most 600 ps | 499.9 min, 526.3 mean, 577.3 max at SS; 348.0 to 434.4 at FF | 021 flat timing, ba17245 |
-| Skew over both levels, flat | at most 100 ps | 77.3 ps at SS, 86.4 ps at FF | 021 flat timing, ba17245 |
-| Flat setup and hold over both levels | at least 0 | setup +1.8 ps at SS (inside a tile), hold +3.8 ps at FF (tile 5 into its result arrive register) | 021 flat timing, ba17245 |
-| Tile utilization | 58% | 61.3% routed | 021 check-final, ba17245 |
-| Channels between tiles | at most 12 um | 10.530 um | 021 check-final, ba17245 |
-| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 021 check-final, ba17245 |
-| Tile static IR at workload current | 0.6% (tile share) | VDD 0.351% at 27.4 mW | 021 sign-off, ba17245 |
-| Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.439% VSS | 021 drop map, ba17245 |
-| Top static IR at workload current | 1.8% (top share) | 1.47% VDD, 1.02% VSS at 300 mW (an estimate: tile view and 6 mW SRAMs) | 021 sign-off, ba17245 |
-| Static IR at 1.25 x virus current | 3% per rail over both levels | 2.257% VDD and 1.717% VSS over both levels (top 1.834% and 1.278% in the spine beside the SRAM banks, tile 0.423% and 0.439%) | 021 drop maps, ba17245 |
-| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 021, ba17245 |
-| SLVT share | at most 32% of cells | 0.82% over the eight tiles and the top (4,356 of 531,914 cells) | 021 check-final, ba17245 |
-| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 021, ba17245 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps, hold +8.0 ps, IR 0.351%, clock slew 39.9 ps at TT, 0 router markers) | 021, ba17245 (databases of 019) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.9 ps, IR 1.47%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 021, ba17245 (databases of 020) |
+| Throughput, power-virus stream phase | at least 21.6 nonzeros a cycle | 23.35 on the RTL and on the synthesized and final netlists | bench `workload` in the sign-off of 022, 7ac712a |
+| Tile setup at SS, routed, sign-off | at least 0 | +5.1 ps | 022, 7ac712a |
+| Tile hold at FF, sign-off | at least 0 | +8.0 ps | 022, 7ac712a |
+| Tile insertion, clk pin to flops at SS | 220 ps (plan's share of 600 ps) | 214.8 ps mean, skew 30.5 ps | 022, 7ac712a |
+| Top setup at SS, sign-off | at least 0 | +10.1 ps, gather input into its west register (an estimate on the tile's view) | 022, 7ac712a |
+| Top hold at FF, sign-off | at least 0 | +5.0 ps, pointer arbiter's return stage (an estimate on the tile's view) | 022, 7ac712a |
+| Clock insertion over both levels, flat | at most 600 ps | 505.9 min, 531.8 mean, 583.3 max at SS; 356.5 to 417.3 at FF | 022 flat timing, 7ac712a |
+| Skew over both levels, flat | at most 100 ps | 77.4 ps at SS, 60.8 ps at FF | 022 flat timing, 7ac712a |
+| Flat setup and hold over both levels | at least 0 | setup +6.7 ps at SS (inside tile 3), hold +4.2 ps at FF (tile 1 into its result arrive register) | 022 flat timing, 7ac712a |
+| Tile view against flat timing at the tile pins | view at most 5 ps above flat | setup up to +44.9 ps at the tile inputs, hold up to +6.9 ps within 20 ps of a miss (pin slack property; listed miss) | 023, ba16df2 on the databases of 019 and 020 |
+| Tile utilization | 58% | 61.3% routed | 022 check-final, 7ac712a |
+| Channels between tiles | at most 12 um | 10.530 um | 022 check-final, 7ac712a |
+| Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 022 check-final and sign-off goals, 7ac712a |
+| Tile static IR at workload current | 0.6% (tile share) | VSS 0.351%, VDD 0.338% at 27.4 mW | 022, 7ac712a |
+| Tile drop at 1.25 x virus current | part of 3% per rail over both levels | 0.423% VDD, 0.438% VSS | 022 drop map, 7ac712a |
+| Top static IR at workload current | 1.8% (top share) | 1.39% VDD, 1.02% VSS at 300 mW (an estimate: tile view and 6 mW SRAMs) | 022, 7ac712a |
+| Static IR at 1.25 x virus current | 3% per rail over both levels | 2.157% VDD and 1.708% VSS over both levels (top 1.734% and 1.270% in the spine beside the SRAM banks, tile 0.423% and 0.438%) | 022 drop maps, 7ac712a |
+| Scan chains | at most 1,000 flops | all 81 chains shifted on the finished netlists of both levels (8 x 952/953 in each tile, 16 x 747/748 and 78 in the top, 72,998 flops) | 022, 7ac712a |
+| SLVT share | at most 32% of cells | 0.81% over the eight tiles and the top (4,320 of 531,962 cells) | 022 check-final, 7ac712a |
+| Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 022, 7ac712a |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
 
 ## What is closed and what is open
 
@@ -65,46 +60,22 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels (frozen,
 see below), a testbench of twelve runs that passes on the RTL and on the
 synthesized and final netlists of both levels, coverage of both levels and
-mutants in CI, and the sign-off of both levels (run 021). The March C-
-memory test passes on the top's final netlist in the sign-off's gate-level
-runs (run 021, the `bist` run from four fills of the unreset flops).
+mutants in CI, and the sign-off of both levels on databases rebuilt from a
+clean checkout (run 022). The March C- memory test passes on the top's
+final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
+from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
+clone with an empty HOME at 5f7ace1 (about 12 minutes); the later commits
+change records, pictures and documents only.
 
-The databases of record were made by make from committed files. The tile
-and the top's first stages were built from an empty build folder and
-continued from their saved stages at 62a3262 (run 019): placement, clock
-tree, routing, two ECO rounds with incremental routes, fill and GDS. The
-top then took a third, targeted ECO stage at 9c385e7 (run 020), which
-splits clock leaves over 50 ps, puts repeaters on data wires over 288 ps
-and repairs hold at the registers fed by the tiles with 5 ps more
-uncertainty. Run 021 ran both sign-offs and the own scripts on them at
-ba17245. CI (`.ci/run`) passed from a clean clone with an empty HOME at
-b04115e (13.0 min).
+Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
+its saved stages, because make redoes a stage only when the content of its
+inputs changes. After the run, every stage's stamp was computed again at
+7ac712a and none changed, so each database is the one that 7ac712a builds
+(run 022 record). The earlier databases of record (runs 019 to 021) are
+superseded.
 
 Open:
 
-* A rebuild from a clean checkout does not repeat the databases of record.
-  The clock tree stage's mirroring step flipped one cell more in run 022
-  than in run 019 at the same thread count (two further runs of the stage
-  agree with run 022; the cause was not found), and every later stage
-  differs. The rebuilt tile's first ECO round then stopped on a pin
-  without an access point (DRT-1231), and a second computation of all
-  access points did not clear it. Since bedea55 such a stop sends the
-  round to the full route, as markers already did. The rebuilt tile passes
-  its sign-off (run 022). The rebuilt top was stopped in its first ECO
-  round, goes on from its saved stages and has no sign-off yet. Until it
-  passes, the sign-off of record rests on databases that the current flow
-  would not make bit for bit, and the ECO stages of the current flow
-  differ from those that made them in the fallback and in the shared file
-  `flow/lib/eco.tcl` (the top's third stage with the shared steps gave the
-  same database, run 022 record).
-* The tree stage of the top takes 2,164 hold buffers. Most sit on the
-  gather data inputs, whose registers lie in large clock taps that spread
-  38 to 45 ps inside at FF (run 019 record); six tree trials were worse or
-  no better and were not taken.
-* Skew over both levels is 86.4 ps at FF, above the 85 ps aimed at for the
-  last ECO and under the 100 ps limit.
-* The H-tree branch placed 70 um from its sinks is a fault of the tree as
-  built and is mended by the third ECO stage, not in the clock script.
 * The tile's Liberty view reads more slack than flat timing at the tile
   pins (run 023): up to 44.9 ps of setup at SS at the tile's inputs and up
   to 6.9 ps of hold at FF on crossing paths within 20 ps of a miss, against
@@ -112,36 +83,53 @@ Open:
   scalars for an input that switches in no time, and the model carries no
   on-chip-variation derate. `make view-compare` fails its 5 ps limit and
   is a listed miss; its figures come from the timer's pin slack property
-  (wrong at some points, run 023 record), and no complete reading by path
-  search has been made. Flat timing passes and is the timing of record
-  across the tile boundary.
+  on the databases of runs 019 and 020 (wrong at some points, run 023
+  record), and no complete reading by path search has been made, nor any
+  reading on the release's databases. Flat timing passes and is the timing
+  of record across the tile boundary; the top's sign-off figures rest on
+  the view and are estimates there.
+* The top's third ECO stage judges hold on the wires of the round before
+  it, and its route can lay nets again shorter; in run 022 it ended at
+  -23.3 ps of hold at FF, and the fourth stage (a repair round on its own
+  extraction) mended that with four buffers. The third stage is not fixed
+  at that cause.
+* A rebuild does not repeat earlier databases bit for bit: the tile's clock
+  tree stage mirrored one cell more in run 022 than in run 019 at the same
+  thread count (the cause was not found); today it repeats.
+* The tree stage of the top takes about 2,170 hold buffers (2,178 in run
+  022). Most sit on the gather data inputs, whose registers lie in large
+  clock taps that spread 38 to 45 ps inside at FF (run 019 record); six
+  tree trials were worse or no better and were not taken.
+* The H-tree branch placed 70 um from its sinks is a fault of the tree as
+  built and is mended by the third ECO stage, not in the clock script.
 
 ## Release 1.0
 
-Release 1.0 is the commit from which `make signoff` and `make handoff`
-pass on a clean checkout. No commit has done so yet: run 022 is that run
-for bedea55 (started at ba17245, whose stages before the ECO it kept) and
-is not finished. The release will be named here with the run and its
-wall time. A clean checkout is rebuilt with
+Release 1.0 is commit 7ac712a: `make -j2 signoff` and `make handoff` passed
+from a clean checkout with an empty build folder (run 022). The run took
+8 h 37 min of make time in five invocations of `make -j2 signoff`, each
+going on from the stages saved by the one before; about 1.5 h of it was
+work redone after stops (run 022 record). A clean
+checkout is rebuilt with
 
 ```
 make -j2 signoff    # both levels to GDS, both sign-offs, the own scripts
 make handoff        # views of both levels in build/handoff/
 ```
 
-which takes about seven hours on 15 cores when no stage has to be routed
-twice.
+which takes about eight hours on 15 cores and needs about 21 GB at its
+peak (the top's ECO routes); run nothing large beside it.
 
 ## Hand-off views
 
 `make handoff` writes, for each level, the GDS, the LEF abstract, Liberty
 at SS, TT and FF (each in a session of its own with the level's SPEF), the
 final netlist, the SPEF, the constraints as written and a plain SDC for
-each mode at the slow and fast corners. The top's sign-off of run 021
+each mode at the slow and fast corners. The top's sign-off of run 022
 checked the tile's views as the top uses them: its `macros` check compared
 the pins of the tile's LEF and Liberty, its timing used the tile's
 Liberty at all three corners, and `levels` confirmed that the tile's GDS is
-the one that passed its own sign-off. The top's own LEF and Liberty and the
+the one that passed its own sign-off (all in run 022). The top's own LEF and Liberty and the
 SDC files are not checked by any run, because no level above uses them and
 no view is committed for the `rebuilt` check.
 
