@@ -17,19 +17,8 @@ proc ps {seconds} {
     format %.1f [sta::time_sta_ui $seconds]
 }
 
-# kit and SRAM views of one corner
-source flow/lib/kit.tcl
-foreach flavour {LVT SLVT RVT} {
-    foreach file [kit_liberty $corner $flavour] {
-        # RVT gives only the clock gates and the ports' driving cells, as in the flow
-        if {$flavour eq "RVT" && ![regexp {_(SEQ|INVBUF)_} $file]} {
-            continue
-        }
-        read_liberty $file
-    }
-}
-# the SRAM has a typical view only, derated by the SDC
-read_liberty [kit_macro_liberty fakeram_256x64]
+source scripts/flat_timing/common.tcl
+read_kit_views $corner
 
 # both levels, the tile as a module of the top
 read_verilog $::env(FLAT_TILE_NETLIST)
@@ -86,58 +75,18 @@ result unannotated_drivers_$suffix $unannotated
 result unloaded_drivers_$suffix $unloaded
 result partially_unannotated_drivers_$suffix $partial
 
-# constraints of the top in functional mode, with this corner's role
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_ROLE) $corner
-set ::clock_tree_built 1
-
-# The sign-off sees the tiles as macros, so its port delays refer to the top's own register
-# nearest the mean clock arrival of the top's own registers. The clock is cut at the tile pins
-# while the constraints are read, so that the same registers set the reference here.
-set tile_clocks [get_pins u_tile_*/clk]
-if {[llength $tile_clocks] != $tile_count} {
-    error "flat_timing: found [llength $tile_clocks] tile clock pins"
-}
-set_disable_timing $tile_clocks
-read_sdc $::env(FLAT_SDC)
-set words [at_mean_arrival clk]
-if {[lindex $words end-1] ne "-reference_pin"} {
-    error "flat_timing: the constraints found no clock arrival at the top's registers"
-}
-set reference [lindex $words end]
+# constraints of the top in functional mode, and the scan inputs that the mode cuts
+lassign [read_top_constraints flat_timing $::env(FLAT_SDC) $corner $tile_count] reference mean
 if {[string match u_tile_* [get_full_name $reference]]} {
     error "flat_timing: the port reference [get_full_name $reference] is inside a tile"
 }
 result port_reference_${suffix}_pin [get_full_name $reference]
-result port_reference_mean_${suffix}_ps [format %.1f [mean_clock_arrival clk]]
-unset_disable_timing $tile_clocks
-set_propagated_clock [all_clocks]
-
-# scan inputs in functional mode
-# An SDFH flop loads !D while SE is low and never samples SI, but the kit gives SI a setup and
-# hold check with no condition. Those checks are cut for each scan flop whose SE the case
-# analysis on scan_en holds at 0. A flop with any other SE keeps them.
-set scan_inputs {}
-set live_enables 0
-foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
-    set pins {}
-    foreach pin [get_pins -of_objects $flop] {
-        dict set pins [get_property $pin lib_pin_name] $pin
-    }
-    if {![dict exists $pins SE] || ![dict exists $pins SI]} {
-        error "flat_timing: scan flop [get_full_name $flop] has no SE or SI pin"
-    }
-    if {[sta::pin_sim_logic_value [dict get $pins SE]] eq "0"} {
-        lappend scan_inputs [dict get $pins SI]
-    } else {
-        incr live_enables
-    }
-}
-if {![llength $scan_inputs]} {
+result port_reference_mean_${suffix}_ps [format %.1f $mean]
+lassign [cut_scan_inputs flat_timing] cut live_enables
+if {!$cut} {
     error "flat_timing: no scan flop has its SE held at 0"
 }
-set_false_path -to $scan_inputs
-result scan_inputs_cut_$suffix [llength $scan_inputs]
+result scan_inputs_cut_$suffix $cut
 result scan_enables_live_$suffix $live_enables
 progress "constraints read"
 

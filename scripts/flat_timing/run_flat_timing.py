@@ -207,6 +207,7 @@ def main():
         for path, what in [(options.top_odb, "top database"), (options.top_spef, "top SPEF"),
                            (options.tile_odb, "tile database"), (options.tile_spef, "tile SPEF"),
                            (options.sdc, "SDC"), (HERE / "flat_timing.tcl", "script"),
+                           (HERE / "common.tcl", "script"),
                            (HERE / "write_netlist.tcl", "script")]:
             try:
                 need_file(ROOT / path, what)

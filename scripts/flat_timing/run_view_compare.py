@@ -224,7 +224,8 @@ def main():
                     raise Failure(f"no {tool} on the path")
             inputs = [(options.top_odb, "top database"), (options.top_spef, "top SPEF"),
                       (options.tile_odb, "tile database"), (options.tile_spef, "tile SPEF"),
-                      (options.sdc, "SDC"), (HERE / "view_compare.tcl", "script")]
+                      (options.sdc, "SDC"), (HERE / "view_compare.tcl", "script"),
+                      (HERE / "common.tcl", "script")]
             inputs += [(options.tile_views / f"{TILE}_{code}.lib", f"tile {code} view")
                        for code, _ in CORNERS.values()]
             missing = []

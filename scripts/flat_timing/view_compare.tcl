@@ -8,17 +8,8 @@ proc progress {step} {
     puts "view_compare: $step after [expr {[clock seconds] - $::started}] s"
 }
 
-source flow/lib/kit.tcl
-foreach flavour {LVT SLVT RVT} {
-    foreach file [kit_liberty $corner $flavour] {
-        # RVT gives only the clock gates and the ports' driving cells, as in the flow
-        if {$flavour eq "RVT" && ![regexp {_(SEQ|INVBUF)_} $file]} {
-            continue
-        }
-        read_liberty $file
-    }
-}
-read_liberty [kit_macro_liberty fakeram_256x64]
+source scripts/flat_timing/common.tcl
+read_kit_views $corner
 
 if {$mode eq "flat"} {
     read_verilog $::env(VC_TILE_NETLIST)
@@ -50,40 +41,11 @@ if {$mode eq "flat"} {
 }
 progress linked
 
-# the constraints as flat timing reads them: functional mode, this corner's role, the port
-# reference found with the tile clocks cut
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_ROLE) $corner
-set ::clock_tree_built 1
-set tile_clocks [get_pins u_tile_*/clk]
-if {[llength $tile_clocks] != $tile_count} {
-    error "view_compare: found [llength $tile_clocks] tile clock pins"
-}
-set_disable_timing $tile_clocks
-read_sdc $::env(VC_SDC)
-set words [at_mean_arrival clk]
-if {[lindex $words end-1] ne "-reference_pin"} {
-    error "view_compare: the constraints found no clock arrival at the top's registers"
-}
-set reference [get_full_name [lindex $words end]]
-set reference_mean [format %.2f [mean_clock_arrival clk]]
-unset_disable_timing $tile_clocks
-set_propagated_clock [all_clocks]
-
-# scan inputs of flops whose SE the case analysis holds at 0 are cut, as in flat timing
-set scan_inputs {}
-foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*" *] {
-    set pins {}
-    foreach pin [get_pins -of_objects $flop] {
-        dict set pins [get_property $pin lib_pin_name] $pin
-    }
-    if {[sta::pin_sim_logic_value [dict get $pins SE]] eq "0"} {
-        lappend scan_inputs [dict get $pins SI]
-    }
-}
-if {[llength $scan_inputs]} {
-    set_false_path -to $scan_inputs
-}
+# the constraints and scan cuts as flat timing reads them
+lassign [read_top_constraints view_compare $::env(VC_SDC) $corner $tile_count] reference mean
+set reference [get_full_name $reference]
+set reference_mean [format %.2f $mean]
+cut_scan_inputs view_compare
 progress "constraints read"
 
 # For a tile output the points are the top's loads on its net, for a tile input the top's driver
