@@ -157,7 +157,8 @@ the limits:
 
 The project needs the installed `signoff` command (the project's sign-off),
 Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout,
-Python 3.11 with pytest and numpy, and the ASAP7 platform of
+Python 3 with numpy (CI puts pytest in a virtual environment under
+`build/python`), and the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The constraints
 source `/opt/signoff/sdc.tcl` of the sign-off command for the mean clock
 arrival.
