@@ -196,7 +196,8 @@ Sign-off, own scripts and hand-off at 7ac712a
 ``make handoff`` then ran at 7ac712a. It recomputed the stamp of every
 stage of both levels, ran none of them, and wrote the views of both levels
 to ``build/handoff/`` (12 files a level, 6.3 min). No stamp file changed its date, so
-every database of the run is the one that 7ac712a builds.
+every stage of the run was made from the inputs of 7ac712a. That proves
+equal inputs, not equal databases (see the tree stage above).
 
 Make time: 15:25 to 16:37, 18:08 to 20:35, 20:52 to 22:24, 22:24 to 22:50
 and 22:51 to 01:50, 8 h 37 min in all. About 1.5 h of it was redone after

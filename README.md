@@ -73,8 +73,12 @@ and 020 gave a report identical to run 021's; no stage reads the file).
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
 inputs changes. After the run, every stage's stamp was computed again at
-7ac712a and none changed, so each database is the one that 7ac712a builds
-(run 022 record). The earlier databases of record (runs 019 to 021) are
+7ac712a and none changed, so every stage of the run was made from the
+inputs of 7ac712a (run 022 record). Equal inputs do not give equal
+databases: a rebuild of 160a3f0 on another machine gave the same figures
+up to the top's route and then one more hold buffer in its first ECO round,
+and ended at +7.3 ps of top setup at SS against the release's +10.1 ps
+(hold +5.0 ps in both, flat setup +6.3 against +6.7 ps). The earlier databases of record (runs 019 to 021) are
 superseded.
 
 Open:
