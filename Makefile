@@ -27,8 +27,8 @@ $(LIBERTY_DIR)/%.lib: $(KIT_DIR)/lib/NLDM/%.lib.gz
 
 liberty: $(LIBERTY)
 
-# the ECO steps are read by the ECO stages alone, whose stamps name them
-FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
+# the ECO's shared steps are read by the ECO stage alone, whose stamp names them
+FLOW_LIB := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl
 BLOCKS :=
 include $(wildcard flow/*/block.mk)
 include tests/tests.mk

@@ -17,33 +17,20 @@ $(BUILD_ROOT)/$(1)/stamps/route: FORCE $(BUILD_ROOT)/$(1)/4_cts.odb
 $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/stamps/route
 	$$(call run_stage,$(1),5_route,$$(OPENROAD_RUN) flow/scripts/route.tcl)
 
-# timing repair on the routed database, then a new route of the repaired placement
+# Timing repair in rounds on the routed database, each round a session of its own on the database
+# and extraction of the round before. The stage ends with the round that meets its aims on its
+# own extraction, or with the reason in its table of rounds.
 $(BUILD_ROOT)/$(1)/stamps/eco: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
+	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb $(BUILD_ROOT)/$(1)/5_route.spef \
+	  flow/scripts/eco_rounds.tcl flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
+	  $$(if $$(wildcard flow/$(1)/eco_fix.tcl),flow/scripts/eco_fix.tcl flow/$(1)/eco_fix.tcl)
 $(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco
-	$$(call run_stage,$(1),5_eco,$$(OPENROAD_RUN) flow/scripts/eco.tcl)
+	$$(call run_stage,$(1),5_eco,tclsh flow/scripts/eco_rounds.tcl $$(OPENROAD_RUN))
+	cat $(BUILD_ROOT)/$(1)/reports/5_eco_rounds.txt
+$(BUILD_ROOT)/$(1)/5_eco.spef: $(BUILD_ROOT)/$(1)/5_eco.odb
+	test -s $$@
 
-# a second round of the same repair, on the first round's route and extraction
-$(BUILD_ROOT)/$(1)/stamps/eco_2: FORCE $(BUILD_ROOT)/$(1)/5_eco.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
-$(BUILD_ROOT)/$(1)/5_eco_2.odb: $(BUILD_ROOT)/$(1)/stamps/eco_2
-	$$(call run_stage,$(1),5_eco_2,env ECO_SOURCE=5_eco $$(OPENROAD_RUN) flow/scripts/eco.tcl)
-
-# targeted edits on the second round: split clock leaves, repeaters on long wires and hold at the
-# tile crossings, for a block with its own settings for them
-$(BUILD_ROOT)/$(1)/stamps/eco_3: FORCE $(BUILD_ROOT)/$(1)/5_eco_2.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_2.odb flow/scripts/eco_fix.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl flow/$(1)/eco_fix.tcl
-$(BUILD_ROOT)/$(1)/5_eco_3.odb: $(BUILD_ROOT)/$(1)/stamps/eco_3
-	$$(call run_stage,$(1),5_eco_3,env ECO_SOURCE=5_eco_2 $$(OPENROAD_RUN) flow/scripts/eco_fix.tcl)
-
-# a repair round on the targeted stage's route and extraction: that stage judges hold on the
-# wires of the round before it, and the nets that its route lays again can come out shorter
-$(BUILD_ROOT)/$(1)/stamps/eco_4: FORCE $(BUILD_ROOT)/$(1)/5_eco_3.odb
-	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_eco_3.odb flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl
-$(BUILD_ROOT)/$(1)/5_eco_4.odb: $(BUILD_ROOT)/$(1)/stamps/eco_4
-	$$(call run_stage,$(1),5_eco_4,env ECO_SOURCE=5_eco_3 $$(OPENROAD_RUN) flow/scripts/eco.tcl)
-
-# the finish takes the last repair round that the block asks for
+# the finish takes the ECO stage's result unless the block names another database
 $(1)_FINISH_SOURCE ?= 5_eco
 $(BUILD_ROOT)/$(1)/stamps/finish: FORCE $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb
 	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/$$($(1)_FINISH_SOURCE).odb flow/scripts/finish.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl

@@ -1,4 +1,4 @@
-# steps shared by the ECO stages on a routed database
+# steps shared by the rounds of the ECO stage
 
 proc net_pins {net} {
     set pins {}
@@ -22,17 +22,38 @@ proc inst_place {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+proc cell_places {} {
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set places [$inst getName] [inst_place $inst]
+    }
+    return $places
+}
+
+proc cell_count {} {
+    llength [[ord::get_db_block] getInsts]
+}
+
+# cells that kept their name and took another master
+proc resized_cells {places_before} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places_before $name]
+            && [lindex [dict get $places_before $name] 0] ne [[$inst getMaster] getName]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # pins of every signal net and place of every cell, before the edits
 proc eco_snapshot {} {
     set pins [dict create]
     foreach net [signal_nets] {
         dict set pins [$net getName] [net_pins $net]
     }
-    set places [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [inst_place $inst]
-    }
-    list $pins $places
+    list $pins [cell_places]
 }
 
 # Only new and resized cells move. A new cell keeps a site clear on each side, because one that
@@ -56,6 +77,14 @@ proc eco_place {places_before} {
     check_placement -verbose
 }
 
+proc destroy_wires {nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # Nets whose pins changed, or that reach a cell that moved or changed, lose their wires; the
 # others keep theirs, so that the paths the edits did not touch keep their timing.
 proc eco_free_nets {pins_before places_before} {
@@ -75,12 +104,24 @@ proc eco_free_nets {pins_before places_before} {
         }
         if {$changed} {
             lappend freed $net
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
         }
     }
+    destroy_wires $freed
     return $freed
+}
+
+# a value of a report written by write_report
+proc report_value {file key} {
+    if {![file exists $file]} {
+        error "eco: no report $file"
+    }
+    set channel [open $file]
+    set found [regexp -line "^$key (\\S+)\$" [read $channel] -> value]
+    close $channel
+    if {!$found} {
+        error "eco: no $key in $file"
+    }
+    return $value
 }
 
 # the router's last count of violations in its log
@@ -108,43 +149,70 @@ proc eco_detailed_route {log drc_file} {
 proc eco_route {stage} {
     set build $::build
     set drc_file $build/reports/${stage}_drc.rpt
+    # the router has a thread count of its own, fixed so that a route repeats exactly
     set_thread_count $::env(ROUTE_THREADS)
 
     set route incremental
     set log $build/logs/${stage}_route.log
-    if {[catch {eco_detailed_route $log $drc_file} message]} {
-        puts "eco: the incremental route stopped ($message)"
-        set violations stopped
+    set stopped [catch {eco_detailed_route $log $drc_file} message]
+    if {$stopped} {
+        puts "eco: the incremental route stopped ($message), every signal net is routed again"
     } else {
-        set violations [route_violations $log]
+        set markers [route_violations $log]
+        if {$markers > 0} {
+            puts "eco: $markers markers after the incremental route, every signal net is routed again"
+        }
     }
 
-    if {$violations ne "0"} {
-        puts "eco: $violations markers or stop after the incremental route, every signal net is routed again"
+    if {$stopped || $markers > 0} {
         set route full
-        foreach net [signal_nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+        destroy_wires [signal_nets]
         pin_access
         tee -file $build/reports/${stage}_overflow.txt [list global_route -congestion_iterations 50 -verbose]
         set log $build/logs/${stage}_route_full.log
         eco_detailed_route $log $drc_file
-        set violations [route_violations $log]
+        set markers [route_violations $log]
     }
     set_thread_count $::env(THREADS)
-    list $route $violations
+    list $route $markers
 }
 
-# figures on the extracted wires after the edits
+# extraction of the saved round, read for each corner under the constraints alone
 proc eco_extract {stage} {
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef $::build/$stage.spef
     foreach corner {slow fast} {
         read_spef -corner $corner $::build/$stage.spef
     }
-    report_clocked_stage $stage
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
+# pins grouped by their net, as a list of net and pins
+proc pins_by_net {pins} {
+    set groups [dict create]
+    foreach pin $pins {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set nets {}
+    dict for {name group} $groups {
+        lappend nets [get_nets -of_objects [lindex $group 0]] $group
+    }
+    return $nets
+}
+
+proc slow_clock_sinks {aim} {
+    pins_by_net [lmap pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $aim} continue
+        set pin
+    }]
+}
+
+proc slow_data_loads {aim} {
+    pins_by_net [lmap pin [get_pins -hierarchical *] {
+        if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $aim} continue
+        set pin
+    }]
 }

@@ -9,14 +9,6 @@ export TILE_VIEWS ?= $(BUILD_ROOT)/orinoco_tile/views
 export TILE_GDS ?= $(BUILD_ROOT)/orinoco_tile/6_final.gds
 orinoco_spmv_MACRO_FILES := $(TILE_VIEWS)/orinoco_tile.lef $(foreach code,SS FF TT,$(TILE_VIEWS)/orinoco_tile_$(code).lib) $(TILE_GDS)
 orinoco_spmv_VIEWS_SOURCE := 6_final
-# The first repair's route leaves some markers and buffers that it judged on estimated wires, so
-# the top takes a second round on that route's extraction.
-# A third stage makes targeted edits for what the second leaves to the sign-off: clock leaves over
-# the TT slew limit, a long wire over the slew limit and hold at the tile crossings.
-# Its hold repair reads the second round's wires, and its route laid some nets again shorter: in
-# the rebuild of run 022 a gather input lost 25 ps of wire delay and ended at -23.3 ps of hold at
-# FF. A fourth stage repeats the repair round on the third stage's own extraction.
-orinoco_spmv_FINISH_SOURCE := 5_eco_4
 
 TOP_DIR := $(BUILD_ROOT)/orinoco_spmv
 

@@ -9,3 +9,8 @@ set eco_hold_margin 5
 # ECO of run 018 put 998 buffers on 790 nets, and the round ended at -34.9 ps of setup against
 # -7.6 ps before it.
 set eco_slew_margin 0
+
+# Run 022 took four passes to pass its sign-off: two repair rounds, the targeted edits and a
+# round that repaired hold on the targeted stage's own extraction. A round of the top takes
+# about half an hour, so four rounds bound the stage at two hours.
+set eco_round_limit 4

@@ -10,7 +10,3 @@ orinoco_tile_ROUTE_THREADS := 4
 
 # the views that the top reads come from the finished tile
 orinoco_tile_VIEWS_SOURCE := 6_final
-# The first round's incremental route leaves a few paths a little short (run 019: -1.4 ps setup
-# and -2.6 ps hold on its extraction, after 373 hold buffers), so a second round repairs them on
-# that route's extraction.
-orinoco_tile_FINISH_SOURCE := 5_eco_2

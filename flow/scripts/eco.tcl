@@ -1,30 +1,23 @@
 set ::clock_tree_built 1
 source flow/lib/flow.tcl
 source flow/lib/eco.tcl
-# a second round starts from the first one's database
-set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+set source $::env(ECO_SOURCE)
 load_stage $source
 source flow/$block_name/clock.tcl
 source flow/$block_name/eco.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -clock $clock_layers
 set block [ord::get_db_block]
+file delete $build/reports/${stage}_drc.rpt
 
-# timing on the source stage's extraction, because extracting here would drop the router's
-# patches from the database that this stage saves
+# timing on the source's own extraction
 foreach corner {slow fast} {
     read_spef -corner $corner $build/$source.spef
 }
 # the port delays follow the clock arrival on these wires
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-report_clocked_stage ${stage}_before
 
-# the report takes the derates off, so the constraints are read again
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# pins of every signal net and place of every cell before the repair
 lassign [eco_snapshot] pins_before places_before
 
 # The global route takes the route stage's settings. Without the layer adjustment its guides
@@ -39,20 +32,36 @@ set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
 global_route -congestion_iterations 50
 global_route -start_incremental
 
+# targeted edits
+set split_leaves 0
+set repeaters 0
+set targeted [file exists flow/$block_name/eco_fix.tcl]
+if {$targeted} {
+    source flow/$block_name/eco_fix.tcl
+    source flow/scripts/eco_fix.tcl
+}
+
 # Slew and capacitance first. Its buffers get new nets, which are routed below with the rest.
 # The slew margin is the level's own (eco_slew_margin in its eco.tcl), taken off the limit that
 # holds at this point; the capacitance keeps 20%.
+set cells [cell_count]
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
+set slew_buffers [expr {[cell_count] - $cells}]
 
 # Setup is repaired on the extracted parasitics by cell size and threshold voltage only, so
 # that no net changes its pins. The resizer's buffering moves stopped on the routed database
 # (RSZ-0074, a global route that reaches only some pins of a net).
+set cells [cell_count]
 repair_timing -setup -sequence vt_swap,sizeup,swap -setup_margin $eco_setup_margin -repair_tns 100
+set setup_buffers [expr {[cell_count] - $cells}]
 
 # hold with scan_en free, as after the tree, so that the shift paths are repaired too
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set cells [cell_count]
 repair_timing -hold -hold_margin $eco_hold_margin
+set hold_buffers [expr {[cell_count] - $cells}]
+set resized [resized_cells $places_before]
 
 eco_place $places_before
 set freed_nets [eco_free_nets $pins_before $places_before]
@@ -63,18 +72,52 @@ global_route -end_incremental
 global_connect
 
 if {[llength $freed_nets] > 0} {
-    lassign [eco_route $stage] route violations
+    lassign [eco_route $stage] route markers
 } else {
-    # nothing moved, so the source's wires and markers stand
-    puts "eco: the repair changed nothing, the source's route is kept"
+    puts "eco: the round changed nothing, the source's route is kept"
     set route kept
-    set file [open $build/reports/${source}_drc.txt]
-    if {![regexp {drc_violations (\d+)} [read $file] -> violations]} {
-        error "eco: no violation count in $build/reports/${source}_drc.txt"
-    }
-    close $file
+    set markers [report_value $build/reports/${source}_drc.txt drc_violations]
 }
-write_report ${stage}_drc [list "route $route" "routed_nets [llength $freed_nets]" "drc_violations $violations"]
-save_stage $stage
+write_report ${stage}_drc [list "route $route" "routed_nets [llength $freed_nets]" "drc_violations $markers"]
 
+# Extraction rewrites the wires of every net in memory and drops the router's patches, so the
+# database is written first and the next round reads it in a session of its own.
+save_stage $stage
 eco_extract $stage
+
+# the crossing registers' extra uncertainty is the repair's aim, not the constraints'
+if {$targeted} {
+    unset_clock_uncertainty -hold $crossing_clock_pins
+}
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene slow max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_scene fast min]]
+report_clocked_stage $stage
+
+# what a next round would repair on this extraction; the edits of the slew repair are not kept
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set targeted_left {}
+if {$targeted} {
+    lappend targeted_left "slow_clock_leaves_left [expr {[llength [slow_clock_sinks $eco_clock_slew_aim]] / 2}]" \
+        "slow_data_nets_left [expr {[llength [slow_data_loads $eco_data_slew_aim]] / 2}]"
+}
+set places [cell_places]
+set cells [cell_count]
+repair_design -slew_margin $eco_slew_margin -cap_margin 20
+set slew_left [expr {[cell_count] - $cells + [resized_cells $places]}]
+
+write_report ${stage}_round [concat [list \
+    "slew_buffers $slew_buffers" \
+    "resized_cells $resized" \
+    "setup_buffers $setup_buffers" \
+    "hold_buffers $hold_buffers" \
+    "split_clock_leaves $split_leaves" \
+    "repeaters $repeaters" \
+    "routed_nets [llength $freed_nets]" \
+    "route $route" \
+    "markers $markers" \
+    [format "setup_wns_slow_ps %.1f" $setup_wns] \
+    [format "setup_tns_slow_ps %.1f" $setup_tns] \
+    [format "hold_wns_fast_ps %.1f" $hold_wns] \
+    "slew_repairs_left $slew_left"] $targeted_left]
