@@ -140,11 +140,15 @@ proc eco_detailed_route {log drc_file} {
     tee -file $log [list detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1]
 }
 
-# The freed nets are routed around the wires of all others. The router can still stop on a pin
-# without an access point (DRT-1231): in run 022 it stopped on the SE pin of an input-buffer flop
-# whose cell, neighbours and net the repair had not changed, and it stopped on the same pin after
-# the access points of every cell were computed again. A stop, like markers left by the
-# incremental route, sends every signal net to a new route from no wires, as in the route stage.
+# The freed nets are routed around the wires of all others. A stop of the router, like markers
+# left by the incremental route, sends every signal net to a new route from no wires, as in the
+# route stage.
+# The tile's first round stops so (DRT-1231) in the router's second iteration, on the SE pin of
+# an input-buffer flop whose cell and scan-enable net the repair left alone. The pin keeps its
+# access point in the database through the repair and through a new pin access. The iteration
+# rips up nets around the first iteration's markers, one of them 1.1 um from the flop between
+# its output net and a hold buffer's net. The stop repeats from a saved database and with
+# -droute_end_iter 2, and the full route adds about 45 minutes to the round.
 # Returns the route taken and its marker count.
 proc eco_route {stage} {
     set build $::build
@@ -177,15 +181,20 @@ proc eco_route {stage} {
     list $route $markers
 }
 
-# extraction of the saved round, read for each corner under the constraints alone
+# a stage's extraction, read for each corner under the constraints alone
+proc read_extraction {name} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/$name.spef
+    }
+    # the port delays follow the clock arrival on these wires
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
 proc eco_extract {stage} {
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef $::build/$stage.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::build/$stage.spef
-    }
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+    read_extraction $stage
 }
 
 # pins grouped by their net, as a list of net and pins

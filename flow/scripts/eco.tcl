@@ -11,12 +11,7 @@ set block [ord::get_db_block]
 file delete $build/reports/${stage}_drc.rpt
 
 # timing on the source's own extraction
-foreach corner {slow fast} {
-    read_spef -corner $corner $build/$source.spef
-}
-# the port delays follow the clock arrival on these wires
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_extraction $source
 
 lassign [eco_snapshot] pins_before places_before
 
