@@ -110,8 +110,8 @@ foreach {net slow_sinks} [slow_clock_sinks $eco_clock_slew_aim] {
     }
     $copy setLocation {*}$target
     $copy setPlacementStatus PLACED
-    puts "eco_fix: clock net $net_name, [llength $moved] of [llength $sinks] sinks to $copy_name at\
-        [lmap v $target {expr {$v / 1000.0}}] um"
+    puts "eco_fix: clock net $net_name, [llength $slow_sinks] sinks over the aim, [llength $moved] of\
+        [llength $sinks] sinks to $copy_name at [lmap v $target {expr {$v / 1000.0}}] um"
     incr split_leaves
 }
 
