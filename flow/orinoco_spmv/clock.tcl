@@ -30,11 +30,19 @@ set tile_insertion_ps 211
 # the tile pins came 45 ps later than at 100 um, too near the insertion limit (run 017 trials).
 set clock_segment_um 100.0
 
-# small tap groups join their sibling
+# small tap groups join a group that lies near
 set clock_tap_min_sinks 16
+set clock_tap_join_um 30.0
 
-# registers on one buffer behind a clock gate
-set gate_group_size 32
+# Every register and clock gate hangs on a leaf buffer that this script places at the centre of
+# at most 30 sinks within 30 um (width plus height), and the tree builder gets the taps with their
+# leaves alone. The builder clusters only its larger nets. A tap of up to about 200 registers went
+# to the buffers of its last branch level, which drove registers up to 54 um away (70 um and
+# 89.6 ps of slew at TT after routing in run 020). The stage stops on a clock pin farther than
+# clock_leaf_reach_um from its driver.
+set clock_leaf_size 30
+set clock_leaf_span_um 30.0
+set clock_leaf_reach_um 36.0
 
 # delay chain and trims
 set delay_buffer BUFx12_ASAP7_75t_SL
@@ -126,26 +134,30 @@ proc clock_arm {name cell net x0 y0 x1 y1 {from_branch 1}} {
     return $net
 }
 
-# Every clock gate drives one buffer beside it, which drives a buffer at the centre of each 32
-# registers, taken from west to east. The gate (x1, from the RTL) is then loaded by one input
-# alone, and every gated branch has the same depth, so that a tap of gates can be trimmed as
-# one. Returns the registers' clock pins.
-proc gate_driver {gate} {
-    set loads {}
-    set gated [[$gate findITerm GCLK] getNet]
-    foreach iterm [$gated getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-            lappend loads [list {*}[center [[$iterm getInst] getBBox]] $iterm]
-            $iterm disconnect
-        }
+# Loads {x y iterm} cut in halves across the longer side of their box until each part holds at
+# most size loads within span um of width plus height. The cut follows the count of parts, so
+# that 70 loads at a size of 30 give three parts of 23 or 24.
+proc compact_groups {loads size span} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $size && $width + $height <= $span || [llength $loads] == 1} {
+        return [list $loads]
     }
-    set loads [lsort -real -index 0 $loads]
-    lassign [center [$gate getBBox]] x y
-    set beside [clock_buffer clock_gate_[incr ::gate_drivers] $::clock_root_buffer $x $y $gated]
-    set groups [expr {int(ceil([llength $loads] / double($::gate_group_size)))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set loads [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+    set parts [expr {max(2, int(ceil([llength $loads] / double($size))))}]
+    set cut [expr {max(1, int(round([llength $loads] * floor($parts / 2.0) / $parts)))}]
+    concat [compact_groups [lrange $loads 0 [expr {$cut - 1}]] $size $span] \
+        [compact_groups [lrange $loads $cut end] $size $span]
+}
+
+# A leaf buffer at the centre of each compact group of the pins, driven by net. Returns the pins
+# in the order of their leaves.
+proc clock_leaves {name pins net} {
+    set loads [lmap iterm $pins {list {*}[center [[$iterm getInst] getBBox]] $iterm}]
+    set ordered {}
+    foreach group [compact_groups $loads $::clock_leaf_size $::clock_leaf_span_um] {
         set sum_x 0.0
         set sum_y 0.0
         foreach load $group {
@@ -153,13 +165,32 @@ proc gate_driver {gate} {
             set sum_x [expr {$sum_x + $x}]
             set sum_y [expr {$sum_y + $y}]
         }
-        set net [clock_buffer clock_gate_[incr ::gate_drivers] $::clock_root_buffer \
-            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $beside]
+        set leaf [clock_buffer ${name}_[incr ::clock_leaf_count($name)] $::clock_root_buffer \
+            [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $net]
         foreach load $group {
-            [lindex $load 2] connect $net
+            [lindex $load 2] connect $leaf
+            lappend ordered [lindex $load 2]
         }
     }
-    return [lmap load $loads {lindex $load 2}]
+    return $ordered
+}
+
+# Every clock gate drives one buffer beside it, which drives the leaves of its registers. The gate
+# (x1, from the RTL) is then loaded by one input alone, and every gated branch has the same depth,
+# so that a tap of gates can be trimmed as one. Returns the registers' clock pins.
+proc gate_driver {gate} {
+    set loads {}
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend loads $iterm
+            $iterm disconnect
+        }
+    }
+    lassign [center [$gate getBBox]] x y
+    set index [incr ::gate_drivers]
+    set beside [clock_buffer clock_gate_$index $::clock_root_buffer $x $y $gated]
+    return [clock_leaves clock_gate_${index}_leaf $loads $beside]
 }
 
 proc arrival_ps {pin} {
@@ -320,10 +351,42 @@ proc build_clock_tree {} {
             dict lappend groups "${kind}_${index}_${half}_$side" $iterm
         }
     }
+    # A small group joins the group of its kind with the pin nearest to its centre, if that pin
+    # lies within reach, and else keeps a tap of its own. Its sibling across the column can lie a
+    # column quarter away.
     foreach group [dict keys $groups] {
-        set sibling [string map {_east _west _west _east} $group]
-        if {[llength [dict get $groups $group]] < $::clock_tap_min_sinks && [dict exists $groups $sibling]} {
-            dict lappend groups $sibling {*}[dict get $groups $group]
+        set pins [dict get $groups $group]
+        if {[llength $pins] >= $::clock_tap_min_sinks} {
+            continue
+        }
+        set kind [lindex [split $group _] 0]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+            lassign [center [[$iterm getInst] getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $pins]}]
+        set y [expr {$sum_y / [llength $pins]}]
+        set nearest ""
+        set nearest_distance inf
+        dict for {other others} $groups {
+            if {$other eq $group || [lindex [split $other _] 0] ne $kind || [llength $others] < $::clock_tap_min_sinks} {
+                continue
+            }
+            foreach iterm $others {
+                lassign [center [[$iterm getInst] getBBox]] other_x other_y
+                set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest_distance $distance
+                    set nearest $other
+                }
+            }
+        }
+        if {$nearest_distance <= $::clock_tap_join_um} {
+            puts [format "clock: %s with %d sinks joins %s, %.1f um away" $group [llength $pins] $nearest $nearest_distance]
+            dict lappend groups $nearest {*}$pins
             dict unset groups $group
         }
     }
@@ -350,14 +413,15 @@ proc build_clock_tree {} {
         set arm [clock_arm $name $root_cell {*}$source $tap_x $tap_y]
         set net [clock_buffer $name $tap_cell $tap_x $tap_y $arm]
         set measured {}
-        foreach iterm $pins {
-            $iterm connect $net
-            if {$kind eq "flops"} {
+        if {$kind eq "flops"} {
+            foreach iterm [clock_leaves clock_leaf_flops_[join [lrange [split $group _] 1 end] _] $pins $net] {
                 lappend measured [iterm_name $iterm]
-                continue
             }
-            foreach load [gate_driver [$iterm getInst]] {
-                lappend measured [iterm_name $load]
+        } else {
+            foreach iterm [clock_leaves clock_leaf_gates_[join [lrange [split $group _] 1 end] _] $pins $net] {
+                foreach load [gate_driver [$iterm getInst]] {
+                    lappend measured [iterm_name $load]
+                }
             }
         }
         lappend tree_nets [$net getName]
@@ -365,12 +429,40 @@ proc build_clock_tree {} {
     }
     lappend tree_nets [[[$block findBTerm reg_clk] getNet] getName]
 
-    # Leaf clusters under the taps and on reg_clk. The tree builder splits the names at white
-    # space, so they go in as one string and keep their escapes.
+    # Branches from the taps to their leaves, and the tree of reg_clk. The tree builder splits the
+    # names at white space, so they go in as one string and keep their escapes.
     clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
         -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
         -sink_clustering_max_diameter $::clock_cluster_diameter -apply_ndr $::clock_ndr \
         -distance_between_buffers $::clock_buffer_distance_um
+
+    # reach of the leaves
+    set reach 0.0
+    set farthest ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [center [$driver getBBox]] x y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
+                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+                if {$distance > $reach} {
+                    set reach $distance
+                    set farthest "[$driver getName] to [iterm_name $iterm]"
+                }
+            }
+        }
+    }
+    puts [format "clock: register and gate clock pins at most %.1f um from their driver, %s" $reach $farthest]
+    if {$reach > $::clock_leaf_reach_um} {
+        error [format "clock: %s is %.1f um, over %.1f um" $farthest $reach $::clock_leaf_reach_um]
+    }
 
     # The banks join the register tree only now, because the tree builder would put them on a
     # macro tree of their own, clocked well ahead of the flops. Each pair of facing clock pins
