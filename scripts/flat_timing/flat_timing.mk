@@ -10,11 +10,13 @@ flat-timing: | $(LIBERTY)
 
 .PHONY: flat-timing
 
-# slack at the top's side of each tile pin, flat against the tile's Liberty view
+# slack at the top's side of each tile pin and at each port of the top, flat against the tile's
+# and the top's Liberty views
 view-compare: | $(LIBERTY)
 	python3 scripts/flat_timing/run_view_compare.py \
 	  --top-odb $(BUILD_ROOT)/orinoco_spmv/6_final.odb --top-spef $(BUILD_ROOT)/orinoco_spmv/6_final.spef \
 	  --tile-odb $(BUILD_ROOT)/orinoco_tile/6_final.odb --tile-spef $(BUILD_ROOT)/orinoco_tile/6_final.spef \
-	  --tile-views $(BUILD_ROOT)/orinoco_tile/views --out $(BUILD_ROOT)/view_compare $(VIEW_COMPARE_ARGS)
+	  --tile-views $(BUILD_ROOT)/orinoco_tile/views --top-views $(BUILD_ROOT)/orinoco_spmv/views \
+	  --out $(BUILD_ROOT)/view_compare $(VIEW_COMPARE_ARGS)
 
 .PHONY: view-compare
