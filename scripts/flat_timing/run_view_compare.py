@@ -66,7 +66,6 @@ def write_harness(top_netlist, path):
     connections = ",\n    ".join(f".{name}({name})" for _, _, name in declarations)
     lines += [f"  {TOP} u_view (\n    {connections}\n  );", "endmodule", ""]
     path.write_text("\n".join(lines))
-    return len(declarations)
 
 
 def read_reading(path):
@@ -188,6 +187,7 @@ def compare(corner, level, flat, view, report, groups):
             print(f"FAIL {prefix} {len(keys)} points timed {side}, first {' '.join(keys[0][1:])}")
             misses += 1
     report.append(f"{prefix}_points_checked_view {view['points_checked']}")
+    report.append(f"{prefix}_view_scan_inputs_cut {view.get('view_scan_inputs_cut', 0)}")
     report.append(f"{prefix}_reference_flat {flat['reference']}")
     report.append(f"{prefix}_reference_view {view['reference']}")
     report.append(f"{prefix}_flat_only_points {len(flat_only)}")
@@ -311,7 +311,7 @@ def run_sessions(sessions, environment, options):
             running.remove(session)
             if session.status and session.error is None:
                 session.error = f"stopped with status {session.status}"
-            print(f"view_compare: {session.name} {session.error or 'done'} after {elapsed:.0f} s, "
+            print(f"view_compare: {session.name} {session.error or 'done'}, {elapsed:.0f} s, "
                   f"{session.peak_kb / 1048576:.1f} GB peak", flush=True)
 
 
@@ -345,9 +345,12 @@ def read(options, out):
     misses = 0
     lines = []
     for session in sessions:
-        if session.error:
-            tail = "\n".join(session.log.read_text().splitlines()[-10:]) if session.log.is_file() else ""
+        if session.error and session.log.is_file():
+            tail = "\n".join(session.log.read_text().splitlines()[-10:])
             print(f"FAIL session {session.name} {session.error}, log {session.log}\n{tail}")
+            misses += 1
+        elif session.error:
+            print(f"FAIL session {session.name} {session.error}")
             misses += 1
         if session.log.is_file():
             misses += check_log(session.log.read_text())
