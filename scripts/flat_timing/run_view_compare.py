@@ -146,7 +146,7 @@ def group_of(pin):
 
 def figures(rows):
     differences = [row[0] for row in rows]
-    return {"points": len(rows), "optimism": max(differences), "pessimism": min(differences),
+    return {"points": len(rows), "difference_max": max(differences), "difference_min": min(differences),
             "worst_flat": min(row[2] for row in rows), "worst_view": min(row[3] for row in rows)}
 
 
@@ -193,7 +193,7 @@ def compare(corner, level, flat, view, report, groups):
     report.append(f"{prefix}_flat_only_points {len(flat_only)}")
     report.append(f"{prefix}_view_only_points {len(view_only)}")
     report.append(f"{prefix}_untimed_points {len(untimed)}")
-    for reason in sorted(REASONS):
+    for reason in sorted(REASONS) if level == "tile" else []:
         report.append(f"{prefix}_{reason}_pins {sum(1 for _, value in flat_others.values() if value == reason)}")
     if untimed:
         names = sorted({group_of(key[1]) for key in untimed})
@@ -213,15 +213,16 @@ def compare(corner, level, flat, view, report, groups):
         for name, value in found.items():
             report.append(f"{prefix}_{direction}_{name}{'' if name == 'points' else '_ps'} "
                           f"{value if name == 'points' else format(value, '.2f')}")
-        print(f"  {direction}s: {found['points']} points, view minus flat from {found['pessimism']:+.2f} to "
-              f"{found['optimism']:+.2f} ps, worst flat {found['worst_flat']:.2f}, view {found['worst_view']:.2f}")
+        print(f"  {direction}s: {found['points']} points, view minus flat from {found['difference_min']:+.2f} to "
+              f"{found['difference_max']:+.2f} ps, worst flat {found['worst_flat']:.2f}, view {found['worst_view']:.2f}")
     by_group = {}
     for row in rows:
         by_group.setdefault((row[4], group_of(row[1][1])), []).append(row)
     for (direction, name), selected in sorted(by_group.items()):
         found = figures(selected)
-        groups.append(f"{code}\t{check}\t{level}\t{direction}\t{name}\t{found['points']}\t{found['optimism']:.2f}\t"
-                      f"{found['pessimism']:.2f}\t{found['worst_flat']:.2f}\t{found['worst_view']:.2f}")
+        groups.append(f"{code}\t{check}\t{level}\t{direction}\t{name}\t{found['points']}\t"
+                      f"{found['difference_max']:.2f}\t{found['difference_min']:.2f}\t{found['worst_flat']:.2f}\t"
+                      f"{found['worst_view']:.2f}")
 
     optimism = rows[-1][0]
     near = [row[0] for row in rows if row[2] < NEAR_PS]
@@ -431,7 +432,7 @@ def main():
     report.append(f"view_compare {verdict}")
     out.mkdir(parents=True, exist_ok=True)
     (out / "report.txt").write_text("\n".join(report) + "\n")
-    (out / "groups.tsv").write_text("corner\tcheck\tlevel\tdirection\tgroup\tpoints\toptimism_ps\tpessimism_ps\t"
+    (out / "groups.tsv").write_text("corner\tcheck\tlevel\tdirection\tgroup\tpoints\tdifference_max_ps\tdifference_min_ps\t"
                                     "worst_flat_ps\tworst_view_ps\n" + "\n".join(groups) + "\n")
     print(f"view_compare: {verdict}{f' ({misses})' if misses else ''}, report {out / 'report.txt'}")
     sys.exit(1 if misses else 0)
