@@ -150,7 +150,7 @@ def figures(rows):
             "worst_flat": min(row[2] for row in rows), "worst_view": min(row[3] for row in rows)}
 
 
-def compare(corner, level, flat, view, report, groups):
+def compare(corner, level, flat, view, report, groups, table):
     code, check = CORNERS[corner]
     prefix = f"{check}_{code}_{level}"
     misses = 0
@@ -204,6 +204,8 @@ def compare(corner, level, flat, view, report, groups):
 
     # by direction, then by group of pins
     rows.sort()
+    for difference, key, a, b, direction in rows:
+        table.append(f"{code}\t{check}\t{level}\t{direction}\t{key[1]}\t{key[2]}\t{a:.2f}\t{b:.2f}\t{difference:.2f}")
     print(f"{check} at {code}, {level}: {len(rows)} points on {len({row[1][1] for row in rows})} pins")
     for direction in ("input", "output"):
         selected = [row for row in rows if row[4] == direction]
@@ -386,6 +388,7 @@ def main():
     misses = 0
     report = []
     groups = []
+    table = []
     try:
         if not options.compare_only:
             for tool in ("openroad", "sta"):
@@ -420,7 +423,7 @@ def main():
             for level, mode in VIEW_MODES.items():
                 try:
                     view = merge([out / f"{mode}_{corner}_0.txt"])
-                    misses += compare(corner, level, flat, view, report, groups)
+                    misses += compare(corner, level, flat, view, report, groups, table)
                 except Failure as failure:
                     print(f"FAIL {failure}")
                     misses += 1
@@ -434,6 +437,8 @@ def main():
     (out / "report.txt").write_text("\n".join(report) + "\n")
     (out / "groups.tsv").write_text("corner\tcheck\tlevel\tdirection\tgroup\tpoints\tdifference_max_ps\tdifference_min_ps\t"
                                     "worst_flat_ps\tworst_view_ps\n" + "\n".join(groups) + "\n")
+    (out / "points.tsv").write_text("corner\tcheck\tlevel\tdirection\tpin\tpoint\tflat_ps\tview_ps\tdifference_ps\n" +
+                                    "\n".join(table) + "\n")
     print(f"view_compare: {verdict}{f' ({misses})' if misses else ''}, report {out / 'report.txt'}")
     sys.exit(1 if misses else 0)
 
