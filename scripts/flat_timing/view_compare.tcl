@@ -1,5 +1,6 @@
 # slack at the top's side of every tile pin and at every port of the top, read flat (the tiles as
 # netlists), on the tile's Liberty view, or on the top's own Liberty view in a harness
+# not called mode, which the top's constraints set as a global variable when they are read
 set reading $::env(VC_MODE)
 set corner $::env(VC_CORNER)
 set part $::env(VC_PART)
