@@ -25,7 +25,8 @@ $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$(eval $(call
 
 handoff: $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/clock.tcl),$($(block)_NAME)-handoff))
 
-# every level from its sources to GDS, each level's full sign-off, then the project's own scripts
+# every level from its sources to GDS, each level's full sign-off, then the project's own scripts and
+# the check of the Liberty views against the layout of both levels
 # (with -j 2 the tile's sign-off runs while the top is built)
 tile-signoff: tile-handoff
 	signoff run signoff/orinoco_tile.toml --record -j $(THREADS)
@@ -37,5 +38,6 @@ top-signoff: top-handoff
 signoff: tile-signoff top-signoff
 	$(MAKE) scan-sim SCAN_STAGE=6_final
 	$(MAKE) reset-sim flat-timing ir-maps check-final
+	$(MAKE) view-compare
 
 .PHONY: handoff tile-signoff top-signoff signoff
