@@ -94,11 +94,11 @@ def read_margins(path):
         elif words[0] == "output" and len(words) == 6:
             arrivals[(words[2], words[3], words[1])] = (float(words[4]), float(words[5]))
         elif words[0] in {"corner", "source", "parasitics", "constraints", "transitions",
-                          "analysis", "derate"}:
+                          "analysis", "derate", "clock"}:
             info[words[0]] = line.split(None, 1)[1]
         else:
             raise Failure(f"{path} line {number} is not understood: {line!r}")
-    for key in ("corner", "source", "parasitics", "constraints", "transitions", "analysis", "derate"):
+    for key in ("corner", "source", "parasitics", "constraints", "transitions", "analysis", "derate", "clock"):
         if key not in info:
             raise Failure(f"{path} has no {key} line")
     return info, transitions, margins, arrivals
@@ -230,7 +230,13 @@ def main():
                 kinds["output"].extend(added)
             else:
                 kinds["transition"].extend(added)
-        elif timing_type not in CLOCK_TYPES and timing_type != "rising_edge":
+        elif timing_type in CLOCK_TYPES:
+            # Before the tree the model's constraints and delays see an ideal clock, while its
+            # clock tree path is the clock net's own delay (4.5 ns on the placed tile). The level
+            # above takes that path off each arc for an ideal clock, so it is set to none.
+            if info["clock"] == "ideal":
+                lines[number], _ = replace(lines[number], [0.0])
+        else:
             raise Failure(f"{arguments.delay}: timing type {timing_type} of {pin} is not handled")
 
     # The model gives an output pin the capacitance of the tile's own wire to it, which the level

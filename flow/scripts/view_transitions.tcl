@@ -105,6 +105,7 @@ if {[info exists ::env(TRANSITIONS_CHECK)] && $::env(TRANSITIONS_CHECK) ne ""} {
 }
 
 # Each bound is rounded outward to 0.01 ps, so that the database it came from passes its own check.
+file mkdir [file dirname $::env(TRANSITIONS_OUT)]
 set file [open $::env(TRANSITIONS_OUT) w]
 puts $file "# $code: $origin, $parasitics"
 if {![string match extracted* $parasitics]} {

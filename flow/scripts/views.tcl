@@ -139,6 +139,7 @@ puts $file "constraints $::env(SDC_FILE) without set_driving_cell and set_load"
 puts $file "transitions $::env(VIEWS_TRANSITIONS)"
 puts $file "analysis [dict get {max setup min hold} $side]"
 puts $file "derate $early $late"
+puts $file "clock [expr {[info exists ::clock_tree_built] ? "propagated" : "ideal"}]"
 dict for {name values} $bounds {
     puts $file "transition $name $values"
 }
