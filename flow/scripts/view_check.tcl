@@ -157,9 +157,16 @@ foreach line $sdc_lines {
         eval $line
     }
 }
+# A reset that only set_max_delay bounds has a constraint to a clock in the view and none in the
+# netlist, so the two are not compared there.
+set unclocked {}
 foreach kind {input output} {
     dict for {name clock} [dict get $launch $kind] {
-        set_${kind}_delay 0 -clock $clock [get_ports $name]
+        if {$clock eq "none"} {
+            lappend unclocked $name
+        } else {
+            set_${kind}_delay 0 -clock $clock [get_ports $name]
+        }
     }
 }
 
@@ -186,6 +193,9 @@ set differences {}
 set missing 0
 dict for {key value} $netlist {
     lassign $key kind data clock delay name edge
+    if {$name in $unclocked} {
+        continue
+    }
     if {![dict exists $view $key]} {
         puts "view_check: $kind $name $edge, $delay, data $data, clock $clock: timed on the netlist only"
         incr missing
@@ -222,6 +232,7 @@ foreach key [lsort [dict keys $differences]] {
     lappend report $line
 }
 lappend report "points timed on the netlist only: $missing"
+lappend report "inputs bounded by set_max_delay alone, not compared: [expr {[llength $unclocked] ? [lsort -unique $unclocked] : "none"}]"
 write_report views_check_$code $report
 if {$failures} {
     error "view_check: the $code view reads more slack than the netlist in $failures groups"

@@ -31,8 +31,8 @@ proc set_transitions {bounds data clock} {
 }
 
 # The worst check at each data input and edge, as slack with the arrival at the pin taken out,
-# and its launching clock. The input delays refer to a register's clock, which the derates move,
-# while a model holds only what lies behind the pin.
+# and its launching clock, none for a reset that only set_max_delay bounds. The input delays refer
+# to a register's clock, which the derates move, while a model holds only what lies behind the pin.
 proc input_checks {delay} {
     set checks {}
     foreach port [all_inputs -no_clocks] {
@@ -46,7 +46,8 @@ proc input_checks {delay} {
             set arrival [get_property [lindex [get_property $end points] 0] arrival]
             set slack [get_property $end slack]
             set value [expr {$delay eq "max" ? $slack + $arrival : $slack - $arrival}]
-            dict set checks [get_full_name $port] $edge [list $value [get_name [get_property $end startpoint_clock]]]
+            set clock [get_property $end startpoint_clock]
+            dict set checks [get_full_name $port] $edge [list $value [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]]
         }
     }
     return $checks
@@ -59,7 +60,7 @@ proc output_arrivals {delay} {
         foreach edge {rise fall} {
             set ends [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1 \
                 -endpoint_path_count 1]
-            if {[llength $ends]} {
+            if {[llength $ends] && [get_property [lindex $ends 0] startpoint_clock] ne "NULL"} {
                 set end [lindex $ends 0]
                 set arrival [get_property [lindex [get_property $end points] end] arrival]
                 dict set arrivals [get_full_name $port] $edge [list $arrival [get_name [get_property $end startpoint_clock]]]
