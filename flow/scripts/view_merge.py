@@ -153,8 +153,8 @@ def header(info, transitions, margins, outputs, provenance, kinds):
         f"constraints' derates ({early} early, {late} late, and any others they set) take from the slack of the",
         f"pin's worst path. Each output delay is the {analysis} arrival of the netlist with those derates at that",
         f"load, divided by {factor}, the derate that the level above applies to the arc, and each output transition",
-        f"the netlist's {analysis} transition there. The output arcs bound {analysis} at {corner}; for {other} they",
-        f"read the {analysis} analysis.",
+        f"the netlist's {analysis} transition there. The output arcs bound {analysis} at {corner}, and give the",
+        f"{other} analysis the delays of the {analysis} analysis.",
         "",
         "Change against the written model in ps:",
     ]
