@@ -205,19 +205,113 @@ models at SS, TT and FF, the gate-level netlist, its SPEF and the
 constraints file. The top's GDS holds the tile's layout in all eight
 places. The top's netlist and SPEF stop at the eight tile instances
 (``u_tile_0`` to ``u_tile_7``), and the tile's own netlist, SPEF and
-Liberty files describe each of them. For timing at the chip level the
-top's Liberty model is enough, and flat timing reads both netlists with
+Liberty files describe each of them. Flat timing reads both netlists with
 the tile's SPEF once for each copy.
 
 Each Liberty file is written in a session that loads only its corner,
 because with several corners loaded the models all took the slow
-clock-to-output. The session reads the routed level's SPEF and the
-functional mode of the constraints without their driving cell, which the
-model would otherwise count into each arc. The LEF comes from the SS
-session. The constraints take the mean clock arrival from procedures of
-the installed sign-off command (README, section Using the repository).
-Shift-mode timing is done on the netlist, its SPEF and the constraints with
-``SIGNOFF_MODE`` set to ``shift``.
+clock-to-output. The session reads the level's SPEF and the functional
+mode of the constraints without ``set_driving_cell`` and ``set_load``. The
+LEF comes from the SS session. The constraints take the mean clock arrival
+from procedures of the installed sign-off command (README, section Using
+the repository). Shift-mode timing is done on the netlist, its SPEF and the
+constraints with ``SIGNOFF_MODE`` set to ``shift``.
+
+Timing views
+------------
+
+The timing model as the timer writes it read up to 45 ps more slack than
+the layout at the tile's pins (run 023). Each view is therefore written to
+read no more slack than its layout at any pin:
+
+* Transitions. The model's setup and hold constraints are scalars for one
+  transition at each pin. A slower data input makes the setup constraint
+  larger and the hold constraint smaller, and a slower clock does the
+  reverse. Setup constraints are written with the largest data and the
+  smallest clock transition, and hold constraints the other way round. The
+  tile takes the smallest and largest transition that the top gives each
+  pin over the eight copies, at each corner
+  (``flow/orinoco_tile/view_transitions.tcl``). The top takes those that
+  its driving cell, BUFx4_ASAP7_75t_R, gives its inputs.
+* Derates. The model carries no on-chip variation. The timer derates a
+  model's delay arcs like any cell's, but not its constraints. Each
+  constraint therefore holds a margin, the slack that the constraints'
+  derates take from the pin's worst path (13.4 to 18.7 ps at SS and 8.6 to
+  11.9 ps at FF on the tile's route stage).
+* Outputs. The model's output delays fell up to 20 ps short of the
+  layout's at SS, and its output transitions up to 81 ps. They are replaced
+  by the layout's arrival with the derates at each load of the table,
+  divided by the derate that the level above applies (1.05 at SS and TT,
+  0.95 at FF), and by the layout's transitions. Output pins carry no
+  capacitance, because the tables already hold the block's wire.
+
+An output arc serves both analyses of its corner. The SS and TT views bound
+setup at the outputs and the FF view bounds hold. At the inputs every view
+bounds both. Each Liberty file opens with a comment that names its source
+database, each pin's transitions and the margins.
+
+``make tile-view-transitions`` writes the tile's transitions from a top
+database, and ``make tile-view-transitions-check`` fails where that top
+gives a tile pin a transition outside them. The present file was written
+from a top placed on earlier tile views, with parasitics estimated from
+placement, and must be written again from the routed top. ``make
+tile-views-check`` and ``make top-views-check`` time each view in a wrapper
+against its netlist and SPEF at both ends of each pin's bounds, and fail
+above 0.5 ps. On the tile's route stage (before its ECO rounds), view minus
+layout in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Setup at SS
+     - Hold at FF
+     - Hold at SS
+     - Setup at FF
+   * - inputs, model as written by the timer
+     - +14.4 to +58.4
+     - -22.9 to +9.7
+     - not read
+     - not read
+   * - inputs, present views
+     - -38.1 to 0.0
+     - -27.0 to 0.0
+     - -34.1 to 0.0
+     - -30.0 to 0.0
+   * - outputs, model as written by the timer
+     - +5.0 to +6.9
+     - +2.2 to +8.8
+     - not read
+     - not read
+   * - outputs, present views
+     - -0.1 to +0.1
+     - -0.1 to 0.0
+     - +9.0 to +20.8 (not bounded)
+     - +6.0 to +12.9 (not bounded)
+
+Negative figures are pessimism. They are largest at the tile copies whose
+transitions lie at the far end of the eight copies' range.
+
+``make view-compare`` compares the views with the layout in place: the
+top with the tiles flat against the top on the tile's view at every tile
+pin, and the top with the tiles flat against a wrapper of the top's view at
+every port of the top, by a path search for each point, at SS setup and FF
+hold, with a limit of 5 ps. ``make signoff`` ends with it. The top's ECO
+rounds still repair hold at the registers fed by the tiles with 5 ps more
+uncertainty than the constraints give, which the views of run 020 needed.
+
+A chip-level check on the top's views needs no margin for setup at SS or
+hold at FF, as long as its drivers give the top's inputs the transitions
+of BUFx4_ASAP7_75t_R that the views were written with. A slower driver
+costs setup, about a quarter of the extra transition (13 ps for 50 ps, run
+023), and a faster one costs hold alike. Hold at SS and TT and setup at FF
+read more slack at the outputs than the layout has, up to 21 ps on the
+tile, so a check of those keeps that margin or takes hold from the FF view.
+The resets are bounded by ``set_max_delay`` without the clock latency in
+the constraints, which the model cannot carry, so a chip-level check sets
+that bound on ``rst_n`` and ``reg_rst_n`` itself. These statements rest on
+the checks of the tile's route stage and of an unrouted top. No reading of
+the views of a finished top exists yet (README, open list).
 
 These figures are estimates:
 
@@ -229,32 +323,14 @@ These figures are estimates:
   abstraction)
 * the grid analyses of runs 006, 015 and 016
 
-The tile's outputs came about 150 ps early in the top's timing of run 014,
-because the views of that run carried no wire parasitics. The present
-views read each level's SPEF. On the worst hold path from a tile output
-into the spine at FF, the top's timing on the views still read 6.6 ps more
-slack than flat timing (+5.4 against -1.2 ps, run 020 before its last ECO
-stage). That stage therefore repairs hold at the registers fed by the
-tiles with 5 ps more uncertainty than the constraints give.
-
-Run 023 compared the two at every tile pin (``make view-compare``). The
-view reads more slack than the layout has: up to 45 ps of setup at SS at
-the tile's inputs, and up to 6.9 ps of hold at FF on the crossing paths
-within 20 ps of a miss (figures from the first version of the check,
-which read the timer's pin slack property; single paths read by path
-search agree). Two causes are shown: the view's input constraints are
-scalars computed for an input that switches in no time, and the timing
-model carries none of the constraints' on-chip-variation derate. Flat
-timing over both netlists passes and is the timing of record across the
-tile boundary. A chip-level check on the views should keep at least 45
-ps of setup and 7 ps of hold at the tile pins, or read the tiles flat.
-
 Known misses
 ------------
 
 Both levels pass their sign-off on the databases of release 1.0, rebuilt
 from a clean checkout (run 022, commit 7ac712a), and the sign-off's
 pending list is empty. Skew over both levels is 77.4 ps at SS and 60.8 ps
-at FF against the 100 ps limit. The tile's Liberty view reads more slack than flat timing
-at the tile pins (above). The README, section What is closed and what is
-open, keeps the current list.
+at FF against the 100 ps limit. The tile's Liberty view of that release
+reads more slack than flat timing at the tile pins (run 023). The present
+views are written to bound their layout (section Timing views), and no
+reading of them on finished databases of both levels exists yet. The
+README, section What is closed and what is open, keeps the current list.

@@ -586,35 +586,47 @@ a tool run passes 40 minutes. A corner takes about 10 minutes and 9.4 GB
 with four threads. A missing SPEF and a renamed tile pin were each seen to
 fail the run.
 
-Tile view against flat timing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Liberty views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make view-compare`` (``python3 scripts/flat_timing/run_view_compare.py``)
-compares the top's timing on the tile's Liberty view with flat timing at
-every tile pin. The points of a tile pin are the top's driver, loads and
-ports on its net; each path through the pin passes one of them, and their
-names are the same in both readings. Four OpenSTA sessions, one thread
-each, read the top with the tiles as netlists with their SPEF and as the
-view of the corner, at SS for setup and at FF for hold, with the
-constraints and scan cuts of flat timing, and search each point's worst
-path. The figure is the view's slack less the flat slack; more than 5 ps
-(the extra hold uncertainty that the top's third ECO stage keeps at the
-registers fed by the tiles) fails. A point that is timed flat and not on
-the view, a point that only one reading has, an incomplete reading, an
-OpenSTA message of the kinds that fail flat timing, or a time-out fails
-the run. Points timed on the view only (the tiles' scan inputs, which
-functional mode cuts flat) are counted. ``--compare-only`` compares the
-readings already written. On copies of a reading: the flat reading given
-as both passed, a cut reading and one point marked untimed on the view
-failed.
+compares the Liberty views of both levels with the layout in place, at SS
+for setup and at FF for hold. At every tile pin of all eight copies it
+compares the top timed with the tiles as netlists with their SPEF (flat)
+against the top timed on the tile's view. The points of a tile pin are the
+top's driver, loads and ports on its net; each path through the pin passes
+one of them, and their names are the same in both readings. At every port
+of the top it compares the flat reading against a wrapper that holds one
+instance of the top's view, with the flat session's own constraints written
+out. The constraints give the port delays against a register's clock pin,
+so in the wrapper each becomes a delay against the clock edge that adds the
+pin's clock arrival of the flat reading (late for setup, early for hold).
 
-The first version read the timer's pin slack property, which differs from
-the path search at some points (run 023 record). The flat path search
-takes about 1.3 s a point, about two hours a corner, and 10 GB a flat
-session. No complete reading of the current version exists; the figures of
-run 023 come from the first version and from single paths. The check fails
-its limit there (setup up to +44.9 ps at the tile inputs, hold up to +6.9
-ps on crossing paths within 20 ps of a miss) and is a listed miss.
+Every point's slack comes from a path search, limited to the endpoints in
+the point's fanout; every 50th point is also searched without that limit
+and must give the same slack. The flat points are split over three OpenSTA
+sessions of four threads, and ``sessions.tsv`` gives each session's wall
+time and peak memory. The figure is the view's slack less the flat slack;
+more than 5 ps fails. A point timed on one side only, an incomplete or
+missing reading, an OpenSTA message of the kinds that fail flat timing, a
+session over one hour or a crash also fails the run. The tiles' scan inputs
+are cut on the views where the enable is held at 0, as flat timing cuts
+them. ``report.txt`` gives the largest and smallest difference for each
+level, corner and direction, ``groups.tsv`` by kind of pin, and
+``points.tsv`` every point. ``--compare-only`` compares readings already
+written. On copies of a reading the flat reading given as both passed with
+0.00 ps, and each of these failed: a cut tile or top view reading, one
+point marked untimed on either side, one port's view slack raised by 5.01
+ps, a missing flat part, and sessions given a time-out of 100 s.
+
+Both corners took 14 minutes with three flat sessions of 5.8 to 6.4 GB on
+a placed top with parasitics estimated from placement and a routed tile.
+That test used the release 1.0 views script, and it failed the limit at
+both levels (tile inputs up to +53.1 ps at SS setup, the top's resets up to
++640.6 ps because the model cannot carry their ``set_max_delay``). No
+reading on the finished databases of both levels with the present views
+exists yet. The views' own wrapper check is described in the integration
+notes, section Timing views.
 
 IR maps
 ~~~~~~~
