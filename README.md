@@ -22,6 +22,13 @@ and channels), and `make handoff` wrote the views of both levels.
 flat timing (`make view-compare`, run 023) fails its 5 ps limit and is a
 listed miss; see the open list.
 
+Release 1.1 is in progress and not signed off. Its flow writes Liberty
+views that are meant to bound their layout (run 026), runs one ECO stage
+in rounds judged on their own extraction (run 025) and places the top's
+clock leaves in its clock script (run 024). Its build from a clean checkout
+(run 027) has reached the stages listed in section Release 1.1. The
+figures below are release 1.0's unless a row says otherwise.
+
 ## Targets and results
 
 Every figure names the run (a record under `runs/`) and the commit of the
@@ -41,6 +48,8 @@ tile's inside or the SRAM's timing matters.
 | Skew over both levels, flat | at most 100 ps | 77.4 ps at SS, 60.8 ps at FF | 022 flat timing, 7ac712a |
 | Flat setup and hold over both levels | at least 0 | setup +6.7 ps at SS (inside tile 3), hold +4.2 ps at FF (tile 1 into its result arrive register) | 022 flat timing, 7ac712a |
 | Tile view against flat timing at the tile pins | view at most 5 ps above flat | setup up to +44.9 ps at the tile inputs, hold up to +6.9 ps within 20 ps of a miss (pin slack property; listed miss) | 023, ba16df2 on the databases of 019 and 020 |
+| Tile views against the tile's netlist and SPEF in a wrapper, present views script | view at most 0.5 ps above the layout | SS setup: inputs -38.1 to 0.0, outputs -0.1 to +0.1 ps; FF hold: inputs -27.0 to 0.0, outputs -0.1 to 0.0 ps (tile route stage, not the finished tile; TT not read) | 026, 06092f2 |
+| View accuracy in place (`make view-compare`), tile pins and top ports, SS setup and FF hold | view at most 5 ps above flat | not read with the present views; with release 1.0's script on a provisional top, tile inputs up to +53.1 ps at SS, top ports up to +640.6 ps (the resets) | 026, d44d2f5 on provisional databases |
 | Tile utilization | 58% | 61.3% routed | 022 check-final, 7ac712a |
 | Channels between tiles | at most 12 um | 10.530 um | 022 check-final, 7ac712a |
 | Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 022 check-final and sign-off goals, 7ac712a |
@@ -83,32 +92,49 @@ superseded.
 
 Open:
 
-* The tile's Liberty view reads more slack than flat timing at the tile
+* Release 1.0's tile view reads more slack than flat timing at the tile
   pins (run 023): up to 44.9 ps of setup at SS at the tile's inputs and up
-  to 6.9 ps of hold at FF on crossing paths within 20 ps of a miss, against
-  the 5 ps that the third ECO stage keeps. The view's input checks are
-  scalars for an input that switches in no time, and the model carries no
-  on-chip-variation derate. `make view-compare` fails its 5 ps limit and
-  is a listed miss; its figures come from the timer's pin slack property
-  on the databases of runs 019 and 020 (wrong at some points, run 023
-  record), and no complete reading by path search has been made, nor any
-  reading on the release's databases. Flat timing passes and is the timing
-  of record across the tile boundary; the top's sign-off figures rest on
-  the view and are estimates there.
-* The top's third ECO stage judges hold on the wires of the round before
-  it, and its route can lay nets again shorter; in run 022 it ended at
-  -23.3 ps of hold at FF, and the fourth stage (a repair round on its own
-  extraction) mended that with four buffers. The third stage is not fixed
-  at that cause.
-* A rebuild does not repeat earlier databases bit for bit: the tile's clock
-  tree stage mirrored one cell more in run 022 than in run 019 at the same
-  thread count (the cause was not found); today it repeats.
-* The tree stage of the top takes about 2,170 hold buffers (2,178 in run
-  022). Most sit on the gather data inputs, whose registers lie in large
-  clock taps that spread 38 to 45 ps inside at FF (run 019 record); six
-  tree trials were worse or no better and were not taken.
-* The H-tree branch placed 70 um from its sinks is a fault of the tree as
-  built and is mended by the third ECO stage, not in the clock script.
+  to 6.9 ps of hold at FF. The causes (input constraints at zero
+  transition, no derate in the model, output arcs short of the layout) are
+  fixed in the views script of release 1.1 (run 026), whose views read no
+  more slack than the tile's route stage in a wrapper. No view of a
+  finished level has been written with that script, and `make
+  view-compare` has not read such views, so the claim that the views bound
+  their layout in place is open. The tile's pin transitions
+  (`flow/orinoco_tile/view_transitions.tcl`) are a bootstrap from an
+  unrouted top and must be written again from the routed top of release
+  1.1; if that top gives any tile pin a transition outside them, the top is
+  built again on the new views.
+* The views cannot carry the resets' `set_max_delay` without clock
+  latency: the top's view read `rst_n` 640.6 ps above flat on a provisional
+  top (run 026). A chip-level check sets that bound itself (integration
+  notes). Output arcs bound setup at SS and TT and hold at FF only.
+* Release 1.0's third ECO stage judged hold on the wires of the round
+  before it (run 022). Release 1.1 replaces the four stages with one stage
+  in rounds, each judged on its own extraction (run 025); it has run on the
+  tile, not yet on the top.
+* The tile's first ECO round stops its incremental route on DRT-1231 at
+  `u_input_buffer.storage[7][134]` SE and routes every net again (about 45
+  minutes more, 0 markers). The pin keeps its access point throughout; the
+  cause inside the router is not known (run 025).
+* A rebuild does not repeat earlier databases bit for bit. The tile's clock
+  tree stage mirrored one cell more in run 022 than in run 019 (the cause
+  was not found; it repeats since). A rebuild of 160a3f0 on another machine
+  parted from run 022 at the top's first ECO round, one hold buffer apart,
+  and ended 2.8 ps lower in top setup. On one machine the ECO repeats byte
+  for byte; no flow fault was found (run 025).
+* The tree stage of the top takes about 2,100 hold buffers (2,178 in run
+  022). 1,734 of them sit on the 384 gather registers of tiles 0 and 4 at
+  the west edge, about 13 ps of wire from their ports, where the input's
+  reference clock is taken early and the capture clock late with no common
+  path credit (37 ps at FF). The clock tree cannot take that out within the
+  skew limit (run 024); the input constraint or the placement of those
+  registers is where it could be changed. Six earlier tree trials were
+  worse or no better.
+* The H-tree branch of release 1.0 placed 70 um from its sinks is fixed in
+  the clock script of release 1.1 (run 024, farthest clock pin 21.7 um from
+  its driver on a provisional top); the routed figures of the new tree are
+  not read yet.
 
 ## Release 1.0
 
@@ -126,6 +152,33 @@ make handoff        # views of both levels in build/handoff/
 
 which takes about eight hours on 15 cores and needs about 21 GB at its
 peak (the top's ECO routes); run nothing large beside it.
+
+After 7ac712a, 8d0cb55 changed records, pictures and documents, and
+6e54a93 moved the steps that flat timing and view-compare share into
+`scripts/flat_timing/common.tcl`. Everything from d5fe6d9 on belongs to
+release 1.1.
+
+## Release 1.1
+
+Release 1.1 is not yet made. What changed since release 1.0:
+
+* Liberty views written with each pin's transition bounds, derate margins
+  on their constraints and the layout's output arcs, with a header that
+  names them, and checks of them (`make tile-views-check`,
+  `make top-views-check`, `make tile-view-transitions-check`; run 026).
+* `make view-compare` at every tile pin of all eight copies and every port
+  of the top, by path search, in three parallel sessions (about 14 minutes
+  for both corners on a provisional top), and the last step of
+  `make signoff`.
+* One ECO stage a level in rounds (run 025), and the top's clock leaves
+  placed by the clock script (run 024).
+* CI puts pytest in a virtual environment under `build/` instead of into
+  the first `python3` on the path.
+
+Its build from a clean checkout with an empty build folder (run 027)
+started at 160a3f0 and went on at later commits from its saved stages; see
+the run 027 record for the stages reached. A clean checkout is built as for
+release 1.0, with `make -j2 signoff` and `make handoff`.
 
 ## Hand-off views
 
@@ -171,13 +224,15 @@ arrival.
 |---|---|
 | `make test` | model unit tests, the four-state reset simulation, then the testbench of both levels through `signoff run --only lock,design,bench` |
 | `make tile-place`, `make top-place` | synthesis, floorplan and placement of a level; a stage is redone only when its inputs change |
-| `make tile-cts`, `tile-route`, `tile-eco`, `tile-finish` (and `top-...`) | clock tree, routing, ECO on the routed database, fill and GDS with netlist and SPEF |
-| `make tile-views`, `make top-views` | LEF and one Liberty file per corner, each written in its own session from the finished level |
+| `make tile-cts`, `tile-route`, `tile-eco`, `tile-finish` (and `top-...`) | clock tree, routing, the ECO stage's repair rounds on the routed database (table in `reports/5_eco_rounds.txt`), fill and GDS with netlist and SPEF |
+| `make tile-views`, `make top-views` | LEF and one Liberty file per corner, each written in its own session from the finished level with each pin's transition bounds and derate margins |
+| `make tile-views-check`, `make top-views-check` | each Liberty view against the level's netlist and SPEF in a wrapper, at both ends of each pin's transition bounds; fails above 0.5 ps |
+| `make tile-view-transitions`, `make tile-view-transitions-check` | the tile's pin transitions from a top database (`TILE_TRANSITIONS_TOP`), and the check that a top stays within them |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, the constraints as written and a plain SDC for each mode at the slow and fast corners, for both levels in `build/handoff/` |
 | `make -j2 signoff` | every level from its sources to GDS, `signoff run --record` of each level (the tile's beside the top's build), then the own scripts |
 | `make reset-sim`, `make scan-sim` | four-state reset simulation in Icarus; scan shift through all 81 chains of the placed levels (`SCAN_STAGE=6_final` for the finished ones, as `make signoff` does) |
 | `make flat-timing`, `make ir-maps`, `make check-final` | flat timing over both levels, drop maps at 1.25 times the virus current, SLVT share, utilization, channels and aspect |
-| `make view-compare` | slack at every tile pin on the tile's Liberty view against flat timing (SS setup, FF hold); not part of `make signoff`, about two hours a corner |
+| `make view-compare` | slack at every tile pin on the tile's Liberty view and at every port of the top on the top's view, against flat timing (SS setup, FF hold), by path search; the last step of `make signoff` |
 | `make ci` | what CI runs: coverage of both levels and the top's mutants, the tile through placement with the floorplan check, `signoff run --early` and the scan shift of its chains, and the top's early check on its netlist |
 
 The test command is `make test`. Build results go to `build/`.
