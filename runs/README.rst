@@ -361,3 +361,43 @@ cell area in um^2.
      - not run
      - not run
      - not read
+   * - 024-top-clock-leaves
+     - top, provisional (tile views from its tree stage)
+     - 0d72b7f
+     - clock tree stage, global-route estimate; no route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - 025-eco-rounds
+     - tile, on the route stage of 027
+     - b09c11e, 4f2b0ea
+     - ECO stage, two rounds, to 0 markers; the first round repeated byte for byte
+     - +0.0051 (flow)
+     - 0
+     - +0.0080 (FF, flow)
+     - not run
+     - 0
+     - not read
+   * - 026-view-bounds
+     - tile route stage of 027; provisional top
+     - 06092f2, d44d2f5
+     - views written with transition bounds and derate margins, wrapper check; view-compare on provisional databases
+     - tile inputs -0.0381 to 0.0 against the layout (wrapper)
+     - not read
+     - tile inputs -0.0270 to 0.0 against the layout (wrapper)
+     - not run
+     - not run
+     - not read
+   * - 027-release-11-build
+     - both, from a clean checkout (in progress)
+     - 160a3f0, continued at 4f2b0ea and 06092f2
+     - tile signed off (SIGNOFF PASS); top routed, ECO not yet run
+     - +0.0051 tile (sign-off); top -0.0090 at route (flow)
+     - 0 tile; top -0.0619 at route
+     - +0.0080 tile (FF, sign-off); top -0.0208 at route
+     - 0
+     - 0
+     - 7,721 tile (sign-off count)

@@ -61,6 +61,7 @@ tile's inside or the SRAM's timing matters.
 | SLVT share | at most 32% of cells | 0.81% over the eight tiles and the top (4,320 of 531,962 cells) | 022 check-final, 7ac712a |
 | Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 022, 7ac712a |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
+| Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
 
 ## What is closed and what is open
@@ -176,9 +177,16 @@ Release 1.1 is not yet made. What changed since release 1.0:
   the first `python3` on the path.
 
 Its build from a clean checkout with an empty build folder (run 027)
-started at 160a3f0 and went on at later commits from its saved stages; see
-the run 027 record for the stages reached. A clean checkout is built as for
-release 1.0, with `make -j2 signoff` and `make handoff`.
+started at 160a3f0 and went on at 4f2b0ea and 06092f2 from its saved
+stages. The tile is signed off there (SIGNOFF PASS, 27 checks, the same
+figures as release 1.0) and its views pass their wrapper check at all
+three corners; the top is routed (-9.0 ps setup at SS before its ECO
+stage, 0 markers). The top's ECO stage, finish, views and sign-off, the own
+scripts and `make view-compare` have not run. The routed top gives the tile
+pins transitions outside the bootstrap file, so the file is to be written
+from the finished top and the top built again on the views that follow. A
+clean checkout is built as for release 1.0, with `make -j2 signoff` and
+`make handoff`.
 
 ## Hand-off views
 
