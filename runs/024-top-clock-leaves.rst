@@ -99,8 +99,9 @@ registers that need the buffers lie in the column-0 taps.
 Not checked
 -----------
 
-No route, extraction or flat timing of the new tree; the release build
-(run 026) gives those. The insertion figures rest on the tile's placed
+No flat timing of the new tree. After routing (run 027) its worst
+register clock slew is 40.3 ps at SS and 38.5 ps at FF on the route
+stage's extraction, and the top's first ECO round split no clock leaf. The insertion figures rest on the tile's placed
 view. The scan restitch reads a register's clock source through at most
 32 cells (``clock_source`` in ``flow/lib/scan.tcl``), so a tree with longer
 chains of trim buffers would break it; the present tree stays within it.

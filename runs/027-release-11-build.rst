@@ -104,6 +104,38 @@ build folder, which took the tile's databases from the trial of run 025
        insertion 540.1 ps at SS, latest top register 583.3 ps (run 022:
        -12.1/-20.3 ps setup)
 
+The tree after routing, on the route stage's extraction (one corner
+loaded, the constraints alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - worst register clock slew
+     - 40.3 ps (SRAM clock pin 40.7 ps), none over 50 ps
+     - 38.5 ps, none over 50 ps
+   * - top registers
+     - 514.7 to 583.3 ps
+     - 369.9 to 427.7 ps
+   * - tile clock pins
+     - 320.3 to 329.7 ps
+     - 237.1 to 245.5 ps
+   * - largest tap spreads
+     - 38.3, 30.4, 30.0 ps
+     - 33.4, 31.9, 27.9 ps
+
+With the tile's own 194 to 235 ps at SS (its route stage), the flops of
+both levels lie between about 515 and 583 ps at SS, an estimate until flat
+timing reads the finished levels. The first ECO round of the second build
+split no clock leaf (none is over the 50 ps aim), put 55 repeaters on slow
+data nets, 121 slew buffers on 116 nets and 761 hold buffers (3,196
+crossing registers at 13 ps of hold uncertainty), and routed 1,658 nets
+again; it had not ended at the end of this record. A picture of the routed
+top of the second build is ``runs/pictures/top_route_027.png`` (upper
+supply layers hidden).
+
 The routed top gives the tile pins transitions outside the bootstrap file
 at every corner (``make tile-view-transitions-check`` on the route stage:
 490 transitions at SS). Some are slews that the ECO stage repairs (up to

@@ -133,9 +133,11 @@ Open:
   registers is where it could be changed. Six earlier tree trials were
   worse or no better.
 * The H-tree branch of release 1.0 placed 70 um from its sinks is fixed in
-  the clock script of release 1.1 (run 024, farthest clock pin 21.7 um from
-  its driver on a provisional top); the routed figures of the new tree are
-  not read yet.
+  the clock script of release 1.1 (run 024). On the routed top of run 027
+  every register and gate clock pin lies within 24.3 um of its driver, the
+  worst register clock slew is 40.3 ps at SS, and the first ECO round
+  split no clock leaf. Flat insertion and skew of the new tree are not
+  read yet (about 515 to 583 ps at SS from the route stage, an estimate).
 
 ## Release 1.0
 
