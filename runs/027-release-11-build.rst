@@ -132,7 +132,10 @@ timing reads the finished levels. The first ECO round of the second build
 split no clock leaf (none is over the 50 ps aim), put 55 repeaters on slow
 data nets, 121 slew buffers on 116 nets and 761 hold buffers (3,196
 crossing registers at 13 ps of hold uncertainty), and routed 1,658 nets
-again; it had not ended at the end of this record. A picture of the routed
+again. Its incremental route counted 6,124 markers after the router's first
+iteration (the tile's first round: 900). It was stopped there, 21 minutes
+in, to leave the machine to this build's route stage, so the top's ECO
+figures are still to come from this build. A picture of the routed
 top of the second build is ``runs/pictures/top_route_027.png`` (upper
 supply layers hidden).
 
