@@ -197,9 +197,12 @@ each mode at the slow and fast corners. The top's sign-off of run 022
 checked the tile's views as the top uses them: its `macros` check compared
 the pins of the tile's LEF and Liberty, its timing used the tile's
 Liberty at all three corners, and `levels` confirmed that the tile's GDS is
-the one that passed its own sign-off (all in run 022). The top's own LEF and Liberty and the
-SDC files are not checked by any run, because no level above uses them and
-no view is committed for the `rebuilt` check.
+the one that passed its own sign-off (all in run 022). The top's own
+Liberty views are compared with flat timing at every port by `make
+view-compare` and with the top's netlist by `make top-views-check`; neither
+has read the views of a finished top yet. The top's LEF and the SDC files
+are not checked by any run, because no level above uses them and no view is
+committed for the `rebuilt` check.
 
 ## RTL freeze
 
