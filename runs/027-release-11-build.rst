@@ -5,8 +5,9 @@ A clone of 160a3f0 with an empty build folder of its own ran ``make
 tile-route`` from 09:26, alone on a new machine (15 cores, 47 GB). It was
 moved to 4f2b0ea for the tile's ECO stage (``make tile-finish``, 12:25)
 and to 06092f2 for ``make -j2 signoff`` (13:35), each time going on from
-its saved stages. The run is not finished: at the end of this record the
-top was in its route stage. Nothing of it is release 1.1 yet.
+its saved stages. The run is not finished: it was stopped at 14:45 in the
+top's ECO stage, after the top's route stage had been saved. Nothing of it
+is release 1.1 yet.
 
 The tile
 --------
@@ -75,8 +76,8 @@ delays rose 0.4 to 22.1 ps over the model as the timer wrote it.
 The top
 -------
 
-The top's placement and tree stages of this build are identical to the
-byte to those of a second build of the same commit in the development
+The top's placement, tree and route stages of this build are identical to
+the byte to those of a second build of the same commit in the development
 build folder, which took the tile's databases from the trial of run 025
 (identical, above) and so ran about 35 minutes ahead. Its figures:
 
