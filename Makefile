@@ -103,6 +103,7 @@ $(2)-image: $$($(1)_DIR)/3_place.odb
 # on the same database.
 $(1)_VIEWS_SOURCE ?= 3_place
 $(1)_VIEW_TRANSITIONS := $(wildcard flow/$(1)/view_transitions.tcl)
+$(1)_VIEW_TRANSITIONS_FILE = $$(or $$($(1)_VIEW_TRANSITIONS),$$($(1)_DIR)/views/$(1)_$$*_transitions.tcl)
 $$($(1)_DIR)/stamps/views: FORCE $$($(1)_DIR)/$$($(1)_VIEWS_SOURCE).odb
 	$(STAMP) $$@ "$(TOOL_VERSIONS) $(KIT_DIR) $$($(1)_VIEWS_SOURCE)" $$($(1)_DIR)/$$($(1)_VIEWS_SOURCE).odb flow/scripts/views.tcl \
 	  flow/scripts/view_paths.tcl flow/scripts/view_merge.py flow/scripts/view_transitions.tcl $$($(1)_VIEW_TRANSITIONS) $$($(1)_COMMON)
@@ -112,7 +113,7 @@ ifeq ($(wildcard flow/$(1)/view_transitions.tcl),)
 	  TRANSITIONS_MACRO= TRANSITIONS_OUT=$$($(1)_DIR)/views/$(1)_$$*_transitions.tcl $(OPENROAD_RUN) flow/scripts/view_transitions.tcl)
 endif
 	$$(call run_stage,$(1),views_$$*,env VIEWS_CORNER=$$* VIEWS_SOURCE=$$($(1)_VIEWS_SOURCE) \
-	  VIEWS_TRANSITIONS=$(or $(wildcard flow/$(1)/view_transitions.tcl),$$($(1)_DIR)/views/$(1)_$$*_transitions.tcl) $(OPENROAD_RUN) flow/scripts/views.tcl)
+	  VIEWS_TRANSITIONS=$$($(1)_VIEW_TRANSITIONS_FILE) $(OPENROAD_RUN) flow/scripts/views.tcl)
 	python3 flow/scripts/view_merge.py --delay $$($(1)_DIR)/views/$(1)_$$*_delay.lib --setup $$($(1)_DIR)/views/$(1)_$$*_setup.lib \
 	  --hold $$($(1)_DIR)/views/$(1)_$$*_hold.lib --margins $$($(1)_DIR)/views/$(1)_$$*_margins.txt --out $$@
 $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_SS.lib
@@ -122,9 +123,9 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/views/$(1)_SS.lib
 $$($(1)_DIR)/reports/views_check_%.txt: $$($(1)_DIR)/views/$(1)_%.lib $$($(1)_DIR)/views/$(1).lef flow/scripts/view_check.tcl \
   flow/scripts/view_paths.tcl
 	$$(call run_stage,$(1),views_check_netlist_$$*,env VIEWS_CORNER=$$* VIEWS_SOURCE=$$($(1)_VIEWS_SOURCE) VIEW_CHECK_MODE=netlist \
-	  VIEWS_TRANSITIONS=$(or $(wildcard flow/$(1)/view_transitions.tcl),$$($(1)_DIR)/views/$(1)_$$*_transitions.tcl) $(OPENROAD_RUN) flow/scripts/view_check.tcl)
+	  VIEWS_TRANSITIONS=$$($(1)_VIEW_TRANSITIONS_FILE) $(OPENROAD_RUN) flow/scripts/view_check.tcl)
 	$$(call run_stage,$(1),views_check_view_$$*,env VIEWS_CORNER=$$* VIEW_CHECK_MODE=view VIEW_CHECK_LIB=$$< \
-	  VIEWS_TRANSITIONS=$(or $(wildcard flow/$(1)/view_transitions.tcl),$$($(1)_DIR)/views/$(1)_$$*_transitions.tcl) $(OPENROAD_RUN) flow/scripts/view_check.tcl)
+	  VIEWS_TRANSITIONS=$$($(1)_VIEW_TRANSITIONS_FILE) $(OPENROAD_RUN) flow/scripts/view_check.tcl)
 	cat $$@
 $(2)-views-check: $(foreach code,SS FF TT,$$($(1)_DIR)/reports/views_check_$(code).txt)
 .PHONY: $(2)-views-check

@@ -1,17 +1,9 @@
 source flow/lib/flow.tcl
+source flow/scripts/view_paths.tcl
 set code $::env(VIEWS_CORNER)
-set corner ""
-foreach {name value} [array get kit_corner_code] {
-    if {$value eq $code} {
-        set corner $name
-    }
-}
-if {$corner eq ""} {
-    error "view_check: unknown corner $code"
-}
+set corner [code_corner $code]
 set mode $::env(VIEW_CHECK_MODE)
 set results $build/views/${block_name}_${code}_check_netlist.txt
-source flow/scripts/view_paths.tcl
 source $::env(VIEWS_TRANSITIONS)
 set bounds [dict get $view_transitions $code]
 

@@ -1,5 +1,15 @@
 # timing at the pins of a level, shared by its views, their check and the transitions at the pins
 
+# the kit's corner name of a corner code (SS, FF, TT)
+proc code_corner {code} {
+    foreach {name value} [array get ::kit_corner_code] {
+        if {$value eq $code} {
+            return $name
+        }
+    }
+    error "unknown corner $code"
+}
+
 # Parasitics from the routed wires where there are any, else from placement. Returns what was read.
 # The extraction reaches the timer only through a SPEF file. Extracted and not read, it left the
 # views of run 014 without any wire, which made the tile's outputs about 150 ps early.

@@ -1,14 +1,7 @@
 source flow/lib/flow.tcl
+source flow/scripts/view_paths.tcl
 set code $::env(TRANSITIONS_CORNER)
-set corner ""
-foreach {name value} [array get kit_corner_code] {
-    if {$value eq $code} {
-        set corner $name
-    }
-}
-if {$corner eq ""} {
-    error "view_transitions: unknown corner $code"
-}
+set corner [code_corner $code]
 set database $::env(TRANSITIONS_DB)
 set stage [file rootname [file tail $database]]
 
@@ -26,7 +19,6 @@ if {[info exists ::clock_tree_built]} {
 }
 source $kit_dir/setRC.tcl
 
-source flow/scripts/view_paths.tcl
 set parasitics [load_parasitics $database]
 
 # The pins are the input pins of every instance of the macro, or else the level's own inputs,

@@ -1,14 +1,7 @@
 source flow/lib/flow.tcl
+source flow/scripts/view_paths.tcl
 set code $::env(VIEWS_CORNER)
-set corner ""
-foreach {name value} [array get kit_corner_code] {
-    if {$value eq $code} {
-        set corner $name
-    }
-}
-if {$corner eq ""} {
-    error "views: unknown corner $code"
-}
+set corner [code_corner $code]
 set views $build/views
 file mkdir $views
 
@@ -44,7 +37,6 @@ if {[info exists ::clock_tree_built]} {
 }
 source $kit_dir/setRC.tcl
 
-source flow/scripts/view_paths.tcl
 set parasitics [load_parasitics $build/$::env(VIEWS_SOURCE).odb]
 puts "views: $code from $::env(VIEWS_SOURCE), $parasitics"
 
