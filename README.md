@@ -103,7 +103,8 @@ Open:
   (`flow/orinoco_tile/view_transitions.tcl`) are a bootstrap from an
   unrouted top and must be written again from the routed top of release
   1.1; if that top gives any tile pin a transition outside them, the top is
-  built again on the new views.
+  built again on the new views. `signoff/pending` lists `view-compare`
+  with these figures.
 * The views cannot carry the resets' `set_max_delay` without clock
   latency: the top's view read `rst_n` 640.6 ps above flat on a provisional
   top (run 026). A chip-level check sets that bound itself (integration
