@@ -74,9 +74,8 @@ mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at 31aa93d (17
-minutes beside the release build); the commits after it change records,
-pictures and the README only.
+clone with an empty HOME and no user Python on the path at 45c1671 (14
+minutes); the commit after it changes the README only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
