@@ -39,7 +39,7 @@ module gather_stage
     if (reset) begin
       claim_valid <= 1'b0;
     end else begin
-      claim_valid <= claim_taken || (claim_valid && !claim_ready);
+      claim_valid <= released && (claim_taken || (claim_valid && !claim_ready));
     end
     if (claim_taken) begin
       claim_data <= claim_record;

@@ -74,9 +74,13 @@ module sram_bist
         end
       end else if (drain != 0) begin
         drain <= drain - 1'b1;
+        // The register file registers finished, so it leads the fall of
+        // busy by one cycle and STATUS shows BIST_DONE as BIST_BUSY clears.
+        if (drain == 2) begin
+          finished <= 1'b1;
+        end
         if (drain == 1) begin
           busy <= 1'b0;
-          finished <= 1'b1;
         end
       end
     end
