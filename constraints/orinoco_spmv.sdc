@@ -85,15 +85,16 @@ source /opt/signoff/sdc.tcl
 
 # core ports
 # The gather engine and the result writer are balanced to the 600 ps insertion cap at SS, so their
-# registers see each edge 600 ps after our clk pin, and later than our own port registers. Their
-# trees are taken to scale like a chain of the kit's BUFx12f (0.72 of SS at TT, 0.55 at FF).
-# An input launched outside at that arrival plus 375 ps must be captured here, so the input -max
-# is 375 ps plus the offset of the outside clock from our mean arrival. An output must not change
-# before the outside capture, so the output -min is minus that offset. Before the tree, the mean
-# arrival is the planned one (330 ps to the tile pins and 220 ps inside, and the spine registers
-# balanced to the tile flops). The input -min of 0 and the output -max of 420 ps are the budgets
-# as given, which are stricter than the outside clock needs.
-set outside_scale {slow 1.0 typical 0.72 fast 0.55}
+# registers see each edge 600 ps after our clk pin. At TT and FF they are taken to scale like this
+# block's own tree, whose mean arrival falls to 0.72 of SS at FF (534.1 to 384.6 ps, run 022);
+# 0.83 at TT assumes the same share of wire delay. An input launched outside at that arrival plus
+# 375 ps must be captured here, and an input launched at that arrival can change no earlier, so the
+# input -max is 375 ps plus the offset of the outside clock from our mean arrival and the input
+# -min is the offset where it is negative. An output must not change before the outside capture,
+# so the output -min is minus the offset where that is negative. Before the tree, the mean arrival
+# is the planned one (330 ps to the tile pins and 220 ps inside, and the spine registers balanced
+# to the tile flops). The output -max of 420 ps is the budget as given.
+set outside_scale {slow 1.0 typical 0.83 fast 0.72}
 set outside_insertion 600.0
 set planned_arrival 550.0
 
@@ -123,10 +124,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
 } else {
     set input_max [expr {max(375.0, 375.0 + [outside_offset $max_role $outside_scale $outside_insertion $planned_arrival])}]
-    set output_min [expr {min(0.0, -[outside_offset $min_role $outside_scale $outside_insertion $planned_arrival])}]
+    set min_offset [outside_offset $min_role $outside_scale $outside_insertion $planned_arrival]
+    set input_min [expr {min(0.0, $min_offset)}]
+    set output_min [expr {min(0.0, -$min_offset)}]
 
     set_input_delay {*}[at_mean_arrival clk] -max $input_max $core_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+    set_input_delay {*}[at_mean_arrival clk] -min $input_min $core_inputs
     set_output_delay {*}[at_mean_arrival clk] -max 420 $core_outputs
     set_output_delay {*}[at_mean_arrival clk] -min $output_min $core_outputs
 

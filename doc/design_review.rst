@@ -126,8 +126,8 @@ runs under ``runs/``.
        transfer.
      - serious
      - Core-clock ports are constrained as if the outside clock arrives at
-       600 ps (input maximum raised and output minimum lowered by the
-       difference to the mean arrival).
+       600 ps at SS and 432 ps at FF (input maximum raised, and input and
+       output minimums lowered, by the difference to the mean arrival).
      - Constraints of the top; port paths of the placed top at SS in run
        004; the routed top's sign-off at every corner on the measured
        arrival in run 014.

@@ -56,9 +56,11 @@ at SS and 60.8 ps at FF (run 022, flat timing). The limits are 600 ps and
 
 The gather engine and the result writer are balanced to the insertion
 limit. Their registers must see each ``clk`` edge 600 ps after it reaches
-the block's ``clk`` pin at SS, 432 ps after it at TT and 330 ps after it at
-FF. The TT and FF values take 600 ps at the speed ratio of a chain of the
-kit's BUFx12f (0.72 at TT, 0.55 at FF), as the constraints do.
+the block's ``clk`` pin at SS, 498 ps after it at TT and 432 ps after it at
+FF. The FF value is 600 ps at the ratio between the corners of the block's
+own tree, whose mean arrival is 534.1 ps at SS and 384.6 ps at FF (0.72,
+run 022), so a tree built in this kit like the block's meets it. The TT
+value (0.83) assumes the same share of wire delay and is an estimate.
 
 Port delays are set against the mean clock arrival at the block's
 registers. The constraints (``constraints/orinoco_spmv.sdc``) read the mode
@@ -68,26 +70,26 @@ corner, the corner from ``SIGNOFF_ROLE``.
 =======  ==========================================  ===========================  ==========================
 Mode     Ports                                       Input delay, max and min     Output delay, max and min
 =======  ==========================================  ===========================  ==========================
-func     ``clk`` ports (``scan_en`` and chains       375 ps plus the offset, 0    420 ps, minus the offset
-         0 to 79 included)
+func     ``clk`` ports (``scan_en`` and chains       375 ps plus the offset,      420 ps, minus the offset
+         0 to 79 included)                           the offset
 func     ``reg_*`` and chain 80                      2 ns, 0                      2 ns, 0
 shift    all ports, against their clock              3 ns, 0                      3 ns, 0
 =======  ==========================================  ===========================  ==========================
 
 The offset is the neighbours' clock arrival in that corner less the block's
-mean arrival. The input maximum is at least 375 ps and the output minimum
+mean arrival. The input maximum is at least 375 ps, and both minimums are
 at most 0. A gather-engine input therefore has 375 ps from the edge at the
-gather engine's registers to the block's pin in each corner, and an output
-holds its value until the edge reaches the result writer. The output
-maximum of 420 ps counts from the block's mean arrival and is not moved by
-the offset. In run 022 the mean arrival at the spine's registers is 534.1 ps
-at SS, so the input maximum there is 440.9 ps and the output minimum
--65.9 ps. At FF the mean arrival lies later than the neighbours' 330 ps,
-and the delays stay at 375 ps and 0. Before the clock tree is built, the
-constraints take the planned mean arrival of 550 ps at SS, scaled the same
-way. The resets are
-asynchronous and are bounded to 1 ns into their synchronizers, with no hold
-check.
+gather engine's registers to the block's pin in each corner, and may change
+from that edge on. An output holds its value until the edge reaches the
+result writer. The output maximum of 420 ps counts from the block's mean
+arrival and is not moved by the offset. In run 022 the mean arrival at the
+spine's registers is 534.1 ps at SS, so the input maximum there is
+440.9 ps and the output minimum -65.9 ps. At FF it is 384.6 ps, earlier
+than the neighbours' 432 ps, so the input minimum stays 0 and the output
+minimum is -47.4 ps. Before the clock tree is built, the constraints take
+the planned mean arrival of 550 ps at SS, scaled the same way. The resets
+are asynchronous and are bounded to 1 ns into their synchronizers, with no
+hold check.
 
 Operation and resets
 --------------------

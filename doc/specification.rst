@@ -263,10 +263,13 @@ to the tile flops and not to the tile pins.
 
 The gather engine and the result writer are balanced to the 600 ps
 insertion. Core-clock ports are therefore timed as if the outside clock
-arrives 600 ps after the edge at the ``clk`` pin. With a mean arrival m at
-the block's registers, the input maximum is 375 + (600 - m) ps and the
-output minimum is -(600 - m) ps, both against the mean arrival. The output
-maximum stays 420 ps, which is the tighter side.
+arrives 600 ps after the edge at the ``clk`` pin at SS, and at the same
+ratio as the block's own tree at the other corners (432 ps at FF). With an
+outside arrival o and a mean arrival m at the block's registers, the input
+maximum is 375 + (o - m) ps, the input minimum is o - m ps where that is
+negative, and the output minimum is -(o - m) ps where that is negative, all
+against the mean arrival. Otherwise the minimums are 0. The output maximum
+stays 420 ps, which is the tighter side.
 
 The mean arrival m is taken over the clock pins of the top's own registers.
 Flops inside the tiles are left out, because the top is timed with each tile
