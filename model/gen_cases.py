@@ -2,6 +2,7 @@
 import argparse
 import os
 import random
+import struct
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -440,6 +441,44 @@ def reset():
     return [first, second]
 
 
+# two lanes
+# A product a x with x = 1.0 and a = k + 1 for nonzero k is exact, so a fault in the lane
+# order or the beat count of a two-lane tile shows as a wrong small integer.
+
+def small_integer(value):
+    return struct.unpack(">I", struct.pack(">f", float(value)))[0]
+
+
+def counting(lengths, base, first_row):
+    rows = []
+    nonzero = 0
+    for length in lengths:
+        rows.append([(small_integer(nonzero + k + 1), ONE) for k in range(length)])
+        nonzero += length
+    return from_rows(rows, base, first_row)
+
+
+def lanes2():
+    return [
+        counting([1] * 48, 0, 0),
+        counting([3, 5, 0, 2, 7, 1, 4] * 6, 100, 0x100),
+    ]
+
+
+def lanes2_random():
+    rng = random.Random(1009)
+    blocks = []
+    for rows in (120, 40, 300, 7, 200):
+        lengths = []
+        for _ in range(rows):
+            if rng.random() < 0.04:
+                lengths.append(rng.randint(40, 250))
+            else:
+                lengths.append(rng.randint(0, 24))
+        blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
+    return blocks
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "random": random_blocks,
@@ -451,6 +490,12 @@ CASE_BUILDERS = {
     "wide": wide,
 }
 
+# cases for a bench built at another LANES, written at that LANES whatever --lanes says
+LANES_CASES = {
+    "lanes2": (2, lanes2),
+    "lanes2_random": (2, lanes2_random),
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -459,12 +504,14 @@ def main():
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
-    for name, builder in CASE_BUILDERS.items():
-        runs = [run_block(block, arguments.lanes) for block in builder()]
+    cases = [(name, arguments.lanes, builder) for name, builder in CASE_BUILDERS.items()]
+    cases += [(name, lanes, builder) for name, (lanes, builder) in LANES_CASES.items()]
+    for name, lanes, builder in cases:
+        runs = [run_block(block, lanes) for block in builder()]
         with open(os.path.join(arguments.out, f"{name}.hex"), "w") as handle:
             handle.write(format_case(runs))
         for index, run in enumerate(runs):
-            print(f"{name:12s} block {index}  R {run.block.rows:5d}  N {run.block.nnz:6d}  "
+            print(f"{name:13s} block {index}  R {run.block.rows:5d}  N {run.block.nnz:6d}  "
                   f"stream cycles {run.stream_cycles:5d}  nnz/cycle {run.nnz_per_cycle:6.2f}")
 
 
