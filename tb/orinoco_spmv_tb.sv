@@ -1,9 +1,10 @@
 `timescale 1ns / 1ps
 
-module orinoco_spmv_tb;
+module orinoco_spmv_tb #(
+  parameter int LANES = 3
+);
 
   localparam int TILES = 8;
-  localparam int LANES = 3;
   localparam int BEAT_BITS = 64 * LANES;
   localparam int SCAN_CHAINS = 81;
   localparam int MAX_ROWS = 2047;
@@ -25,7 +26,7 @@ module orinoco_spmv_tb;
   localparam logic [3:0] REG_STATUS = 4'd4;
   localparam logic [3:0] REG_BLOCK_ROWS = 4'd5;
   localparam logic [3:0] REG_BLOCK_FIRST_ROW = 4'd6;
-  localparam logic [31:0] ID_VALUE = 32'h5350_0803;
+  localparam logic [31:0] ID_VALUE = {16'h5350, 8'(TILES), 8'(LANES)};
   localparam logic [31:0] CONTROL_START = 32'h1;
   localparam logic [31:0] CONTROL_BIST = 32'h2;
 
@@ -74,7 +75,15 @@ module orinoco_spmv_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // A gate netlist has no LANES parameter, so the bench hands its own LANES to the design only
+  // in a build that defines BENCH_SETS_LANES.
+`ifdef BENCH_SETS_LANES
+  orinoco_spmv #(
+    .LANES(LANES)
+  ) dut (
+`else
   orinoco_spmv dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -1194,7 +1203,11 @@ module orinoco_spmv_tb;
       "core_reset": test_core_reset();
       "register_reset": test_register_reset();
       "bist": test_bist();
-      "fp_special", "plain": run_all_blocks();
+      "fp_special": run_all_blocks();
+      "plain": begin
+        expect_register(REG_ID, ID_VALUE, "ID");
+        run_all_blocks();
+      end
       default: begin
         abandon({"unknown test ", test_name});
         forever @(posedge clk);

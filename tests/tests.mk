@@ -1,7 +1,7 @@
 # project tests: reference model, testbench through sign-off, mutants and coverage
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 
-test: reset-sim
+test: reset-sim bench-lanes
 	python3 -m pytest -q tests/test_model.py
 	signoff run signoff/orinoco_spmv.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_top
 	signoff run signoff/orinoco_tile.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/test_tile
@@ -25,4 +25,32 @@ scan-sim: $(BUILD_ROOT)/orinoco_tile/$(SCAN_STAGE).odb $(BUILD_ROOT)/orinoco_spm
 reset-sim:
 	python3 scripts/reset_sim/run_reset_sim.py
 
-.PHONY: test ci-function ci-top-early ci-scan scan-sim reset-sim
+# the testbench at LANES = 2 on cases written for two lanes, since sign-off builds it at the default only;
+# BENCH_RTL_ROOT runs it on the RTL of another checkout
+BENCH_RTL_ROOT ?= .
+LANES_BENCH := $(BUILD_ROOT)/bench_lanes
+LANES_RUNS := "+test=plain +case=lanes2" "+test=b2b +case=lanes2_random +seed=11" "+test=random +case=lanes2_random +seed=12"
+
+bench-lanes:
+	rm -rf $(LANES_BENCH)
+	mkdir -p $(LANES_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --x-initial unique --x-assign unique \
+	  --top-module orinoco_spmv_tb -GLANES=2 -DBENCH_SETS_LANES --Mdir $(LANES_BENCH) -o bench \
+	  $(BENCH_RTL_ROOT)/sim/fakeram_256x64.sv scripts/reset_sim/icg_model.sv \
+	  $(addprefix $(BENCH_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	  tb/orinoco_spmv_tb.sv > $(LANES_BENCH)/build.log 2>&1 || { tail -n 40 $(LANES_BENCH)/build.log; exit 1; }
+	failed=0; \
+	for run in $(LANES_RUNS); do \
+	  log=$(LANES_BENCH)/$$(echo $$run | sed 's/+//g; s/ /,/g').log; \
+	  if timeout 120 $(LANES_BENCH)/bench $$run +period_ns=1.0 > $$log 2>&1 && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "bench-lanes: PASS $$run"; \
+	  else \
+	    grep -m 8 "ERROR\|BENCH" $$log || tail -n 5 $$log; \
+	    echo "bench-lanes: FAIL $$run, log $$log"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+.PHONY: test ci-function ci-top-early ci-scan scan-sim reset-sim bench-lanes
