@@ -307,6 +307,7 @@ module orinoco_spmv_tb #(
   // traffic settings
   int pointer_idle = 0;
   int claim_idle = 0;
+  int claim_rise = 0;
   int gather_idle [TILES];
   int result_stall [TILES];
   bit result_pauses = 1'b0;
@@ -442,17 +443,37 @@ module orinoco_spmv_tb #(
   // Outputs are sampled at the falling edge, where every registered output is settled,
   // and the transfers found there take place at the next rising edge.
   bit checks_on = 1'b0;
-  int core_grace = 0;
   bit previous_claim_waiting = 1'b0;
   logic [63:0] previous_claim_data = '0;
   logic [TILES-1:0] previous_result_waiting = '0;
   logic [TILES*64-1:0] previous_result_data = '0;
   int stall_cycles = 0;
 
+  // Rising clk edges since rst_n last fell. The outputs sampled before edge reset_edges + 1 decide
+  // the transfers of that edge, and the ports are in reset from edge CORE_QUIET_EDGE on.
+  localparam int CORE_QUIET_EDGE = 4;
+  localparam int RESET_WINDOW = 64;
+  localparam int MEASURE_EDGES = 16;
+  int reset_edges = RESET_WINDOW;
+  int loud_edge = 0;
+  logic [MEASURE_EDGES:0] claim_edges = '0;
+
   always @(negedge rst_n) begin
     abort_block();
-    core_grace = 3;
+    reset_edges = 0;
+    loud_edge = 0;
+    claim_edges = '0;
   end
+
+  always @(posedge clk)
+    if (reset_edges < RESET_WINDOW)
+      reset_edges++;
+
+  function automatic string after_reset();
+    if (reset_edges >= RESET_WINDOW)
+      return "";
+    return $sformatf(" at rising edge %0d after rst_n fell", reset_edges + 1);
+  endfunction
 
   always @(negedge clk) begin
     bit moved;
@@ -462,8 +483,15 @@ module orinoco_spmv_tb #(
 
     moved = 1'b0;
 
-    if (core_grace > 0) begin
-      core_grace--;
+    // outputs after the fall of rst_n, for the reset tests
+    if (reset_edges < MEASURE_EDGES) begin
+      if (ptr_ready || claim_valid || gather_ready != '0 || result_valid != '0)
+        loud_edge = reset_edges + 1;
+      if (claim_valid && claim_ready)
+        claim_edges[reset_edges + 1] = 1'b1;
+    end
+
+    if (reset_edges < CORE_QUIET_EDGE - 1) begin
       previous_claim_waiting = 1'b0;
       previous_result_waiting = '0;
     end else if (checks_on) begin
@@ -473,15 +501,19 @@ module orinoco_spmv_tb #(
 
       // outputs allowed
       if (ptr_ready && !pointer_open)
-        fail($sformatf("ptr_ready high with no pointer beat due (ptr_valid %0b)", ptr_valid));
-      if (claim_valid && !claim_open)
-        fail("claim_valid high with no claim due");
+        fail($sformatf("ptr_ready high with no pointer beat due (ptr_valid %0b)%s", ptr_valid, after_reset()));
+      if (claim_valid && claim_ready && !claim_open)
+        fail({"claim transferred with no claim due", after_reset()});
+      else if (claim_valid && !claim_open)
+        fail({"claim_valid high with no claim due", after_reset()});
       for (int tile = 0; tile < TILES; tile++)
         if (gather_ready[tile] && !(block_started && gather_sent[tile] < gather_beats[tile]))
-          fail($sformatf("gather_ready[%0d] high with no claimed beat left (gather_valid %0b)", tile, gather_valid[tile]));
+          fail($sformatf("gather_ready[%0d] high with no claimed beat left (gather_valid %0b)%s", tile, gather_valid[tile],
+                         after_reset()));
       for (int port = 0; port < TILES; port++)
         if (result_valid[port] && !results_open)
-          fail($sformatf("result_valid[%0d] high outside a block (%0d rows delivered)", port, results_received));
+          fail($sformatf("result_valid[%0d] high outside a block (%0d rows delivered)%s", port, results_received,
+                         after_reset()));
 
       // held offers
       if (previous_claim_waiting && (!claim_valid || claim_data != previous_claim_data))
@@ -568,7 +600,10 @@ module orinoco_spmv_tb #(
       pointer_offered = -1;
     end
 
-    claim_ready = hold || !chance(STREAM_CLAIM, claim_idle);
+    if (claim_rise > 0 && reset_edges < RESET_WINDOW)
+      claim_ready = reset_edges + 1 >= claim_rise;
+    else
+      claim_ready = hold || !chance(STREAM_CLAIM, claim_idle);
 
     for (int tile = 0; tile < TILES; tile++) begin
       if (hold)
@@ -823,9 +858,9 @@ module orinoco_spmv_tb #(
       run_block(b);
   endtask
 
-  task automatic core_reset(int cycles);
+  task automatic core_reset(int cycles, real fall_ns = -1.0);
     @(posedge clk);
-    #(drive_ns / 2.0);
+    #(fall_ns < 0.0 ? drive_ns / 2.0 : fall_ns);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     #(drive_ns / 2.0);
@@ -909,6 +944,7 @@ module orinoco_spmv_tb #(
   endtask
 
   task automatic test_core_reset();
+    real fall_points [2] = '{0.25, 0.95};
     int load_block = largest_block();
     int stream_block = block_count > 1 ? (load_block + 1) % block_count : load_block;
     int total;
@@ -979,7 +1015,36 @@ module orinoco_spmv_tb #(
     core_reset(2);
     claim_idle = 0;
     run_block(stream_block);
+
+    // claim held with claim_ready low through a core reset
+    // claim_ready rises at a later edge, so a claim port that is still valid shows as a transfer.
+    // The fall of rst_n comes early in a cycle and just before an edge.
+    claim_idle = 100;
+    foreach (fall_points[point])
+      for (int rise = 2; rise <= 7; rise++) begin
+        prepare_block(stream_block);
+        start_block(stream_block);
+        while (!(claim_valid === 1'b1 && pointer_sent == pointer_beats))
+          @(posedge clk);
+        repeat (3) @(posedge clk);
+        claim_rise = rise;
+        core_reset(2, fall_points[point] * period_ns);
+        repeat (MEASURE_EDGES) @(posedge clk);
+        $display("core reset %0.2f ns after a clk edge, claim_ready high from edge %0d: claims taken at edges %s, outputs low from edge %0d",
+                 fall_points[point] * period_ns, rise, edge_list(claim_edges), loud_edge + 1);
+        claim_rise = 0;
+      end
+    claim_idle = 0;
+    run_block(stream_block);
   endtask
+
+  function automatic string edge_list(logic [MEASURE_EDGES:0] edges);
+    string text = "";
+    for (int edge_number = 1; edge_number <= MEASURE_EDGES; edge_number++)
+      if (edges[edge_number])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", edge_number)};
+    return text == "" ? "none" : text;
+  endfunction
 
   task automatic test_register_reset();
     logic [31:0] data;
