@@ -124,11 +124,21 @@ module orinoco_spmv_tb #(
     end
   end
 
+  // A test can stretch one low phase of reg_clk, which moves every later register request
+  // against clk.
+  real reg_clock_delay_ns = 0.0;
+
   initial begin
     #(REG_PHASE_NS);
     forever begin
-      reg_clk = ~reg_clk;
+      reg_clk = 1'b1;
       #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+      if (reg_clock_delay_ns > 0.0) begin
+        #(reg_clock_delay_ns);
+        reg_clock_delay_ns = 0.0;
+      end
     end
   end
 
@@ -659,6 +669,24 @@ module orinoco_spmv_tb #(
   int register_linger = 0;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
+  bit memory_test_started = 1'b0;
+
+  // register latency, counted in rising reg_clk edges from the rise of reg_req to the rise of reg_ack
+  int reg_edges = 0;
+  int request_edge = 0;
+  int ack_edge = 0;
+  int latency_fewest = 0;
+  int latency_most = 0;
+  int latency_count = 0;
+
+  always @(posedge reg_clk)
+    reg_edges++;
+
+  always @(posedge reg_ack)
+    ack_edge = reg_edges;
+
+  always @(negedge rst_n)
+    memory_test_started = 1'b0;
 
   always @(negedge reg_rst_n) begin
     register_abort = 1'b1;
@@ -696,6 +724,7 @@ module orinoco_spmv_tb #(
     reg_wdata = data;
     reg_req = 1'b1;
     request_ns = $realtime;
+    request_edge = reg_edges;
 
     while (!register_abort) begin
       @(negedge reg_clk);
@@ -707,6 +736,11 @@ module orinoco_spmv_tb #(
     if (register_abort)
       return;
     read_data = reg_rdata;
+    if (latency_count == 0 || ack_edge - request_edge < latency_fewest)
+      latency_fewest = ack_edge - request_edge;
+    if (latency_count == 0 || ack_edge - request_edge > latency_most)
+      latency_most = ack_edge - request_edge;
+    latency_count++;
 
     repeat (register_linger) begin
       @(negedge reg_clk);
@@ -753,6 +787,8 @@ module orinoco_spmv_tb #(
       fail($sformatf("STATUS %h has undefined bits set", status));
     if (status[DONE] && (status[ARMED] || status[ACTIVE]))
       fail($sformatf("STATUS %h shows DONE with ARMED or ACTIVE", status));
+    if (memory_test_started && !status[BIST_BUSY] && !status[BIST_DONE])
+      fail($sformatf("STATUS %h after an accepted BIST_START shows neither BIST_BUSY nor BIST_DONE", status));
     if (status[DONE] && block_started) begin
       if (results_received != block_rows[block])
         fail($sformatf("DONE with %0d of %0d rows of block %0d transferred", results_received, block_rows[block], block));
@@ -1113,6 +1149,12 @@ module orinoco_spmv_tb #(
     run_block(block_count > 1 ? (b + 1) % block_count : b);
   endtask
 
+  task automatic start_memory_test();
+    pointer_decoy = 1'b1;
+    write_register(REG_CONTROL, CONTROL_BIST);
+    memory_test_started = 1'b1;
+  endtask
+
   task automatic finish_memory_test();
     logic [31:0] status;
     int polls = 0;
@@ -1157,8 +1199,7 @@ module orinoco_spmv_tb #(
     expect_status('1, '0, "STATUS after register writes");
 
     // memory test with a pointer beat offered throughout
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     expect_status(bit_mask(BIST_BUSY) | bit_mask(BIST_DONE) | bit_mask(BIST_REFUSED) | bit_mask(ARMED), bit_mask(BIST_BUSY),
                   "memory test started");
     write_register(REG_CONTROL, CONTROL_START);
@@ -1173,11 +1214,11 @@ module orinoco_spmv_tb #(
                   bit_mask(BIST_REFUSED) | bit_mask(BIST_DONE), "first block after memory test");
 
     // memory test over a loaded window
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     expect_status(bit_mask(BIST_BUSY) | bit_mask(BIST_DONE) | bit_mask(BIST_REFUSED), bit_mask(BIST_BUSY),
                   "second memory test started");
     finish_memory_test();
+    sweep_memory_test_end();
 
     // BIST_START while ARMED and while ACTIVE
     prepare_block(b);
@@ -1197,8 +1238,7 @@ module orinoco_spmv_tb #(
     wait_done(b);
 
     // START and BIST_START in one write
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     finish_memory_test();
     random_traffic();
     prepare_block(b);
@@ -1209,6 +1249,60 @@ module orinoco_spmv_tb #(
                   "START and BIST_START together");
     wait_done(b);
     run_block(block_count > 1 ? (b + 1) % block_count : b);
+  endtask
+
+  // STATUS reads in every clk cycle around the end of the memory test
+  // reg_clk runs at exactly four clk periods, so every request meets clk at the same phase and the
+  // polls of one test land in one clk cycle of every four at most. The test is therefore repeated
+  // with reg_clk stretched by one more clk period between BIST_START and the first read, until the
+  // reads have landed in every cycle between two polls.
+  task automatic sweep_memory_test_end();
+    localparam int SPAN = 8192;
+    bit read_at [SPAN];
+    logic [31:0] status;
+    real start_request_ns;
+    int repeats = 1;
+    int spacing = 0;
+    int previous;
+    int delay;
+    int busy_last = -1;
+    int done_first = SPAN;
+
+    latency_count = 0;
+    for (int shift = 0; shift < repeats; shift++) begin
+      start_memory_test();
+      start_request_ns = request_ns;
+      reg_clock_delay_ns = shift * period_ns;
+      previous = -1;
+      do begin
+        read_status(status);
+        delay = int'((request_ns - start_request_ns) / period_ns);
+        if (delay >= SPAN)
+          abandon($sformatf("memory test still running %0d cycles after BIST_START", delay));
+        read_at[delay] = 1'b1;
+        if (status[BIST_BUSY] && delay > busy_last)
+          busy_last = delay;
+        if (status[BIST_DONE] && delay < done_first)
+          done_first = delay;
+        if (previous >= 0 && delay - previous > spacing)
+          spacing = delay - previous;
+        previous = delay;
+      end while (!status[BIST_DONE]);
+      if (status[BIST_BUSY] || status[11:8] != 0)
+        fail($sformatf("memory test %0d ends with STATUS %h", shift, status));
+      if (shift == 0)
+        repeats = spacing;
+    end
+    pointer_decoy = 1'b0;
+
+    for (int cycle = done_first - spacing; cycle < done_first + spacing; cycle++)
+      if (cycle >= 0 && !read_at[cycle])
+        fail($sformatf("no STATUS read landed %0d clk cycles after BIST_START", cycle));
+    $display("memory test: BIST_BUSY last read %0d and BIST_DONE first read %0d clk cycles after BIST_START (%0d tests, polls %0d cycles apart)",
+             busy_last, done_first, repeats, spacing);
+    $display("register accesses of the memory tests: reg_ack rose %0d to %0d rising reg_clk edges after reg_req (%0d accesses)",
+             latency_fewest, latency_most, latency_count);
+    repeat (2) @(posedge clk);
   endtask
 
   // run
