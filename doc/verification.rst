@@ -12,6 +12,8 @@ Case files
 A case is a text file for ``$readmemh`` with one 32-bit hexadecimal word a
 line, in ``tests/cases/NAME.hex``. The generator ``model/gen_cases.py``
 writes every case from fixed seeds, and the committed files are its output.
+The first line of each file is a comment that names the command and the
+LANES for which the case was written.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +76,10 @@ model needs no host floating point.
      - The blocks, claims and results of a case file
 
 LANES is an argument of ``run_block`` and may be 2, 3 or 4. The lane tree
-changes with LANES, so the committed cases are valid for LANES = 3 only.
+changes with LANES, so a case is valid only for the LANES that its first
+line names. The committed cases are written for LANES = 3, except
+``lanes2`` and ``lanes2_random``, which the generator always writes for
+LANES = 2.
 The search halves its interval at the lower midpoint. The specification
 does not fix the midpoint, so only the split and the limit of 11 probes are
 binding and the probe list is for information. The step count of a tile is
@@ -142,6 +147,17 @@ every block.
      - R = 2,047 twice, mostly rows of one nonzero among rows of up to nine
        (the second block also has 1% rows of 30 to 120), with operands over
        the whole exponent range as described below
+   * - ``lanes2``
+     - 2
+     - For LANES = 2. R = 48 with one nonzero a row, then R = 42 with rows
+       of 0 to 7 nonzeros. Nonzero k has the matrix value k + 1 and x = 1.0,
+       so every product is exact and a wrong lane or beat shows as a wrong
+       small integer. Tile 0 of the first block claims nonzeros 0 to 5 and
+       takes the beats (1.0, 2.0), (3.0, 4.0) and (5.0, 6.0).
+   * - ``lanes2_random``
+     - 5
+     - For LANES = 2. R = 120, 40, 300, 7 and 200, rows of 0 to 24
+       nonzeros and 4% of 40 to 250 that span tiles
 
 The case ``wide`` checks the multiply lanes one by one and is built for
 LANES = 3. The generator draws the row lengths first and runs the
@@ -177,8 +193,9 @@ results and against binary64 on random normal operands, the split against
 a brute-force walk of the merge path, every row against a direct sum of its
 pieces per tile built from the path alone, the block with rows 3, 0, 7, 1, 4
 split by split, that the ``wide`` check refuses a block that lacks its
-products, and that the committed cases equal a fresh run of the
-generator. A missing or malformed case file fails the run.
+products, the rows 1.0 to 6.0 of tile 0 in the first ``lanes2`` block, and
+that the committed cases equal a fresh run of the generator. A missing or
+malformed case file fails the run.
 
 Testbench
 ---------
@@ -191,6 +208,12 @@ file, and nothing is derived from the RTL. A run is chosen with ``+test``
 and ``+case``. ``+seed`` sets the random traffic and ``+period_ns`` the
 ``clk`` period (1.0 ns by default). ``reg_clk`` runs at 4.0 ns and starts
 0.37 ns after time zero, so its edges never meet those of ``clk``.
+
+The testbench parameter LANES (3 by default) sets the width of the gather
+port, the beat count of each claim and the ID value that the testbench
+expects. It is passed on to the design only when the build defines
+``BENCH_SETS_LANES``, because a gate netlist has no LANES parameter.
+Sign-off builds the testbench at its default.
 
 The testbench drives its inputs a fifth of a period after the rising edge
 and samples the outputs at the falling edge, where every registered output
@@ -222,10 +245,12 @@ keeps it free of races with the RTL and with netlists that have no delays.
      - A claim or result offer stays valid and unchanged until it is taken.
    * - Core reset
      - Every valid and ready input is held high while ``rst_n`` is low and
-       in the first cycle after it rises. From the third rising edge after
-       ``rst_n`` falls, the ready and valid rules above apply with no block
-       open, so any ready or valid output fails the run until the next
-       START.
+       in the first cycle after it rises, except ``claim_ready`` in the
+       claim test of the ``core_reset`` run. No transfer may take place at
+       the fourth rising ``clk`` edge after ``rst_n`` falls or later. From
+       the outputs that decide that edge on, the ready and valid rules
+       above apply with no block open, so any ready or valid output fails
+       the run until the next START.
    * - Register port
      - ``reg_ack`` never rises without a request and never falls while
        ``reg_req`` is high. It is low from the third ``reg_clk`` edge of a
@@ -234,7 +259,9 @@ keeps it free of races with the RTL and with netlists that have no delays.
      - A read that shows DONE must follow the transfer of all R rows and
        all gather beats of the block, with ARMED and ACTIVE low, and
        BLOCK_ROWS and BLOCK_FIRST_ROW must then hold the block's values.
-       Bits that the interface does not define read 0.
+       After an accepted BIST_START every read shows BIST_BUSY or
+       BIST_DONE until the next core reset. Bits that the interface does
+       not define read 0.
    * - Watchdog
      - A block with no transfer for 20,000 cycles, a register access with
        no acknowledge for 2,000 ``reg_clk`` cycles, or 2 ms of simulated
@@ -301,7 +328,9 @@ block end begins.
        400 cycles. A two-cycle reset in the stream phase with results held,
        then the block again with results held for 300 cycles. A 30-cycle
        reset with a FIRST_ROW write made during it, which must survive,
-       and a reset with a claim waiting. Register accesses start in the
+       and a reset with a claim waiting. Twelve resets that meet the first
+       claim of a block held with ``claim_ready`` low, described below.
+       Register accesses start in the
        first ``reg_clk`` cycle after each reset.
      - DR-3, DR-14, DR-15
    * - ``+test=register_reset +case=reset +seed=5``
@@ -316,7 +345,8 @@ block end begins.
        March C- with a pointer beat offered throughout, START and
        BIST_START refused during the test, BIST_START refused while ARMED
        and while ACTIVE, START and BIST_START in one write, and a block
-       after each test.
+       after each test. STATUS reads in every ``clk`` cycle around the end
+       of the test, described below.
      - DR-4
    * - ``+test=fp_special +case=fp_special``
      - The special-value rows, including both flush pairs.
@@ -338,10 +368,70 @@ is accepted. A write cut by a core reset may be cleared by that reset, so
 after the core resets of ``register_reset`` FIRST_ROW may read either 0 or
 the written value.
 
+The claim test of ``core_reset`` loads a block with ``claim_ready`` held
+low, so that the first claim waits, and lets ``rst_n`` fall 0.25 ns after a
+``clk`` edge or 0.95 ns after it, just before the next edge. ``claim_ready``
+stays low until rising edge k after the fall and is high from there, for
+k = 2 to 7 at each fall point. A claim that is still valid at edge 4 or
+later is then transferred and fails the run. Each reset prints the edges at
+which claims were transferred and the first edge from which every ready
+and valid output stays low. In the sign-off bench check at commit a45375c
+both fall points give claims at edges 2 and 3 (k = 2) or 3 (k = 3), none
+for k of 4 or more, and every output low from edge 4. The RTL samples
+``rst_n`` at the first edge after the fall whatever its distance, so a fall
+just before an edge is not counted one edge later as it can be in silicon.
+
+The memory test runs for a fixed number of ``clk`` cycles, and ``reg_clk``
+runs at exactly four ``clk`` periods, so the STATUS polls of one test
+always land in the same cycles relative to its end, one in every 36. The
+``bist`` run therefore repeats the test: each repetition stretches one low
+phase of ``reg_clk`` by one more ``clk`` period between BIST_START and the
+first poll, and the number of repetitions is the poll spacing measured in
+the first. The delay of each read is counted in ``clk`` periods from the
+BIST_START request to the read request, which pass the same synchronizer.
+Every delay from one poll spacing before the first read that shows
+BIST_DONE to one spacing after it must have been read, and a read that
+shows neither BIST_BUSY nor BIST_DONE fails the run. In the same check the
+polls are 36 cycles apart, so the test runs 36 times. The last read that
+shows BIST_BUSY is 2,562 cycles after BIST_START and the first that shows
+BIST_DONE 2,563 cycles after it. ``reg_ack`` rises at the fifth rising
+``reg_clk`` edge after ``reg_req`` (19.2 ns later) in every access of the
+repetitions.
+
 The testbench is built with Verilator 5 (``--binary --timing``) from the
 files of ``design.json``. A build outside sign-off also needs a model of
-the kit cell ``ICGx1_ASAP7_75t_R``. The twelve runs together take about
-2.5 seconds on the RTL.
+the kit cell ``ICGx1_ASAP7_75t_R``. In that check the twelve runs together
+take about 2.8 seconds on the RTL, of which the ``bist`` run takes 1.8
+seconds.
+
+Two-lane build
+~~~~~~~~~~~~~~
+
+Sign-off runs the testbench at the built LANES = 3 only. ``make
+bench-lanes``, which ``make test`` includes, builds the same testbench with
+``-GLANES=2 -DBENCH_SETS_LANES``, so the design is elaborated at two lanes
+(a 128-bit beat a tile and the two-lane adder tree), and runs it on the
+cases written for two lanes. A run passes when its log holds ``BENCH
+PASS`` and no ``BENCH FAIL``. A failed build, a run that fails or a run
+over 120 seconds fails the target. The build is unoptimized (``-O0``) to
+keep it short, and the whole target took 45 seconds at commit a45375c, of
+which the three runs took 1.5 seconds. ``BENCH_RTL_ROOT`` builds the RTL
+of another checkout with this testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Checks
+   * - ``+test=plain +case=lanes2``
+     - ID reads 0x53500802. Both blocks at full rate, so tile 0 takes its
+       three beats back to back.
+   * - ``+test=b2b +case=lanes2_random +seed=11``
+     - Back-to-back blocks with random traffic, a refused START while
+       ARMED and held block ends.
+   * - ``+test=random +case=lanes2_random +seed=12``
+     - Random traffic with result pauses and held block ends.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
@@ -358,6 +448,10 @@ of the tile. The run ``+test=bist`` ends with ``BENCH PASS`` from all four
 fills on the top's final netlist, so the March C- test, its refusals and
 its status fields behave on the final netlist as on the RTL. The workload
 run gives 23.35 nonzeros a cycle on both netlists, the figure of the RTL.
+The claim test of ``core_reset`` and the repeated memory test of ``bist``
+came later (commit a45375c) and have not been run on a netlist. The
+repeated test makes the ``bist`` run about nine times as long in simulated
+time (106 us against 12 us).
 
 The mutant check of sign-off repeats these runs on each mutant. The mutants
 below survived them in one of the runs of the check on the top (the last
