@@ -1,9 +1,10 @@
 `timescale 1ns / 1ps
 
-module orinoco_spmv_tb;
+module orinoco_spmv_tb #(
+  parameter int LANES = 3
+);
 
   localparam int TILES = 8;
-  localparam int LANES = 3;
   localparam int BEAT_BITS = 64 * LANES;
   localparam int SCAN_CHAINS = 81;
   localparam int MAX_ROWS = 2047;
@@ -25,7 +26,7 @@ module orinoco_spmv_tb;
   localparam logic [3:0] REG_STATUS = 4'd4;
   localparam logic [3:0] REG_BLOCK_ROWS = 4'd5;
   localparam logic [3:0] REG_BLOCK_FIRST_ROW = 4'd6;
-  localparam logic [31:0] ID_VALUE = 32'h5350_0803;
+  localparam logic [31:0] ID_VALUE = {16'h5350, 8'(TILES), 8'(LANES)};
   localparam logic [31:0] CONTROL_START = 32'h1;
   localparam logic [31:0] CONTROL_BIST = 32'h2;
 
@@ -74,7 +75,15 @@ module orinoco_spmv_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
+  // A gate netlist has no LANES parameter, so the bench hands its own LANES to the design only
+  // in a build that defines BENCH_SETS_LANES.
+`ifdef BENCH_SETS_LANES
+  orinoco_spmv #(
+    .LANES(LANES)
+  ) dut (
+`else
   orinoco_spmv dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),
@@ -115,11 +124,21 @@ module orinoco_spmv_tb;
     end
   end
 
+  // A test can stretch one low phase of reg_clk, which moves every later register request
+  // against clk.
+  real reg_clock_delay_ns = 0.0;
+
   initial begin
     #(REG_PHASE_NS);
     forever begin
-      reg_clk = ~reg_clk;
+      reg_clk = 1'b1;
       #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+      if (reg_clock_delay_ns > 0.0) begin
+        #(reg_clock_delay_ns);
+        reg_clock_delay_ns = 0.0;
+      end
     end
   end
 
@@ -298,6 +317,7 @@ module orinoco_spmv_tb;
   // traffic settings
   int pointer_idle = 0;
   int claim_idle = 0;
+  int claim_rise = 0;
   int gather_idle [TILES];
   int result_stall [TILES];
   bit result_pauses = 1'b0;
@@ -433,17 +453,37 @@ module orinoco_spmv_tb;
   // Outputs are sampled at the falling edge, where every registered output is settled,
   // and the transfers found there take place at the next rising edge.
   bit checks_on = 1'b0;
-  int core_grace = 0;
   bit previous_claim_waiting = 1'b0;
   logic [63:0] previous_claim_data = '0;
   logic [TILES-1:0] previous_result_waiting = '0;
   logic [TILES*64-1:0] previous_result_data = '0;
   int stall_cycles = 0;
 
+  // Rising clk edges since rst_n last fell. The outputs sampled before edge reset_edges + 1 decide
+  // the transfers of that edge, and the ports are in reset from edge CORE_QUIET_EDGE on.
+  localparam int CORE_QUIET_EDGE = 4;
+  localparam int RESET_WINDOW = 64;
+  localparam int MEASURE_EDGES = 16;
+  int reset_edges = RESET_WINDOW;
+  int loud_edge = 0;
+  logic [MEASURE_EDGES:0] claim_edges = '0;
+
   always @(negedge rst_n) begin
     abort_block();
-    core_grace = 3;
+    reset_edges = 0;
+    loud_edge = 0;
+    claim_edges = '0;
   end
+
+  always @(posedge clk)
+    if (reset_edges < RESET_WINDOW)
+      reset_edges++;
+
+  function automatic string after_reset();
+    if (reset_edges >= RESET_WINDOW)
+      return "";
+    return $sformatf(" at rising edge %0d after rst_n fell", reset_edges + 1);
+  endfunction
 
   always @(negedge clk) begin
     bit moved;
@@ -453,8 +493,15 @@ module orinoco_spmv_tb;
 
     moved = 1'b0;
 
-    if (core_grace > 0) begin
-      core_grace--;
+    // outputs after the fall of rst_n, for the reset tests
+    if (reset_edges < MEASURE_EDGES) begin
+      if (ptr_ready || claim_valid || gather_ready != '0 || result_valid != '0)
+        loud_edge = reset_edges + 1;
+      if (claim_valid && claim_ready)
+        claim_edges[reset_edges + 1] = 1'b1;
+    end
+
+    if (reset_edges < CORE_QUIET_EDGE - 1) begin
       previous_claim_waiting = 1'b0;
       previous_result_waiting = '0;
     end else if (checks_on) begin
@@ -464,15 +511,19 @@ module orinoco_spmv_tb;
 
       // outputs allowed
       if (ptr_ready && !pointer_open)
-        fail($sformatf("ptr_ready high with no pointer beat due (ptr_valid %0b)", ptr_valid));
-      if (claim_valid && !claim_open)
-        fail("claim_valid high with no claim due");
+        fail($sformatf("ptr_ready high with no pointer beat due (ptr_valid %0b)%s", ptr_valid, after_reset()));
+      if (claim_valid && claim_ready && !claim_open)
+        fail({"claim transferred with no claim due", after_reset()});
+      else if (claim_valid && !claim_open)
+        fail({"claim_valid high with no claim due", after_reset()});
       for (int tile = 0; tile < TILES; tile++)
         if (gather_ready[tile] && !(block_started && gather_sent[tile] < gather_beats[tile]))
-          fail($sformatf("gather_ready[%0d] high with no claimed beat left (gather_valid %0b)", tile, gather_valid[tile]));
+          fail($sformatf("gather_ready[%0d] high with no claimed beat left (gather_valid %0b)%s", tile, gather_valid[tile],
+                         after_reset()));
       for (int port = 0; port < TILES; port++)
         if (result_valid[port] && !results_open)
-          fail($sformatf("result_valid[%0d] high outside a block (%0d rows delivered)", port, results_received));
+          fail($sformatf("result_valid[%0d] high outside a block (%0d rows delivered)%s", port, results_received,
+                         after_reset()));
 
       // held offers
       if (previous_claim_waiting && (!claim_valid || claim_data != previous_claim_data))
@@ -559,7 +610,10 @@ module orinoco_spmv_tb;
       pointer_offered = -1;
     end
 
-    claim_ready = hold || !chance(STREAM_CLAIM, claim_idle);
+    if (claim_rise > 0 && reset_edges < RESET_WINDOW)
+      claim_ready = reset_edges + 1 >= claim_rise;
+    else
+      claim_ready = hold || !chance(STREAM_CLAIM, claim_idle);
 
     for (int tile = 0; tile < TILES; tile++) begin
       if (hold)
@@ -615,6 +669,24 @@ module orinoco_spmv_tb;
   int register_linger = 0;
   logic previous_ack = 1'b0;
   logic previous_req = 1'b0;
+  bit memory_test_started = 1'b0;
+
+  // register latency, counted in rising reg_clk edges from the rise of reg_req to the rise of reg_ack
+  int reg_edges = 0;
+  int request_edge = 0;
+  int ack_edge = 0;
+  int latency_fewest = 0;
+  int latency_most = 0;
+  int latency_count = 0;
+
+  always @(posedge reg_clk)
+    reg_edges++;
+
+  always @(posedge reg_ack)
+    ack_edge = reg_edges;
+
+  always @(negedge rst_n)
+    memory_test_started = 1'b0;
 
   always @(negedge reg_rst_n) begin
     register_abort = 1'b1;
@@ -652,6 +724,7 @@ module orinoco_spmv_tb;
     reg_wdata = data;
     reg_req = 1'b1;
     request_ns = $realtime;
+    request_edge = reg_edges;
 
     while (!register_abort) begin
       @(negedge reg_clk);
@@ -663,6 +736,11 @@ module orinoco_spmv_tb;
     if (register_abort)
       return;
     read_data = reg_rdata;
+    if (latency_count == 0 || ack_edge - request_edge < latency_fewest)
+      latency_fewest = ack_edge - request_edge;
+    if (latency_count == 0 || ack_edge - request_edge > latency_most)
+      latency_most = ack_edge - request_edge;
+    latency_count++;
 
     repeat (register_linger) begin
       @(negedge reg_clk);
@@ -709,6 +787,8 @@ module orinoco_spmv_tb;
       fail($sformatf("STATUS %h has undefined bits set", status));
     if (status[DONE] && (status[ARMED] || status[ACTIVE]))
       fail($sformatf("STATUS %h shows DONE with ARMED or ACTIVE", status));
+    if (memory_test_started && !status[BIST_BUSY] && !status[BIST_DONE])
+      fail($sformatf("STATUS %h after an accepted BIST_START shows neither BIST_BUSY nor BIST_DONE", status));
     if (status[DONE] && block_started) begin
       if (results_received != block_rows[block])
         fail($sformatf("DONE with %0d of %0d rows of block %0d transferred", results_received, block_rows[block], block));
@@ -814,9 +894,9 @@ module orinoco_spmv_tb;
       run_block(b);
   endtask
 
-  task automatic core_reset(int cycles);
+  task automatic core_reset(int cycles, real fall_ns = -1.0);
     @(posedge clk);
-    #(drive_ns / 2.0);
+    #(fall_ns < 0.0 ? drive_ns / 2.0 : fall_ns);
     rst_n = 1'b0;
     repeat (cycles) @(posedge clk);
     #(drive_ns / 2.0);
@@ -900,6 +980,7 @@ module orinoco_spmv_tb;
   endtask
 
   task automatic test_core_reset();
+    real fall_points [2] = '{0.25, 0.95};
     int load_block = largest_block();
     int stream_block = block_count > 1 ? (load_block + 1) % block_count : load_block;
     int total;
@@ -970,7 +1051,36 @@ module orinoco_spmv_tb;
     core_reset(2);
     claim_idle = 0;
     run_block(stream_block);
+
+    // claim held with claim_ready low through a core reset
+    // claim_ready rises at a later edge, so a claim port that is still valid shows as a transfer.
+    // The fall of rst_n comes early in a cycle and just before an edge.
+    claim_idle = 100;
+    foreach (fall_points[point])
+      for (int rise = 2; rise <= 7; rise++) begin
+        prepare_block(stream_block);
+        start_block(stream_block);
+        while (!(claim_valid === 1'b1 && pointer_sent == pointer_beats))
+          @(posedge clk);
+        repeat (3) @(posedge clk);
+        claim_rise = rise;
+        core_reset(2, fall_points[point] * period_ns);
+        repeat (MEASURE_EDGES) @(posedge clk);
+        $display("core reset %0.2f ns after a clk edge, claim_ready high from edge %0d: claims taken at edges %s, outputs low from edge %0d",
+                 fall_points[point] * period_ns, rise, edge_list(claim_edges), loud_edge + 1);
+        claim_rise = 0;
+      end
+    claim_idle = 0;
+    run_block(stream_block);
   endtask
+
+  function automatic string edge_list(logic [MEASURE_EDGES:0] edges);
+    string text = "";
+    for (int edge_number = 1; edge_number <= MEASURE_EDGES; edge_number++)
+      if (edges[edge_number])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", edge_number)};
+    return text == "" ? "none" : text;
+  endfunction
 
   task automatic test_register_reset();
     logic [31:0] data;
@@ -1039,6 +1149,12 @@ module orinoco_spmv_tb;
     run_block(block_count > 1 ? (b + 1) % block_count : b);
   endtask
 
+  task automatic start_memory_test();
+    pointer_decoy = 1'b1;
+    write_register(REG_CONTROL, CONTROL_BIST);
+    memory_test_started = 1'b1;
+  endtask
+
   task automatic finish_memory_test();
     logic [31:0] status;
     int polls = 0;
@@ -1083,8 +1199,7 @@ module orinoco_spmv_tb;
     expect_status('1, '0, "STATUS after register writes");
 
     // memory test with a pointer beat offered throughout
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     expect_status(bit_mask(BIST_BUSY) | bit_mask(BIST_DONE) | bit_mask(BIST_REFUSED) | bit_mask(ARMED), bit_mask(BIST_BUSY),
                   "memory test started");
     write_register(REG_CONTROL, CONTROL_START);
@@ -1099,11 +1214,11 @@ module orinoco_spmv_tb;
                   bit_mask(BIST_REFUSED) | bit_mask(BIST_DONE), "first block after memory test");
 
     // memory test over a loaded window
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     expect_status(bit_mask(BIST_BUSY) | bit_mask(BIST_DONE) | bit_mask(BIST_REFUSED), bit_mask(BIST_BUSY),
                   "second memory test started");
     finish_memory_test();
+    sweep_memory_test_end();
 
     // BIST_START while ARMED and while ACTIVE
     prepare_block(b);
@@ -1123,8 +1238,7 @@ module orinoco_spmv_tb;
     wait_done(b);
 
     // START and BIST_START in one write
-    pointer_decoy = 1'b1;
-    write_register(REG_CONTROL, CONTROL_BIST);
+    start_memory_test();
     finish_memory_test();
     random_traffic();
     prepare_block(b);
@@ -1135,6 +1249,60 @@ module orinoco_spmv_tb;
                   "START and BIST_START together");
     wait_done(b);
     run_block(block_count > 1 ? (b + 1) % block_count : b);
+  endtask
+
+  // STATUS reads in every clk cycle around the end of the memory test
+  // reg_clk runs at exactly four clk periods, so every request meets clk at the same phase and the
+  // polls of one test land in one clk cycle of every four at most. The test is therefore repeated
+  // with reg_clk stretched by one more clk period between BIST_START and the first read, until the
+  // reads have landed in every cycle between two polls.
+  task automatic sweep_memory_test_end();
+    localparam int SPAN = 8192;
+    bit read_at [SPAN];
+    logic [31:0] status;
+    real start_request_ns;
+    int repeats = 1;
+    int spacing = 0;
+    int previous;
+    int delay;
+    int busy_last = -1;
+    int done_first = SPAN;
+
+    latency_count = 0;
+    for (int shift = 0; shift < repeats; shift++) begin
+      start_memory_test();
+      start_request_ns = request_ns;
+      reg_clock_delay_ns = shift * period_ns;
+      previous = -1;
+      do begin
+        read_status(status);
+        delay = int'((request_ns - start_request_ns) / period_ns);
+        if (delay >= SPAN)
+          abandon($sformatf("memory test still running %0d cycles after BIST_START", delay));
+        read_at[delay] = 1'b1;
+        if (status[BIST_BUSY] && delay > busy_last)
+          busy_last = delay;
+        if (status[BIST_DONE] && delay < done_first)
+          done_first = delay;
+        if (previous >= 0 && delay - previous > spacing)
+          spacing = delay - previous;
+        previous = delay;
+      end while (!status[BIST_DONE]);
+      if (status[BIST_BUSY] || status[11:8] != 0)
+        fail($sformatf("memory test %0d ends with STATUS %h", shift, status));
+      if (shift == 0)
+        repeats = spacing;
+    end
+    pointer_decoy = 1'b0;
+
+    for (int cycle = done_first - spacing; cycle < done_first + spacing; cycle++)
+      if (cycle >= 0 && !read_at[cycle])
+        fail($sformatf("no STATUS read landed %0d clk cycles after BIST_START", cycle));
+    $display("memory test: BIST_BUSY last read %0d and BIST_DONE first read %0d clk cycles after BIST_START (%0d tests, polls %0d cycles apart)",
+             busy_last, done_first, repeats, spacing);
+    $display("register accesses of the memory tests: reg_ack rose %0d to %0d rising reg_clk edges after reg_req (%0d accesses)",
+             latency_fewest, latency_most, latency_count);
+    repeat (2) @(posedge clk);
   endtask
 
   // run
@@ -1194,7 +1362,11 @@ module orinoco_spmv_tb;
       "core_reset": test_core_reset();
       "register_reset": test_register_reset();
       "bist": test_bist();
-      "fp_special", "plain": run_all_blocks();
+      "fp_special": run_all_blocks();
+      "plain": begin
+        expect_register(REG_ID, ID_VALUE, "ID");
+        run_all_blocks();
+      end
       default: begin
         abandon({"unknown test ", test_name});
         forever @(posedge clk);
