@@ -209,7 +209,9 @@ the flow's own count) were 35,549, 44,140 and 51,222 cells. LANES = 2 comes
 nearest the plan's estimate of 24,000 cells, but its peak of 16 nonzeros a
 cycle cannot reach the throughput goal of 21.6, which is 90% of
 8 min(LANES, 3) at LANES = 3. LANES is therefore 3 and the gather beat is
-192 bits. The flow synthesizes the tile at LANES = 3 to 58,021 cells and
+192 bits. LANES is set once, in the package ``orinoco_pkg``, and the top
+and the tiles both read it there, because a hardened tile takes no
+parameter from the level above. The flow synthesizes the tile at LANES = 3 to 58,021 cells and
 6,847 um^2, and the top's own logic to about 35,000 cells, against the
 estimate of 13,000. Most of the difference is storage: the tile holds 7,593
 flops, of which 3,584 are buffers sized by the credit round trips across

@@ -211,9 +211,9 @@ and ``+case``. ``+seed`` sets the random traffic and ``+period_ns`` the
 
 The testbench parameter LANES (3 by default) sets the width of the gather
 port, the beat count of each claim and the ID value that the testbench
-expects. It is passed on to the design only when the build defines
-``BENCH_SETS_LANES``, because a gate netlist has no LANES parameter.
-Sign-off builds the testbench at its default.
+expects. The design takes its LANES from the package ``orinoco_pkg``, so
+the two must agree, and the ID check fails where they don't. Sign-off
+builds the testbench at its default.
 
 The testbench drives its inputs a fifth of a period after the rising edge
 and samples the outputs at the falling edge, where every registered output
@@ -408,15 +408,17 @@ Two-lane build
 ~~~~~~~~~~~~~~
 
 Sign-off runs the testbench at the built LANES = 3 only. ``make
-bench-lanes``, which ``make test`` includes, builds the same testbench with
-``-GLANES=2 -DBENCH_SETS_LANES``, so the design is elaborated at two lanes
-(a 128-bit beat a tile and the two-lane adder tree), and runs it on the
-cases written for two lanes. A run passes when its log holds ``BENCH
-PASS`` and no ``BENCH FAIL``. A failed build, a run that fails or a run
-over 120 seconds fails the target. The build is unoptimized (``-O0``) to
-keep it short, and the whole target took 45 seconds at commit a45375c, of
-which the three runs took 1.5 seconds. ``BENCH_RTL_ROOT`` builds the RTL
-of another checkout with this testbench.
+bench-lanes``, which ``make test`` includes, builds the design with a copy
+of the package set to two lanes, so the top and every tile are elaborated
+at two lanes (a 128-bit beat a tile and the two-lane adder tree), builds
+the testbench with ``-GLANES=2`` and runs it on the cases written for two
+lanes. A run passes when its log holds ``BENCH PASS`` and no ``BENCH
+FAIL``. A failed build, a run that fails or a run over 120 seconds fails
+the target. The build is unoptimized (``-O0``) to keep it short, and the
+whole target took 45 seconds at commit a45375c, of which the three runs
+took 1.5 seconds. With the tile's LANES fixed at 3 behind a top at two
+lanes, all three runs fail (``lanes2`` gives rows 2 and 5 of port 0 as
++0.0).
 
 .. list-table::
    :header-rows: 1

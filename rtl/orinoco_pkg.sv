@@ -2,6 +2,9 @@ package orinoco_pkg;
 
   // block geometry
   localparam int TILES = 8;
+  // Lanes per tile, 2 to 4. The tiles are hardened at this value and take no
+  // override from the top, so both levels read it here.
+  localparam int LANES = 3;
   localparam int WINDOW_ENTRIES = 2048;
   localparam int WINDOW_WORDS = WINDOW_ENTRIES / 2;
   localparam int BANKS = 4;

@@ -75,15 +75,7 @@ module orinoco_spmv_tb #(
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  // A gate netlist has no LANES parameter, so the bench hands its own LANES to the design only
-  // in a build that defines BENCH_SETS_LANES.
-`ifdef BENCH_SETS_LANES
-  orinoco_spmv #(
-    .LANES(LANES)
-  ) dut (
-`else
   orinoco_spmv dut (
-`endif
     .clk(clk),
     .rst_n(rst_n),
     .reg_clk(reg_clk),

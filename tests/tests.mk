@@ -25,20 +25,21 @@ scan-sim: $(BUILD_ROOT)/orinoco_tile/$(SCAN_STAGE).odb $(BUILD_ROOT)/orinoco_spm
 reset-sim:
 	python3 scripts/reset_sim/run_reset_sim.py
 
-# the testbench at LANES = 2 on cases written for two lanes, since sign-off builds it at the default only;
-# BENCH_RTL_ROOT runs it on the RTL of another checkout
-BENCH_RTL_ROOT ?= .
+# the testbench at LANES = 2 on cases written for two lanes, since sign-off builds the design at the
+# package's value only; the design is built with a copy of the package set to two lanes
 LANES_BENCH := $(BUILD_ROOT)/bench_lanes
 LANES_RUNS := "+test=plain +case=lanes2" "+test=b2b +case=lanes2_random +seed=11" "+test=random +case=lanes2_random +seed=12"
+LANES_RTL = $(filter-out rtl/orinoco_pkg.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 bench-lanes:
 	rm -rf $(LANES_BENCH)
 	mkdir -p $(LANES_BENCH)
+	sed 's/localparam int LANES = 3;/localparam int LANES = 2;/' rtl/orinoco_pkg.sv > $(LANES_BENCH)/orinoco_pkg.sv
+	grep -q 'localparam int LANES = 2;' $(LANES_BENCH)/orinoco_pkg.sv
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  -j $(THREADS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --x-initial unique --x-assign unique \
-	  --top-module orinoco_spmv_tb -GLANES=2 -DBENCH_SETS_LANES --Mdir $(LANES_BENCH) -o bench \
-	  $(BENCH_RTL_ROOT)/sim/fakeram_256x64.sv scripts/reset_sim/icg_model.sv \
-	  $(addprefix $(BENCH_RTL_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+	  --top-module orinoco_spmv_tb -GLANES=2 --Mdir $(LANES_BENCH) -o bench \
+	  sim/fakeram_256x64.sv scripts/reset_sim/icg_model.sv $(LANES_BENCH)/orinoco_pkg.sv $(LANES_RTL) \
 	  tb/orinoco_spmv_tb.sv > $(LANES_BENCH)/build.log 2>&1 || { tail -n 40 $(LANES_BENCH)/build.log; exit 1; }
 	failed=0; \
 	for run in $(LANES_RUNS); do \

@@ -1,5 +1,5 @@
 module orinoco_tile #(
-  parameter int LANES = 3
+  parameter int LANES = orinoco_pkg::LANES
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,8 +1,6 @@
 module orinoco_spmv
   import orinoco_pkg::*;
-#(
-  parameter int LANES = 3
-) (
+(
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     reg_clk,
@@ -360,9 +358,7 @@ module orinoco_spmv
   assign scan_out[SCAN_CHAINS-1:TILES*TILE_CHAINS] = '0;
 
   // tiles
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_0 (
+  orinoco_tile u_tile_0 (
     .clk              (clk),
     .rst_n            (tile_rst_n[0]),
     .work_valid       (tile_work_valid[0]),
@@ -391,9 +387,7 @@ module orinoco_spmv
     .scan_out         (scan_out[0 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_1 (
+  orinoco_tile u_tile_1 (
     .clk              (clk),
     .rst_n            (tile_rst_n[1]),
     .work_valid       (tile_work_valid[1]),
@@ -422,9 +416,7 @@ module orinoco_spmv
     .scan_out         (scan_out[1 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_2 (
+  orinoco_tile u_tile_2 (
     .clk              (clk),
     .rst_n            (tile_rst_n[2]),
     .work_valid       (tile_work_valid[2]),
@@ -453,9 +445,7 @@ module orinoco_spmv
     .scan_out         (scan_out[2 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_3 (
+  orinoco_tile u_tile_3 (
     .clk              (clk),
     .rst_n            (tile_rst_n[3]),
     .work_valid       (tile_work_valid[3]),
@@ -484,9 +474,7 @@ module orinoco_spmv
     .scan_out         (scan_out[3 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_4 (
+  orinoco_tile u_tile_4 (
     .clk              (clk),
     .rst_n            (tile_rst_n[4]),
     .work_valid       (tile_work_valid[4]),
@@ -515,9 +503,7 @@ module orinoco_spmv
     .scan_out         (scan_out[4 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_5 (
+  orinoco_tile u_tile_5 (
     .clk              (clk),
     .rst_n            (tile_rst_n[5]),
     .work_valid       (tile_work_valid[5]),
@@ -546,9 +532,7 @@ module orinoco_spmv
     .scan_out         (scan_out[5 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_6 (
+  orinoco_tile u_tile_6 (
     .clk              (clk),
     .rst_n            (tile_rst_n[6]),
     .work_valid       (tile_work_valid[6]),
@@ -577,9 +561,7 @@ module orinoco_spmv
     .scan_out         (scan_out[6 * TILE_CHAINS +: TILE_CHAINS])
   );
 
-  orinoco_tile #(
-    .LANES (LANES)
-  ) u_tile_7 (
+  orinoco_tile u_tile_7 (
     .clk              (clk),
     .rst_n            (tile_rst_n[7]),
     .work_valid       (tile_work_valid[7]),
