@@ -22,6 +22,23 @@ and channels), and `make handoff` wrote the views of both levels.
 flat timing (`make view-compare`, run 023) fails its 5 ps limit and is a
 listed miss; see the open list.
 
+Release 1.0's top has three RTL faults and a lenient hold constraint,
+found after it was made and mended since. At LANES = 2 the tiles were
+built at three lanes behind a two-lane top (LANES is now one constant in
+`orinoco_pkg`, 78416b2). `claim_valid` stayed high for three cycles into a
+core reset, so the claim of an abandoned block could be transferred, and a
+STATUS read in the cycle in which the memory test ended showed neither
+BIST_BUSY nor BIST_DONE (fbf394e). At FF the neighbours' clock was stated
+as 330 ps, while the core-clock inputs' hold was timed from the block's
+mean arrival (384.6 ps), and no output had to hold past it. The neighbours'
+clock at FF is now 432 ps, the ratio of the block's own tree, and both
+port minimums follow it (62ba839). The
+testbench has a test for each (a two-lane build in `make test`, and checks
+in the `core_reset` and `bist` runs) that fails on release 1.0's RTL. None
+of this changes the tile's netlist at three lanes. The top is being laid
+out again with the mends (run 028) and is not signed off yet, so the top's
+figures below are release 1.0's, of the RTL before the mends.
+
 Release 1.1 is in progress and not signed off. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
 in rounds judged on their own extraction (run 025) and places the top's
