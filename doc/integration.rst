@@ -102,19 +102,18 @@ during a block, BIST_START while busy, and the rest) are given in the
 interface document, sections Register port and Meeting requests.
 
 Both resets are asynchronous and active low, and each is synchronized by
-two flops in its own domain. At power-up both are held low (``rst_n`` for
-at least two ``clk`` cycles) and may be released in either order. A
-register access may start in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises. If the core is still in reset, the access is held and
-completes after the core reset ends.
+two flops in its own domain. At power-up both are held low for at least
+the minimums given in the interface document, section Resets, and may be
+released in either order. A register access may start in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises. If the core is still in reset,
+the access is held and completes after the core reset ends.
 
 A core reset (``rst_n``) alone clears the ``clk``-domain registers of the
 block, including the tiles, the shadow and block registers and STATUS. A
 block in progress is abandoned with its claims, results and loader state.
-The ready and valid outputs stay low until the last stage of the reset
-pipeline has released. After that ``gather_ready`` waits for a claim and
-``ptr_ready`` for a START. The register handshake is not broken by a core
-reset.
+The edge from which the ready and valid outputs are low, and their release,
+are given in the interface document, section Resets. The register handshake
+is not broken by a core reset.
 
 The gather engine must abandon a pointer load that a core reset
 interrupts. It lowers ``ptr_valid`` and ``gather_valid`` no later than the

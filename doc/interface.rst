@@ -322,22 +322,27 @@ Where two requests can meet on one resource, the outcome is as follows.
 Resets
 ------
 
-A core reset (``rst_n`` low for at least two ``clk`` cycles) clears every
-``clk``-domain register of the block: the tiles, the spine, the shadow and
-block registers and STATUS. The internal reset is stretched so that every
-stage of the reset pipeline, in the spine and in every tile, is in reset
-together for at least 16 cycles, whatever the length of ``rst_n``. Every
-ready and valid output stays low from the first cycle after ``rst_n`` falls
-has been synchronized until the last stage of the reset pipeline has
-released. After that, ``gather_ready`` waits for a claim and ``ptr_ready``
-for a START. The register handshake is not broken by a core reset: the core
-side keeps its acknowledge until it sees the request fall, and an access
-that arrives during the reset is done after it.
+A core reset clears every ``clk``-domain register of the block: the tiles,
+the spine, the shadow and block registers and STATUS. ``rst_n`` must be low
+for at least four ``clk`` cycles, with ``clk`` running. The internal reset
+is stretched so that every stage of the reset pipeline, in the spine and in
+every tile, is in reset together for at least 16 cycles, whatever the
+length of ``rst_n``. From the fourth rising ``clk`` edge after ``rst_n``
+falls (the fifth when the fall comes too close to the first edge to be
+captured), every ready and valid output is low at each edge until the last
+stage of the reset pipeline has released. Because ``rst_n`` is low for at
+least four cycles, every transfer of the abandoned block takes place while
+``rst_n`` is still low. After the release, ``gather_ready`` waits for a
+claim and ``ptr_ready`` for a START. The register handshake is not broken
+by a core reset: the core side keeps its acknowledge until it sees the
+request fall, and an access that arrives during the reset is done after it.
 
-A register-port reset (``reg_rst_n`` low) returns the register shell to idle
-with ``reg_ack`` low, and keeps every core register. The shell accepts the
-next request only after the core side has dropped its acknowledge. A write
-in flight when ``reg_rst_n`` falls may or may not take effect.
+A register-port reset returns the register shell to idle with ``reg_ack``
+low, and keeps every core register. ``reg_rst_n`` must be low across at
+least three rising ``reg_clk`` edges, with ``reg_clk`` running. The shell
+accepts the next request only after the core side has dropped its
+acknowledge. A write in flight when ``reg_rst_n`` falls may or may not take
+effect.
 
 Tile ports
 ----------
