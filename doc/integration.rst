@@ -192,8 +192,8 @@ armed, a block is active or a test is running. STATUS shows BIST_BUSY
 while the test runs and BIST_DONE when it has finished, and its BIST_FAIL
 field holds one bit for each bank. ``ptr_ready`` is low during the test.
 The window contents are undefined afterwards, and the next block loads its
-pointers as usual. The fields are given in the interface document, section
-Register port.
+pointers as usual. The length of the test and the fields are given in the
+interface document, section Register port.
 
 Views
 -----

@@ -203,12 +203,15 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The requester raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
-block raises ``reg_ack`` once the access has been done in the core domain,
-with the read data on ``reg_rdata``. The requester then lowers ``reg_req``,
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and keeps
+them stable until ``reg_ack`` rises. The block raises ``reg_ack`` once the
+access has been done in the core domain, with the read data on
+``reg_rdata``. With the core out of reset, ``reg_ack`` rises at most six
+``reg_clk`` cycles after ``reg_req``. The requester then lowers ``reg_req``,
 and the block lowers ``reg_ack``. A new request may start only after
 ``reg_ack`` is low. A request raised while the core is in reset is held and
-done after the reset.
+done after the reset. ``reg_clk`` must run while ``reg_req`` or ``reg_ack``
+is high, and may stop while both are low.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +236,8 @@ done after the reset.
    * - 3
      - CONTROL
      - W
-     - Bit 0 START, bit 1 BIST_START; reads 0
+     - Bit 0 START, bit 1 BIST_START. Other bits are ignored, and the
+       register reads 0.
    * - 4
      - STATUS
      - R
