@@ -29,7 +29,8 @@ runs under ``runs/``.
    * - DR-2
      - Done was shown while the last fix-up sum was still in the adder.
      - serious
-     - Done means that R rows have been transferred on the result ports.
+     - Done means that R rows have been transferred on the result ports and
+       the eight claims on the claim port.
      - Every block of every run checks at DONE that exactly R results
        arrived; ``random`` holds ``result_ready`` low at block ends.
    * - DR-3
@@ -153,7 +154,8 @@ runs under ``runs/``.
      - A START during an active block had no defined outcome.
      - moderate
      - A START while ARMED, ACTIVE or BIST_BUSY is refused with
-       START_REFUSED; a START in the cycle of the last result is refused.
+       START_REFUSED; a START in the cycle in which the block is done is
+       refused.
      - Bench run ``b2b``.
    * - DR-17
      - Flush-to-zero after rounding and before rounding differ at

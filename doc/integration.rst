@@ -96,8 +96,8 @@ In normal operation software writes ROWS, FIRST_ROW and then START on the
 register port. The block raises ``ptr_ready`` and takes the row pointers,
 sends eight claim records, and raises ``gather_ready[t]`` while tile t
 still has claimed beats to receive. Results leave on the eight result
-ports, and STATUS shows DONE once the last row of the block has been
-transferred. The register map and the outcome of requests that meet (START
+ports, and STATUS shows DONE once the block is done (specification, section
+Operation). The register map and the outcome of requests that meet (START
 during a block, BIST_START while busy, and the rest) are given in the
 interface document, sections Register port and Meeting requests.
 

@@ -271,13 +271,17 @@ made during a block only prepare the next one.
      - The block is being distributed, searched, streamed or fixed up
    * - 2
      - DONE
-     - The last block has delivered all its rows; cleared by an accepted START
+     - The last block is done (section Meeting requests); cleared by an
+       accepted START
    * - 3
      - START_REFUSED
      - A START was refused; cleared by an accepted START
    * - 4
      - BIST_BUSY
-     - The memory test is running
+     - The memory test is running. It is set when BIST_START is accepted and
+       clears 2,562 ``clk`` cycles later, in the cycle in which BIST_DONE is
+       set (ten operations on each of the 256 addresses, one a cycle, and
+       two more cycles to check the last read).
    * - 5
      - BIST_DONE
      - The memory test has finished; cleared by an accepted BIST_START
@@ -301,10 +305,11 @@ Where two requests can meet on one resource, the outcome is as follows.
      - Outcome
    * - START while ARMED, ACTIVE or BIST_BUSY
      - Refused. START_REFUSED is set and nothing else changes.
-   * - START executed in the cycle in which the last result of the block is
-       transferred
+   * - START executed in the cycle in which the block is done
      - Refused, because ACTIVE is still set in that cycle. A START in any
-       later cycle is accepted.
+       later cycle is accepted. The block is done in the cycle in which its
+       last result is transferred, or three cycles after the one in which
+       its last claim is transferred, whichever is later.
    * - BIST_START while ARMED, ACTIVE or BIST_BUSY
      - Refused. BIST_REFUSED is set and nothing else changes.
    * - START and BIST_START in one write

@@ -32,9 +32,9 @@ A block is processed in five phases, which never overlap.
    to the fix-up unit.
 5. Fix-up and finish. The fix-up unit adds the pieces of each split row in
    tile order and inserts the sum into the result stream of the tile in
-   which the row ends. The block is done when R rows have been transferred
-   on the result ports. DONE is then set, and the next block needs its own
-   START.
+   which the row ends. The block is done once R rows have been transferred
+   on the result ports and its eight claims on the claim port. DONE is then
+   set, and the next block needs its own START.
 
 Merge path and the split search
 -------------------------------
