@@ -98,10 +98,7 @@ right and starting from s(u) itself. A slot with no segment holds -0.0. The
 tile's piece of the row is (S(0) + S(1)) + (S(2) + S(3)). A piece with no
 segment is empty.
 
-Row result. A row that lies wholly in one tile (it starts at or after the
-tile's start split and ends in it) gives its piece, or +0.0 if the piece is
-empty, on the tile's result port. The tile sends the other pieces to the
-fix-up unit:
+Row result. A tile sends up to two pieces to the fix-up unit:
 
 * the head, the piece of the first row that the tile closes, when d > 0;
 * the carry-out, the piece of the row i1 that is still open at the end of
