@@ -194,10 +194,12 @@ Result ports
 
 Every row of a block leaves exactly once, on the result port of the tile
 that holds the row's end (the tile whose share contains the row end of the
-merge path). The rows that a tile completes itself leave in ascending order.
-A row whose nonzeros span several tiles is completed by the fix-up unit and
-may leave at any point among the other rows of its port. Rows with no
-nonzeros give +0.0. The order between ports is free.
+merge path). In a tile whose start diagonal is above 0, the first row that
+ends in its share is completed by the fix-up unit and may leave at any point
+among the other rows of its port. This holds for every row whose nonzeros
+span several tiles, and also for a row that starts exactly at the tile's
+start split. The other rows that a tile completes leave in ascending order.
+Rows with no nonzeros give +0.0. The order between ports is free.
 
 Register port
 -------------

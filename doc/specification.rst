@@ -100,11 +100,15 @@ segment is empty.
 
 Row result. A tile sends up to two pieces to the fix-up unit:
 
-* the head, the piece of the first row that the tile closes, when d > 0;
+* the head, the piece of the first row that the tile closes, when d > 0.
+  This row is always the head, even when it starts at the tile's start
+  split and so lies wholly in the tile.
 * the carry-out, the piece of the row i1 that is still open at the end of
   the share, when i1 < R.
 
-Both may be empty. The row index on a result is FIRST_ROW + i modulo 2^32.
+Both may be empty. Every other row that the tile closes gives its piece on
+the tile's result port, or +0.0 if the piece is empty. The row index on a
+result is FIRST_ROW + i modulo 2^32.
 
 Fix-up order. For each tile t that sends a head, of row r = i0(t), the
 fix-up unit takes the carry-outs of the tiles s < t whose carry-out row is
