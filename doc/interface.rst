@@ -7,7 +7,11 @@ synchronous to ``clk`` (1.0 GHz). The register port is synchronous to
 valid/ready ports take place on a rising ``clk`` edge at which both valid and
 ready are high. A source must hold valid and data stable until the transfer.
 A valid/ready sink never makes ready depend combinationally on valid; every
-ready and valid output of the block is driven from a register.
+ready and valid output of the block is driven from a register. The block
+never waits for a neighbour's valid before it raises the matching ready, or
+for a neighbour's ready before it raises the matching valid, so a neighbour
+may wait for the block's ready or valid on a port before it raises its own
+on that port.
 
 LANES is 3 in the built design, so a tile's gather beat is 192 bits and the
 whole gather bus is 1,536 bits.
