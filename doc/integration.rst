@@ -98,25 +98,24 @@ In normal operation software writes ROWS, FIRST_ROW and then START on the
 register port. The block raises ``ptr_ready`` and takes the row pointers,
 sends eight claim records, and raises ``gather_ready[t]`` while tile t
 still has claimed beats to receive. Results leave on the eight result
-ports, and STATUS shows DONE once the last row of the block has been
-transferred. The register map and the outcome of requests that meet (START
+ports, and STATUS shows DONE once the block is done (specification, section
+Operation). The register map and the outcome of requests that meet (START
 during a block, BIST_START while busy, and the rest) are given in the
 interface document, sections Register port and Meeting requests.
 
 Both resets are asynchronous and active low, and each is synchronized by
-two flops in its own domain. At power-up both are held low (``rst_n`` for
-at least two ``clk`` cycles) and may be released in either order. A
-register access may start in the first ``reg_clk`` cycle after
-``reg_rst_n`` rises. If the core is still in reset, the access is held and
-completes after the core reset ends.
+two flops in its own domain. At power-up both are held low for at least
+the minimums given in the interface document, section Resets, and may be
+released in either order. A register access may start in the first
+``reg_clk`` cycle after ``reg_rst_n`` rises. If the core is still in reset,
+the access is held and completes after the core reset ends.
 
 A core reset (``rst_n``) alone clears the ``clk``-domain registers of the
 block, including the tiles, the shadow and block registers and STATUS. A
 block in progress is abandoned with its claims, results and loader state.
-The ready and valid outputs stay low until the last stage of the reset
-pipeline has released. After that ``gather_ready`` waits for a claim and
-``ptr_ready`` for a START. The register handshake is not broken by a core
-reset.
+The edge from which the ready and valid outputs are low, and their release,
+are given in the interface document, section Resets. The register handshake
+is not broken by a core reset.
 
 The gather engine must abandon a pointer load that a core reset
 interrupts. It lowers ``ptr_valid`` and ``gather_valid`` no later than the
@@ -195,8 +194,8 @@ armed, a block is active or a test is running. STATUS shows BIST_BUSY
 while the test runs and BIST_DONE when it has finished, and its BIST_FAIL
 field holds one bit for each bank. ``ptr_ready`` is low during the test.
 The window contents are undefined afterwards, and the next block loads its
-pointers as usual. The fields are given in the interface document, section
-Register port.
+pointers as usual. The length of the test and the fields are given in the
+interface document, section Register port.
 
 Views
 -----

@@ -7,7 +7,11 @@ synchronous to ``clk`` (1.0 GHz). The register port is synchronous to
 valid/ready ports take place on a rising ``clk`` edge at which both valid and
 ready are high. A source must hold valid and data stable until the transfer.
 A valid/ready sink never makes ready depend combinationally on valid; every
-ready and valid output of the block is driven from a register.
+ready and valid output of the block is driven from a register. The block
+never waits for a neighbour's valid before it raises the matching ready, or
+for a neighbour's ready before it raises the matching valid, so a neighbour
+may wait for the block's ready or valid on a port before it raises its own
+on that port.
 
 LANES is 3 in the built design, so a tile's gather beat is 192 bits and the
 whole gather bus is 1,536 bits.
@@ -194,21 +198,26 @@ Result ports
 
 Every row of a block leaves exactly once, on the result port of the tile
 that holds the row's end (the tile whose share contains the row end of the
-merge path). The rows that a tile completes itself leave in ascending order.
-A row whose nonzeros span several tiles is completed by the fix-up unit and
-may leave at any point among the other rows of its port. Rows with no
-nonzeros give +0.0. The order between ports is free.
+merge path). In a tile whose start diagonal is above 0, the first row that
+ends in its share is completed by the fix-up unit and may leave at any point
+among the other rows of its port. This holds for every row whose nonzeros
+span several tiles, and also for a row that starts exactly at the tile's
+start split. The other rows that a tile completes leave in ascending order.
+Rows with no nonzeros give +0.0. The order between ports is free.
 
 Register port
 -------------
 
 An access is a four-phase handshake on ``reg_clk``. The requester raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The
-block raises ``reg_ack`` once the access has been done in the core domain,
-with the read data on ``reg_rdata``. The requester then lowers ``reg_req``,
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and keeps
+them stable until ``reg_ack`` rises. The block raises ``reg_ack`` once the
+access has been done in the core domain, with the read data on
+``reg_rdata``. With the core out of reset, ``reg_ack`` rises at most six
+``reg_clk`` cycles after ``reg_req``. The requester then lowers ``reg_req``,
 and the block lowers ``reg_ack``. A new request may start only after
 ``reg_ack`` is low. A request raised while the core is in reset is held and
-done after the reset.
+done after the reset. ``reg_clk`` must run while ``reg_req`` or ``reg_ack``
+is high, and may stop while both are low.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +242,8 @@ done after the reset.
    * - 3
      - CONTROL
      - W
-     - Bit 0 START, bit 1 BIST_START; reads 0
+     - Bit 0 START, bit 1 BIST_START. Other bits are ignored, and the
+       register reads 0.
    * - 4
      - STATUS
      - R
@@ -267,13 +277,17 @@ made during a block only prepare the next one.
      - The block is being distributed, searched, streamed or fixed up
    * - 2
      - DONE
-     - The last block has delivered all its rows; cleared by an accepted START
+     - The last block is done (section Meeting requests); cleared by an
+       accepted START
    * - 3
      - START_REFUSED
      - A START was refused; cleared by an accepted START
    * - 4
      - BIST_BUSY
-     - The memory test is running
+     - The memory test is running. It is set when BIST_START is accepted and
+       clears 2,562 ``clk`` cycles later, in the cycle in which BIST_DONE is
+       set (ten operations on each of the 256 addresses, one a cycle, and
+       two more cycles to check the last read).
    * - 5
      - BIST_DONE
      - The memory test has finished; cleared by an accepted BIST_START
@@ -297,10 +311,11 @@ Where two requests can meet on one resource, the outcome is as follows.
      - Outcome
    * - START while ARMED, ACTIVE or BIST_BUSY
      - Refused. START_REFUSED is set and nothing else changes.
-   * - START executed in the cycle in which the last result of the block is
-       transferred
+   * - START executed in the cycle in which the block is done
      - Refused, because ACTIVE is still set in that cycle. A START in any
-       later cycle is accepted.
+       later cycle is accepted. The block is done in the cycle in which its
+       last result is transferred, or three cycles after the one in which
+       its last claim is transferred, whichever is later.
    * - BIST_START while ARMED, ACTIVE or BIST_BUSY
      - Refused. BIST_REFUSED is set and nothing else changes.
    * - START and BIST_START in one write
@@ -322,22 +337,27 @@ Where two requests can meet on one resource, the outcome is as follows.
 Resets
 ------
 
-A core reset (``rst_n`` low for at least two ``clk`` cycles) clears every
-``clk``-domain register of the block: the tiles, the spine, the shadow and
-block registers and STATUS. The internal reset is stretched so that every
-stage of the reset pipeline, in the spine and in every tile, is in reset
-together for at least 16 cycles, whatever the length of ``rst_n``. Every
-ready and valid output stays low from the first cycle after ``rst_n`` falls
-has been synchronized until the last stage of the reset pipeline has
-released. After that, ``gather_ready`` waits for a claim and ``ptr_ready``
-for a START. The register handshake is not broken by a core reset: the core
-side keeps its acknowledge until it sees the request fall, and an access
-that arrives during the reset is done after it.
+A core reset clears every ``clk``-domain register of the block: the tiles,
+the spine, the shadow and block registers and STATUS. ``rst_n`` must be low
+for at least four ``clk`` cycles, with ``clk`` running. The internal reset
+is stretched so that every stage of the reset pipeline, in the spine and in
+every tile, is in reset together for at least 16 cycles, whatever the
+length of ``rst_n``. From the fourth rising ``clk`` edge after ``rst_n``
+falls (the fifth when the fall comes too close to the first edge to be
+captured), every ready and valid output is low at each edge until the last
+stage of the reset pipeline has released. Because ``rst_n`` is low for at
+least four cycles, every transfer of the abandoned block takes place while
+``rst_n`` is still low. After the release, ``gather_ready`` waits for a
+claim and ``ptr_ready`` for a START. The register handshake is not broken
+by a core reset: the core side keeps its acknowledge until it sees the
+request fall, and an access that arrives during the reset is done after it.
 
-A register-port reset (``reg_rst_n`` low) returns the register shell to idle
-with ``reg_ack`` low, and keeps every core register. The shell accepts the
-next request only after the core side has dropped its acknowledge. A write
-in flight when ``reg_rst_n`` falls may or may not take effect.
+A register-port reset returns the register shell to idle with ``reg_ack``
+low, and keeps every core register. ``reg_rst_n`` must be low across at
+least three rising ``reg_clk`` edges, with ``reg_clk`` running. The shell
+accepts the next request only after the core side has dropped its
+acknowledge. A write in flight when ``reg_rst_n`` falls may or may not take
+effect.
 
 Tile ports
 ----------

@@ -32,9 +32,9 @@ A block is processed in five phases, which never overlap.
    to the fix-up unit.
 5. Fix-up and finish. The fix-up unit adds the pieces of each split row in
    tile order and inserts the sum into the result stream of the tile in
-   which the row ends. The block is done when R rows have been transferred
-   on the result ports. DONE is then set, and the next block needs its own
-   START.
+   which the row ends. The block is done once R rows have been transferred
+   on the result ports and its eight claims on the claim port. DONE is then
+   set, and the next block needs its own START.
 
 Merge path and the split search
 -------------------------------
@@ -98,16 +98,17 @@ right and starting from s(u) itself. A slot with no segment holds -0.0. The
 tile's piece of the row is (S(0) + S(1)) + (S(2) + S(3)). A piece with no
 segment is empty.
 
-Row result. A row that lies wholly in one tile (it starts at or after the
-tile's start split and ends in it) gives its piece, or +0.0 if the piece is
-empty, on the tile's result port. The tile sends the other pieces to the
-fix-up unit:
+Row result. A tile sends up to two pieces to the fix-up unit:
 
-* the head, the piece of the first row that the tile closes, when d > 0;
+* the head, the piece of the first row that the tile closes, when d > 0.
+  This row is always the head, even when it starts at the tile's start
+  split and so lies wholly in the tile.
 * the carry-out, the piece of the row i1 that is still open at the end of
   the share, when i1 < R.
 
-Both may be empty. The row index on a result is FIRST_ROW + i modulo 2^32.
+Both may be empty. Every other row that the tile closes gives its piece on
+the tile's result port, or +0.0 if the piece is empty. The row index on a
+result is FIRST_ROW + i modulo 2^32.
 
 Fix-up order. For each tile t that sends a head, of row r = i0(t), the
 fix-up unit takes the carry-outs of the tiles s < t whose carry-out row is
