@@ -381,6 +381,14 @@ for k of 4 or more, and every output low from edge 4. The RTL samples
 ``rst_n`` at the first edge after the fall whatever its distance, so a fall
 just before an edge is not counted one edge later as it can be in silicon.
 
+Most core resets of the testbench last two ``clk`` cycles (one in
+``core_reset`` lasts 30), and the register-port resets of
+``register_reset`` cover two ``reg_clk`` edges. Both are shorter than the
+interface's minimums of four cycles and three edges, so these runs check
+more than the interface promises: the design takes such short resets
+without losing state across the spine, and the claim test still finds no
+transfer from the fourth edge on.
+
 The memory test runs for a fixed number of ``clk`` cycles, and ``reg_clk``
 runs at exactly four ``clk`` periods, so the STATUS polls of one test
 always land in the same cycles relative to its end, one in every 36. The
