@@ -556,6 +556,14 @@ start of a block, such as the head and carry flags of the distributor and of
 the merge control, stay unknown while the block is idle, and the check
 allows that.
 
+The four-state run judges no sums. A separate Icarus simulation of the RTL
+with the same clock-gate model gave wrong sums on some rows completed by
+the fix-up unit, where the testbench in Verilator gives the right ones. Its
+trace showed a tile's head and carry-out slots, whose clock gates have
+exclusive enables, taking the same value at one edge, which points at the
+order in which Icarus updates the gated clock and the data. This was not
+followed further, so Icarus is not used to judge data.
+
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
