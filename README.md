@@ -79,6 +79,7 @@ tile's inside or the SRAM's timing matters.
 | Top cell count | at most 75,000 (1.5 times the corrected 50,000) | 45,375 counted by the size check | size check of 022, 7ac712a |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
 | Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
+| Tile sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (the tile's netlist is unchanged) | 028, 215091c |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
 
 ## What is closed and what is open
@@ -230,8 +231,13 @@ reset before they are armed (32c9403, for the top's gate-level runs). The
 synthesized netlists of both levels differ from the earlier ones only in
 the mapper's numbering and were shown equivalent; the tile's database of
 run 014 was built from the RTL before that change, and run 017 rebuilt it
-from the current RTL. The outlines at freeze, now goals on the die area in
-the limits:
+from the current RTL. After release 1.0 the top's RTL changed for the
+three faults named at the top of this file, each with a failing test:
+fbf394e (`claim_valid` in a core reset, the memory test's finish pulse)
+and 78416b2 (LANES from `orinoco_pkg`). The first changes the top's
+netlist only, and the second leaves the synthesized netlists of both levels
+byte-identical.
+The outlines at freeze, now goals on the die area in the limits:
 
 | Level | Die | Area | From |
 |---|---|---|---|
