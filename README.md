@@ -42,9 +42,9 @@ figures below are release 1.0's, of the RTL before the mends.
 Release 1.1 is in progress and not signed off. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
 in rounds judged on their own extraction (run 025) and places the top's
-clock leaves in its clock script (run 024). Its build from a clean checkout
-(run 027) has reached the stages listed in section Release 1.1. The
-figures below are release 1.0's unless a row says otherwise.
+clock leaves in its clock script (run 024). Its build with the mends (run
+028) has reached the stages listed in section Release 1.1. The figures
+below are release 1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -193,16 +193,17 @@ Release 1.1 is not yet made. What changed since release 1.0:
   placed by the clock script (run 024).
 * CI puts pytest in a virtual environment under `build/` instead of into
   the first `python3` on the path.
+* The mends of the top's RTL and port constraints named at the top of this
+  file, with their tests (`make bench-lanes` in `make test`).
 
-Its build from a clean checkout with an empty build folder (run 027)
-started at 160a3f0 and went on at 4f2b0ea and 06092f2 from its saved
-stages. The tile is signed off there (SIGNOFF PASS, 27 checks, the same
-figures as release 1.0) and its views pass their wrapper check at all
-three corners; the top is routed (-9.0 ps setup at SS before its ECO
-stage, 0 markers). The top's ECO stage, finish, views and sign-off, the own
-scripts and `make view-compare` have not run. The routed top gives the tile
-pins transitions outside the bootstrap file, so the file is to be written
-from the finished top and the top built again on the views that follow. A
+The build of run 027 stopped before the top's ECO stage and has release
+1.0's top RTL, so it is superseded. Run 028 builds both levels with the
+mends: the tile is signed off there (SIGNOFF PASS, 27 checks, the same
+figures as release 1.0), and the top's stages have reached those listed in
+its record. The top's sign-off, the own scripts and `make view-compare`
+have not run. A top routed on the bootstrap transitions file gives the
+tile pins transitions outside it (run 027), so the file is to be written
+from a finished top and the top built again on the views that follow. A
 clean checkout is built as for release 1.0, with `make -j2 signoff` and
 `make handoff`.
 
