@@ -1,5 +1,5 @@
 028 Both levels built again with the top's RTL and constraint mends (in progress)
-================================================================================
+=================================================================================
 
 The top's RTL was mended after release 1.0 (LANES from one package
 constant, ``claim_valid`` cleared with the other port valids once a core
@@ -41,3 +41,45 @@ The tile
 Every figure of the tile, the mirrored count of its tree stage and its
 rounds table match runs 022, 025 and 027.
 
+
+The tile's sign-off (``signoff run --record``) at 215091c gave SIGNOFF
+PASS with 27 checks and left ``runs/signoff.csv`` unchanged.
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - floorplan, placement
+     - 11.0 min
+     -
+   * - tree
+     - 6.7 min
+     - 2,381 slew buffers on 694 nets, 2,600 hold buffers (run 027: 2,352
+       and 2,325); setup -6.1 ps, hold +1.4 ps at FF after its repair
+   * - global route
+     -
+     - -46.6 ps setup
+   * - route
+     - 40.4 min, 15.3 GB
+     - -26.9/-862.7 ps setup, -25.6/-6,756.7 ps hold at FF (tile 5's
+       fix-up outputs into the fix-up unit's head slot), 0 markers, mean
+       insertion 540.4 ps at SS
+
+On the route stage the block's mean clock arrival is 540.9 ps at SS and
+390.6 ps at FF (0.72), so the constraints give an input maximum of
+434.1 ps and an output minimum of -59.1 ps at SS, and an input minimum of
+0 and an output minimum of -41.4 ps at FF. The tree stage placed 275 hold
+buffers more than run 027, whose output minimum at FF was 0; where they sit
+was not read. On the route stage, read at FF alone with the route's
+extraction, the core-clock outputs' worst hold slack is +23.1 ps with the
+present constraints and +64.6 ps with those of release 1.0, and the inputs'
+is -10.3 ps with either, because the block's mean arrival at FF lies below
+the neighbours' 432 ps and the input minimum stays 0. The corrected
+constraints therefore fail no port's hold on this database before its ECO
+stage beyond what release 1.0's did. Release 1.0's own database (run 022)
+is not on this machine and was not read with them.
