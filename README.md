@@ -108,6 +108,14 @@ superseded.
 
 Open:
 
+* The top with the mends of fbf394e, 78416b2 and 62ba839 is not signed off.
+  Its build (run 028) has the tile signed off and the top through the
+  stages its record lists; the top's sign-off, the own scripts and `make
+  view-compare` are still to run on it.
+* The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
+  block's own tree between SS and FF (0.72 in runs 022 and 028). A
+  neighbour whose tree scales otherwise moves the port minimums, and the TT
+  figure (0.83) is an estimate.
 * Release 1.0's tile view reads more slack than flat timing at the tile
   pins (run 023): up to 44.9 ps of setup at SS at the tile's inputs and up
   to 6.9 ps of hold at FF. The causes (input constraints at zero
@@ -133,7 +141,9 @@ Open:
 * The tile's first ECO round stops its incremental route on DRT-1231 at
   `u_input_buffer.storage[7][134]` SE and routes every net again (about 45
   minutes more, 0 markers). The pin keeps its access point throughout; the
-  cause inside the router is not known (run 025).
+  cause inside the router is not known (run 025). The top's first ECO round
+  in run 028 stops the same way at the SE pin of
+  `tile_gather_data[751]$_DFF_P_` and routes every net again.
 * A rebuild does not repeat earlier databases bit for bit. The tile's clock
   tree stage mirrored one cell more in run 022 than in run 019 (the cause
   was not found; it repeats since). A rebuild of 160a3f0 on another machine
