@@ -87,13 +87,15 @@ tile's inside or the SRAM's timing matters.
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels (frozen,
 see below), a testbench of twelve runs that passes on the RTL and on the
-synthesized and final netlists of both levels, coverage of both levels and
+synthesized and final netlists of both levels (its checks added after
+release 1.0 have run on the RTL only), coverage of both levels and
 mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at 45c1671 (14
-minutes); the commit after it changes the README only.
+clone with an empty HOME and no user Python on the path at 215091c (14
+minutes, with `make bench-lanes`); the commits after it change records,
+documents and the README only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
