@@ -131,7 +131,8 @@ runs under ``runs/``.
        output minimums lowered, by the difference to the mean arrival).
      - Constraints of the top; port paths of the placed top at SS in run
        004; the routed top's sign-off at every corner on the measured
-       arrival in run 014.
+       arrival in run 014; port hold at FF on the route stage of run 028
+       with the neighbours' clock at 432 ps.
    * - DR-14
      - After a core reset in mid-load, the held pointer beat is taken as
        beat 0 of the next block.
