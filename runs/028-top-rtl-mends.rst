@@ -83,3 +83,23 @@ the neighbours' 432 ps and the input minimum stays 0. The corrected
 constraints therefore fail no port's hold on this database before its ECO
 stage beyond what release 1.0's did. Release 1.0's own database (run 022)
 is not on this machine and was not read with them.
+
+The top's ECO stage
+-------------------
+
+The first round placed 1,585 hold buffers, 131 slew buffers and 60
+repeaters and routed 2,764 nets again. Its incremental route stopped on
+DRT-1231 at the SE pin of ``tile_gather_data[751]$_DFF_P_``, a top
+register, as the tile's first round does at its own SE pin, and the round
+routed every signal net again.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin tile_gather_data\[751\]$_DFF_P_/SE does not have access point
+   eco: the incremental route stopped (DRT-1231), every signal net is routed again
+
+The round was run a second time from a copy of the same ``5_route.odb``
+with the same thread counts, beside the stage's second and third rounds
+(so under another machine load). Its database is byte-identical to the
+stage's (sha256 ee0b0110094bd95a), and its round report and setup report
+are identical; the extraction differs only in its date line.

@@ -151,7 +151,9 @@ Open:
   was not found; it repeats since). A rebuild of 160a3f0 on another machine
   parted from run 022 at the top's first ECO round, one hold buffer apart,
   and ended 2.8 ps lower in top setup. On one machine the ECO repeats byte
-  for byte; no flow fault was found (run 025).
+  for byte; no flow fault was found (run 025). The top's first ECO round,
+  run twice from one route stage under different machine loads, gave
+  byte-identical databases (run 028).
 * The tree stage of the top takes about 2,100 hold buffers (2,178 in run
   022). 1,734 of them sit on the 384 gather registers of tiles 0 and 4 at
   the west edge, about 13 ps of wire from their ports, where the input's
