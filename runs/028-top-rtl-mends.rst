@@ -84,6 +84,9 @@ constraints therefore fail no port's hold on this database before its ECO
 stage beyond what release 1.0's did. Release 1.0's own database (run 022)
 is not on this machine and was not read with them.
 
+A picture of the routed top is ``runs/pictures/top_route_028.png`` (upper
+supply layers hidden).
+
 The top's ECO stage
 -------------------
 
