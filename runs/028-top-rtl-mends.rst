@@ -101,6 +101,22 @@ routed every signal net again.
    [ERROR DRT-1231] Pin tile_gather_data\[751\]$_DFF_P_/SE does not have access point
    eco: the incremental route stopped (DRT-1231), every signal net is routed again
 
+The stage ended after its third round, which met its aims on its own
+extraction (111 min, 24.5 GB peak, the second run of round 1 beside it):
+
+.. code-block:: text
+
+   round  slew_buffers  resized_cells  hold_buffers  repeaters  routed_nets        route  markers  setup_wns_slow_ps  hold_wns_fast_ps  slew_repairs_left  minutes
+   route             -              -             -          -            -            -        0              -26.9             -25.6                  -        -
+       1           131              4          1585         60         2764         full        0              -27.9             -16.1                 90     62.0
+       2            67             22           119         23          417  incremental        0               -2.2              -3.0                  4     27.1
+       3             2              3            35          2           82  incremental        0               +6.1              +5.0                  0     22.0
+
+The first round's worst setup path runs from ``result_ready[7]`` through two
+hold buffers on that input into the result output registers, and its worst
+hold path is ``gather_data[1378]`` into its west register. The second round
+took them to -2.2 and -3.0 ps.
+
 The round was run a second time from a copy of the same ``5_route.odb``
 with the same thread counts, beside the stage's second and third rounds
 (so under another machine load). Its database is byte-identical to the
