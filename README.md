@@ -80,6 +80,10 @@ tile's inside or the SRAM's timing matters.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
 | Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
 | Tile sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (the tile's netlist is unchanged) | 028, 215091c |
+| Top, present RTL and constraints, ECO stage on its own extraction | at least 0 | setup +6.1 ps at SS, hold +5.0 ps at FF, 0 markers, after three rounds (not signed off) | 028, 215091c |
+| Flat timing over both levels, present RTL and constraints | at least 0; insertion at most 600 ps, skew at most 100 ps | setup +2.6 ps at SS (gather input into its west register), hold +4.6 ps at FF (gather input into its west register); insertion 490.3 min, 514.5 mean, 560.3 max at SS; skew 69.9 ps SS, 53.7 ps FF | 028 flat timing, 215091c |
+| Scan chains, present RTL | at most 1,000 flops | all 81 chains shifted on the finished netlists, 72,998 flops | 028, 215091c |
+| SLVT, utilization, channels, aspect, present RTL | 32%, 58%, 12 um, 2.5:1 | 0.86% (4,574 of 533,508 cells), 61.3%, 10.530 um, 2.500 | 028 check-final, 215091c |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
 
 ## What is closed and what is open
