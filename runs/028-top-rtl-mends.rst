@@ -122,3 +122,39 @@ with the same thread counts, beside the stage's second and third rounds
 (so under another machine load). Its database is byte-identical to the
 stage's (sha256 ee0b0110094bd95a), and its round report and setup report
 are identical; the extraction differs only in its date line.
+
+The own scripts on the finished levels
+--------------------------------------
+
+The top was finished (2.2 min) from the third round. Before its sign-off,
+the own scripts that read only the finished databases were run on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make flat-timing``
+     - PASS. Setup +2.6 ps at SS (``gather_data[403]`` into its west
+       register), hold +4.6 ps at FF (``gather_data[1410]`` into its west
+       register); tile crossings +43.6 ps setup and +21.6 ps hold; inside
+       the tiles +6.7 ps and +10.3 ps. Insertion 490.3 to 560.3 ps at SS
+       (mean 514.5), 346.1 to 399.8 ps at FF; skew 69.9 ps at SS and
+       53.7 ps at FF. Port reference at the mean arrival: 519.6 ps at SS,
+       371.1 ps at FF.
+   * - scan shift of all 81 chains (``SCAN_STAGE=6_final``)
+     - PASS, 72,998 of 72,998 flops
+   * - ``make check-final``
+     - PASS. SLVT 0.86% (4,574 of 533,508 cells), tile utilization 61.3%,
+       channels 10.530 um, aspect 2.500
+
+Not run yet
+-----------
+
+The top's views were being written when this record was made. Its
+sign-off, the drop maps (which read the sign-off's IR results) and ``make
+view-compare`` have not run. The four-state reset simulation of the present
+RTL passed in CI at 215091c. The
+new checks of the ``core_reset`` and ``bist`` runs have not run on a
+netlist; the ``bist`` run is about nine times longer in simulated time than
+before, which the gate-level runs of the sign-off will show.

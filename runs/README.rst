@@ -401,3 +401,13 @@ cell area in um^2.
      - 0
      - 0
      - 7,721 tile (sign-off count)
+   * - 028-top-rtl-mends
+     - both (in progress)
+     - 520c893, continued at 215091c
+     - tile signed off (SIGNOFF PASS); top finished, flat timing passed, sign-off not yet run
+     - +0.0051 tile (sign-off); top +0.0061 (ECO round 3, own extraction); flat +0.0026
+     - 0 tile; top 0 (ECO round 3)
+     - +0.0080 tile (FF, sign-off); top +0.0050 (ECO round 3); flat +0.0046
+     - 0
+     - 0
+     - 7,721 tile (sign-off count)
