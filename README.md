@@ -35,9 +35,10 @@ clock at FF is now 432 ps, the ratio of the block's own tree, and both
 port minimums follow it (62ba839). The
 testbench has a test for each (a two-lane build in `make test`, and checks
 in the `core_reset` and `bist` runs) that fails on release 1.0's RTL. None
-of this changes the tile's netlist at three lanes. The top is being laid
-out again with the mends (run 028) and is not signed off yet, so the top's
-figures below are release 1.0's, of the RTL before the mends.
+of this changes the tile's netlist at three lanes. The top has been laid
+out again with the mends (run 028) and is not signed off yet. Rows of the
+table below marked "present RTL" come from that run; the top's other
+figures are release 1.0's, of the RTL before the mends.
 
 Release 1.1 is in progress and not signed off. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
@@ -115,9 +116,11 @@ superseded.
 Open:
 
 * The top with the mends of fbf394e, 78416b2 and 62ba839 is not signed off.
-  Its build (run 028) has the tile signed off and the top through the
-  stages its record lists; the top's sign-off, the own scripts and `make
-  view-compare` are still to run on it.
+  In its build (run 028) the tile is signed off and the top is finished
+  (+6.1 ps setup and +5.0 ps hold on the ECO stage's own extraction), and
+  flat timing, the scan shift and the final-layout checks pass on both
+  levels. The top's sign-off, its drop maps and `make view-compare` have
+  not run on it.
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
