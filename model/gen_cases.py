@@ -52,17 +52,23 @@ def workload():
     return [from_lengths(rng, [3] * 2047, 0x00012340, 0x00100000)]
 
 
+# rows of 0 to short_max nonzeros, and a share of long rows that span tiles
+def mixed_lengths(rng, rows, long_share, long_range, short_max):
+    lengths = []
+    for _ in range(rows):
+        if rng.random() < long_share:
+            lengths.append(rng.randint(*long_range))
+        else:
+            lengths.append(rng.randint(0, short_max))
+    return lengths
+
+
 def random_blocks():
     rng = random.Random(1002)
     blocks = []
     for _ in range(6):
         rows = rng.randint(20, 300)
-        lengths = []
-        for _ in range(rows):
-            if rng.random() < 0.03:
-                lengths.append(rng.randint(60, 160))
-            else:
-                lengths.append(rng.randint(0, 40))
+        lengths = mixed_lengths(rng, rows, 0.03, (60, 160), 40)
         blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
     return blocks
 
@@ -469,12 +475,7 @@ def lanes2_random():
     rng = random.Random(1009)
     blocks = []
     for rows in (120, 40, 300, 7, 200):
-        lengths = []
-        for _ in range(rows):
-            if rng.random() < 0.04:
-                lengths.append(rng.randint(40, 250))
-            else:
-                lengths.append(rng.randint(0, 24))
+        lengths = mixed_lengths(rng, rows, 0.04, (40, 250), 24)
         blocks.append(from_lengths(rng, lengths, rng.randint(1, 1 << 30), rng.getrandbits(32)))
     return blocks
 
