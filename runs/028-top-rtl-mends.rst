@@ -151,10 +151,11 @@ the own scripts that read only the finished databases were run on them:
 Not run yet
 -----------
 
-The top's views were being written when this record was made. Its
-sign-off, the drop maps (which read the sign-off's IR results) and ``make
-view-compare`` have not run. The four-state reset simulation of the present
-RTL passed in CI at 215091c. The
-new checks of the ``core_reset`` and ``bist`` runs have not run on a
-netlist; the ``bist`` run is about nine times longer in simulated time than
-before, which the gate-level runs of the sign-off will show.
+The top's three views were written side by side (21.2 to 21.7 min each,
+3.2 GB at most). The top's sign-off had just started when this record was
+made and has no result here, and the drop maps (which read the sign-off's
+IR results) and ``make view-compare`` have not run. The four-state reset
+simulation of the present RTL passed in CI at 215091c. The new checks of
+the ``core_reset`` and ``bist`` runs have not run on a netlist; the
+``bist`` run is about nine times longer in simulated time than before,
+which the gate-level runs of the sign-off will show.
