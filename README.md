@@ -98,9 +98,9 @@ mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at 215091c (14
-minutes, with `make bench-lanes`); the commits after it change records,
-documents and the README only.
+clone with an empty HOME and no user Python on the path at d24de05 (14
+minutes, with `make bench-lanes`); the commits after it change records and
+the README only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
