@@ -33,8 +33,10 @@ as 330 ps, while the core-clock inputs' hold was timed from the block's
 mean arrival (384.6 ps), and no output had to hold past it. The neighbours'
 clock at FF is now 432 ps, the ratio of the block's own tree, and both
 port minimums follow it (62ba839). The
-testbench has a test for each (a two-lane build in `make test`, and checks
-in the `core_reset` and `bist` runs) that fails on release 1.0's RTL. None
+testbench has a test for each RTL fault (a two-lane build in `make test`,
+and checks in the `core_reset` and `bist` runs) that fails on release
+1.0's RTL. No own timing check yet fails on release 1.0's constraints and
+passes on the present ones (see the open list). None
 of this changes the tile's netlist at three lanes. The top has been laid
 out again with the mends (run 028) and is not signed off yet. Rows of the
 table below marked "present RTL" come from that run; the top's other
@@ -121,6 +123,12 @@ Open:
   flat timing, the scan shift and the final-layout checks pass on both
   levels. The top's sign-off, its drop maps and `make view-compare` have
   not run on it.
+* The constraint mend of 62ba839 has no check of its own that fails on
+  release 1.0's constraints. On the route stage of run 028 the core-clock
+  outputs' hold at FF reads +23.1 ps with the present constraints and
+  +64.6 ps with release 1.0's, and the inputs' -10.3 ps with either, so
+  neither fails there beyond the other. A check that times the ports
+  against the neighbours' stated clock directly is still to be written.
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
