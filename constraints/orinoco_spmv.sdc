@@ -90,25 +90,51 @@ source /opt/signoff/sdc.tcl
 # 0.83 at TT assumes the same share of wire delay. An input launched outside at that arrival plus
 # 375 ps must be captured here, and an input launched at that arrival can change no earlier, so the
 # input -max is 375 ps plus the offset of the outside clock from our mean arrival and the input
-# -min is the offset where it is negative. An output must not change before the outside capture,
-# so the output -min is minus the offset where that is negative. Before the tree, the mean arrival
-# is the planned one (330 ps to the tile pins and 220 ps inside, and the spine registers balanced
-# to the tile flops). The output -max of 420 ps is the budget as given.
+# -min is the offset where it is negative. Before the tree, the mean arrival is the planned one
+# (330 ps to the tile pins and 220 ps inside, and the spine registers balanced to the tile flops).
 set outside_scale {slow 1.0 typical 0.83 fast 0.72}
 set outside_insertion 600.0
 set planned_arrival 550.0
 
-proc outside_offset {role scales outside planned} {
-    set scale [dict get $scales $role]
+proc mean_arrival {role scales planned} {
     if {[llength [sta::scenes]] > 1} {
         set arrival [mean_clock_arrival clk $role]
     } else {
         set arrival [mean_clock_arrival clk]
     }
     if {$arrival == 0.0} {
-        set arrival [expr {$planned * $scale}]
+        set arrival [expr {$planned * [dict get $scales $role]}]
     }
-    return [expr {$outside * $scale - $arrival}]
+    return $arrival
+}
+
+# Every port delay refers to the register that the sign-off picks next to the mean arrival. The
+# timer moves that register's clock by the derates, early in a hold check and late in a setup check,
+# and an output's required time moves with it, although the result writer's clock does not share
+# our tree. This returns that move at one corner, so that the output delays can take it out again.
+proc reference_shift {reference role side scales planned} {
+    if {[lindex $reference end-1] ne "-reference_pin"} {
+        return 0.0
+    }
+    sta::worst_slack_cmd $side
+    set several [expr {[llength [sta::scenes]] > 1}]
+    set arrivals {}
+    set paths [[lindex [[lindex $reference end] vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene]} {
+            continue
+        }
+        if {$several && $scene ne $role} {
+            continue
+        }
+        lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+    if {![llength $arrivals]} {
+        error "orinoco_spmv.sdc: no $side clk arrival at the reference register for $role"
+    }
+    return [expr {[tcl::mathfunc::$side {*}$arrivals] - [mean_arrival $role $scales $planned]}]
 }
 
 # port delays
@@ -123,15 +149,25 @@ if {$mode eq "shift"} {
     set_output_delay {*}[at_mean_arrival reg_clk] -max 3000 $register_outputs
     set_output_delay {*}[at_mean_arrival reg_clk] -min 0 $register_outputs
 } else {
-    set input_max [expr {max(375.0, 375.0 + [outside_offset $max_role $outside_scale $outside_insertion $planned_arrival])}]
-    set min_offset [outside_offset $min_role $outside_scale $outside_insertion $planned_arrival]
+    set reference [at_mean_arrival clk]
+    set max_offset [expr {$outside_insertion * [dict get $outside_scale $max_role]
+        - [mean_arrival $max_role $outside_scale $planned_arrival]}]
+    set min_offset [expr {$outside_insertion * [dict get $outside_scale $min_role]
+        - [mean_arrival $min_role $outside_scale $planned_arrival]}]
+    set input_max [expr {max(375.0, 375.0 + $max_offset)}]
     set input_min [expr {min(0.0, $min_offset)}]
-    set output_min [expr {min(0.0, -$min_offset)}]
 
-    set_input_delay {*}[at_mean_arrival clk] -max $input_max $core_inputs
-    set_input_delay {*}[at_mean_arrival clk] -min $input_min $core_inputs
-    set_output_delay {*}[at_mean_arrival clk] -max 420 $core_outputs
-    set_output_delay {*}[at_mean_arrival clk] -min $output_min $core_outputs
+    # An output must not change before the outside capture, and it has 420 ps before the next one,
+    # counted from our mean arrival.
+    set early_shift [reference_shift $reference $min_role min $outside_scale $planned_arrival]
+    set late_shift [reference_shift $reference $max_role max $outside_scale $planned_arrival]
+    set output_max [expr {420.0 + $late_shift}]
+    set output_min [expr {min(0.0, $early_shift - $min_offset)}]
+
+    set_input_delay {*}$reference -max $input_max $core_inputs
+    set_input_delay {*}$reference -min $input_min $core_inputs
+    set_output_delay {*}$reference -max $output_max $core_outputs
+    set_output_delay {*}$reference -min $output_min $core_outputs
 
     # register port
     set_input_delay {*}[at_mean_arrival reg_clk] -max 2000 $register_inputs
