@@ -129,10 +129,14 @@ runs under ``runs/``.
      - Core-clock ports are constrained as if the outside clock arrives at
        600 ps at SS and 432 ps at FF (input maximum raised, and input and
        output minimums lowered, by the difference to the mean arrival).
+       The output delays also take out the derate move of the register
+       they refer to, so that an output's checks count from the clk pin
+       and the mean arrival.
      - Constraints of the top; port paths of the placed top at SS in run
        004; the routed top's sign-off at every corner on the measured
-       arrival in run 014; port hold at FF on the route stage of run 028
-       with the neighbours' clock at 432 ps.
+       arrival in run 014; flat timing times every core port against the
+       neighbours' clock directly and fails when the constraints give a
+       port more slack than that (run 029).
    * - DR-14
      - After a core reset in mid-load, the held pointer beat is taken as
        beat 0 of the next block.

@@ -67,29 +67,42 @@ registers. The constraints (``constraints/orinoco_spmv.sdc``) read the mode
 from ``SIGNOFF_MODE`` (``func`` or ``shift``) and, in a session of one
 corner, the corner from ``SIGNOFF_ROLE``.
 
-=======  ==========================================  ===========================  ==========================
+=======  ==========================================  ===========================  ===============================
 Mode     Ports                                       Input delay, max and min     Output delay, max and min
-=======  ==========================================  ===========================  ==========================
-func     ``clk`` ports (``scan_en`` and chains       375 ps plus the offset,      420 ps, minus the offset
-         0 to 79 included)                           the offset
+=======  ==========================================  ===========================  ===============================
+func     ``clk`` ports (``scan_en`` and chains       375 ps plus the offset,      420 ps plus the late move,
+         0 to 79 included)                           the offset                   the early move less the offset
 func     ``reg_*`` and chain 80                      2 ns, 0                      2 ns, 0
 shift    all ports, against their clock              3 ns, 0                      3 ns, 0
-=======  ==========================================  ===========================  ==========================
+=======  ==========================================  ===========================  ===============================
 
 The offset is the neighbours' clock arrival in that corner less the block's
 mean arrival. The input maximum is at least 375 ps, and both minimums are
 at most 0. A gather-engine input therefore has 375 ps from the edge at the
 gather engine's registers to the block's pin in each corner, and may change
-from that edge on. An output holds its value until the edge reaches the
-result writer. The output maximum of 420 ps counts from the block's mean
-arrival and is not moved by the offset. In run 022 the mean arrival at the
-spine's registers is 534.1 ps at SS, so the input maximum there is
-440.9 ps and the output minimum -65.9 ps. At FF it is 384.6 ps, earlier
-than the neighbours' 432 ps, so the input minimum stays 0 and the output
-minimum is -47.4 ps. Before the clock tree is built, the constraints take
-the planned mean arrival of 550 ps at SS, scaled the same way. The resets
-are asynchronous and are bounded to 1 ns into their synchronizers, with no
-hold check.
+from that edge on.
+
+The delays refer to the register whose arrival is nearest the mean (the
+reference register), and the timer moves that register's clock by the
+on-chip variation derates, later in a setup check and earlier in a hold
+check. At an input this makes both checks stricter and is kept. At an
+output it would move the required time with the block's own tree, which the
+result writer does not share, so the output delays take the move out again.
+The late move is the reference register's late arrival less the mean
+arrival, and the early move its early arrival less the mean arrival. An
+output therefore holds its value until the edge reaches the result writer,
+and reaches the pin 420 ps before the next edge counted from the block's
+mean arrival.
+
+On the finished top of run 028 the mean arrival is 519.6 ps at SS and
+371.1 ps at FF, and the reference register moves by 35.8 ps at SS and
+24.7 ps at FF. The input maximum is 455.4 ps at SS, the output maximum
+455.8 ps, and the output minimum -116.2 ps. At FF the mean arrival is
+earlier than the neighbours' 432 ps, so the input minimum stays 0, and the
+output minimum is -85.6 ps. Before the clock tree is built, the constraints
+take the planned mean arrival of 550 ps at SS, scaled the same way, and no
+move. The resets are asynchronous and are bounded to 1 ns into their
+synchronizers, with no hold check.
 
 Operation and resets
 --------------------

@@ -269,10 +269,15 @@ insertion. Core-clock ports are therefore timed as if the outside clock
 arrives 600 ps after the edge at the ``clk`` pin at SS, and at the same
 ratio as the block's own tree at the other corners (432 ps at FF). With an
 outside arrival o and a mean arrival m at the block's registers, the input
-maximum is 375 + (o - m) ps, the input minimum is o - m ps where that is
-negative, and the output minimum is -(o - m) ps where that is negative, all
-against the mean arrival. Otherwise the minimums are 0. The output maximum
-stays 420 ps, which is the tighter side.
+maximum is 375 + (o - m) ps and the input minimum is o - m ps where that is
+negative, otherwise 0, both against the mean arrival. An output holds its
+value until o and reaches the pin 420 ps before the next edge counted from
+m. The port delays refer to a register near m (below), and the timer moves
+that register's clock by the on-chip variation derates, to its late arrival
+r_late in a setup check and to its early arrival r_early in a hold check. The
+result writer's clock does not move with it, so the output maximum is
+420 + (r_late - m) ps and the output minimum is r_early - o ps where that is
+negative. The inputs keep that move, which makes their checks stricter.
 
 The mean arrival m is taken over the clock pins of the top's own registers.
 Flops inside the tiles are left out, because the top is timed with each tile

@@ -685,6 +685,26 @@ four SRAM clock pins.
    * - Sinks without a ``clk`` arrival
      - SS and FF
      - 0
+   * - ``neighbour_input_setup``, ``neighbour_input_hold``,
+       ``neighbour_output_setup``, ``neighbour_output_hold``
+     - SS and FF
+     - at least 0 ps
+   * - ``constraint_excess``
+     - SS and FF
+     - at most 0.1 ps
+   * - ``neighbour_port_checks``
+     - SS and FF
+     - at least 4,552 (setup and hold of the 2,276 ports)
+
+Each gather, pointer, claim and result port is then timed a second time
+against the neighbours' clock as the integration notes state it, with port
+delays that count from the edge at the ``clk`` pin and refer to no
+register. Inputs are launched 600 ps after that edge at SS and 432 ps after
+it at FF, with 375 ps more as their maximum. Outputs must hold until that
+edge and arrive 420 ps before the next edge counted from the mean arrival.
+``constraint_excess`` is the most slack that the top's constraints give
+any port check beyond this timing, so the run fails when the constraints
+are more lenient than the stated neighbours anywhere.
 
 A path is tile-internal when it starts and ends in one tile, top-internal
 when it starts and ends in the top's own cells or ports, and crossing when
@@ -696,7 +716,12 @@ has no timing view, OpenSTA prints an error or a warning other than the
 kit Liberty's output-port timing groups, a result line cannot be read, or
 a tool run passes 40 minutes. A corner takes about 10 minutes and 9.4 GB
 with four threads. A missing SPEF and a renamed tile pin were each seen to
-fail the run.
+fail the run. On the finished levels of run 028, ``constraint_excess``
+failed with release 1.0's constraints (85.1 ps at FF, in the hold of
+``claim_data[47]``) and with those of 62ba839 (24.2 ps at FF, and 37.4 ps
+at SS in the setup of ``result_data[475]``), and read 0.0 ps with the
+present ones, which then fail ``neighbour_output_hold`` at FF by -18.7 ps
+on that layout (run 029).
 
 Liberty views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -159,6 +159,72 @@ lappend class_slacks $slack
 set class_worst [tcl::mathfunc::min {*}$class_slacks]
 result ${check}_class_gap_${suffix}_ps [ps [expr {$class_worst - $overall($check)}]]
 
+# core ports against the neighbours' clock
+# The integration notes place the edge at the gather engine's and the result writer's registers
+# 600 ps after the clk pin at SS and 432 ps after it at FF, and give the outputs 420 ps before the
+# next edge counted from the block's mean arrival. Here every core port is timed against those
+# times directly, without the reference register, and no port may have more slack under the
+# block's own constraints than under these.
+set neighbour [dict get {slow 600.0 fast 432.0} $corner]
+set port_groups [dict create \
+    input [get_ports {gather_valid* gather_data* ptr_valid ptr_data* claim_ready result_ready*}] \
+    output [get_ports {gather_ready* ptr_ready claim_valid claim_data* result_valid* result_data*}]]
+
+# worst slack of each port in each check, ports with no path left out
+proc port_slacks {groups} {
+    set slacks {}
+    dict for {direction ports} $groups {
+        foreach port $ports {
+            foreach {check side} {setup max hold min} {
+                set slack [get_property $port slack_$side]
+                if {abs($slack) < 1e6} {
+                    dict set slacks "[get_full_name $port] $direction $check" $slack
+                }
+            }
+        }
+    }
+    return $slacks
+}
+
+set constrained [port_slacks $port_groups]
+set inputs [dict get $port_groups input]
+set outputs [dict get $port_groups output]
+set_input_delay -clock clk -max [expr {$neighbour + 375.0}] $inputs
+set_input_delay -clock clk -min $neighbour $inputs
+set_output_delay -clock clk -max [expr {420.0 - $mean}] $outputs
+set_output_delay -clock clk -min [expr {-$neighbour}] $outputs
+set direct [port_slacks $port_groups]
+if {[lsort [dict keys $constrained]] ne [lsort [dict keys $direct]]} {
+    error "flat_timing: the constraints and the neighbours' clock time different port checks"
+}
+
+set excess ""
+foreach {key slack} $direct {
+    lassign $key port direction check
+    set name neighbour_${direction}_${check}_$suffix
+    if {![info exists worst($name)] || $slack < [lindex $worst($name) 0]} {
+        set worst($name) [list $slack $port]
+    }
+    set more [expr {[dict get $constrained $key] - $slack}]
+    if {$excess eq "" || $more > [lindex $excess 0]} {
+        set excess [list $more $port/$check]
+    }
+}
+foreach direction {input output} {
+    foreach check {setup hold} {
+        set name neighbour_${direction}_${check}_$suffix
+        if {![info exists worst($name)]} {
+            error "flat_timing: no $direction port has a $check check"
+        }
+        result ${name}_ps [format %.1f [lindex $worst($name) 0]]
+        result ${name}_pin [lindex $worst($name) 1]
+    }
+}
+result constraint_excess_${suffix}_ps [format %.1f [lindex $excess 0]]
+result constraint_excess_${suffix}_pin [lindex $excess 1]
+result neighbour_port_checks_$suffix [dict size $direct]
+progress "ports timed against the neighbours' clock"
+
 # clock insertion without derates
 # Every register clock pin and every SRAM clock pin is a sink. The late arrival of the rising
 # edge at the pin, less the time of the edge at the clk port, is its insertion.

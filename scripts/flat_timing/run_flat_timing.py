@@ -20,6 +20,10 @@ SKEW_LIMIT_PS = 100.0
 UNANNOTATED_LIMIT = 0
 # the classes of paths must hold the design's worst path to this margin
 CLASS_GAP_LIMIT_PS = 0.1
+# slack that the constraints may give a core port beyond the neighbours' clock, for rounding
+EXCESS_LIMIT_PS = 0.1
+# setup and hold of the 2,276 gather, pointer, claim and result ports
+PORT_CHECKS_LEAST = 4552
 
 # masters with no timing view, which link as empty boxes
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(L|SL|R)$")
@@ -132,6 +136,8 @@ def expected_keys(suffix):
     for name in ["setup_wns", "hold_wns"] + [f"{check}_{kind}" for kind in PATH_CLASSES]:
         keys.append(f"{name}_{suffix}_ps")
     keys.append(f"{check}_class_gap_{suffix}_ps")
+    keys += [f"neighbour_{direction}_{kind}_{suffix}_ps" for direction in ("input", "output") for kind in ("setup", "hold")]
+    keys += [f"constraint_excess_{suffix}_ps", f"neighbour_port_checks_{suffix}"]
     for group in GROUPS:
         for figure in ["insertion_min", "insertion_mean", "insertion_max", "skew"]:
             keys.append(f"{group}{figure}_{suffix}_ps")
@@ -175,6 +181,11 @@ def judge(figures):
                   (f"partially_unannotated_drivers_{suffix}", "<=", UNANNOTATED_LIMIT),
                   (f"no_arrival_sinks_{suffix}", "==", 0)]
     rules += [("setup_class_gap_ss_ps", "<=", CLASS_GAP_LIMIT_PS), ("hold_class_gap_ff_ps", "<=", CLASS_GAP_LIMIT_PS)]
+    for suffix in CORNERS.values():
+        rules += [(f"neighbour_{direction}_{kind}_{suffix}_ps", ">=", 0.0)
+                  for direction in ("input", "output") for kind in ("setup", "hold")]
+        rules += [(f"constraint_excess_{suffix}_ps", "<=", EXCESS_LIMIT_PS),
+                  (f"neighbour_port_checks_{suffix}", ">=", PORT_CHECKS_LEAST)]
     misses = 0
     for key, relation, limit in rules:
         value = figures[key]
