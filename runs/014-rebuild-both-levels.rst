@@ -1,5 +1,5 @@
 014 both levels rebuilt: tile again, top to GDS and sign-off
-==========================================================
+============================================================
 
 Both levels built with make from an empty build folder, on the flow of
 commit aa03b1c (the tile's scripts as in run 012, the top's grid loop merged

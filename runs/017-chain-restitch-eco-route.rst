@@ -1,5 +1,5 @@
 017 both levels: tile from the current RTL, top chains by clock leaf
-===================================================================
+====================================================================
 
 Both levels rebuilt with make and without overrides: the tile from
 synthesis on the RTL of 32c9403 (the first tile database built from that

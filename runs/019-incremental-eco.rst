@@ -1,5 +1,5 @@
 019 Incremental ECO route; both levels by one make from an empty build
-=====================================================================
+======================================================================
 
 ``make -j2 signoff`` was started with an empty build folder, so every
 result of this run comes from committed files. The tile's ECO was changed

@@ -1,5 +1,5 @@
 020 Top sign-off of run 019 and a third, targeted ECO stage
-==========================================================
+===========================================================
 
 The top of run 019 (second ECO round, commit 62a3262) was judged by the
 checks that its stopped ``signoff run`` had not reached, in a run of its own

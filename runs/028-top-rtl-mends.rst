@@ -1,5 +1,5 @@
-028 Both levels built again with the top's RTL and constraint mends (in progress)
-=================================================================================
+028 Both levels built again with the top's RTL and constraint mends
+===================================================================
 
 The top's RTL was mended after release 1.0 (LANES from one package
 constant, ``claim_valid`` cleared with the other port valids once a core
@@ -148,14 +148,27 @@ the own scripts that read only the finished databases were run on them:
      - PASS. SLVT 0.86% (4,574 of 533,508 cells), tile utilization 61.3%,
        channels 10.530 um, aspect 2.500
 
-Not run yet
------------
+The top's sign-off
+------------------
 
-The top's three views were written side by side (21.2 to 21.7 min each,
-3.2 GB at most). The top's sign-off had just started when this record was
-made and has no result here, and the drop maps (which read the sign-off's
-IR results) and ``make view-compare`` have not run. The four-state reset
-simulation of the present RTL passed in CI at 215091c. The new checks of
-the ``core_reset`` and ``bist`` runs have not run on a netlist; the
-``bist`` run is about nine times longer in simulated time than before,
-which the gate-level runs of the sign-off will show.
+The top's views were written side by side (21.2 to 21.7 min each, 3.2 GB
+at most), and ``make top-signoff`` at 3782e21 gave SIGNOFF PASS with 29
+checks in 108 min:
+
+.. code-block:: text
+
+   slack setup/func/SS         0.004211 ns, gather_data[403] to u_gather_stage.west_data[403]$_DFF_P_/D
+   slack hold/func/FF          0.004047 ns, gather_data[1410] to u_gather_stage.west_data[1410]$_DFF_P_/D
+   slack output_hold/func/FF   0.006022 ns, result_data[204]$_DFFE_PP_/QN to result_data[204]
+   ir drop/VDD                 1.3456 % (at most 1.8)
+   ir drop/VSS                 1.1217 % (at most 1.8)
+   SIGNOFF PASS orinoco_spmv: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its gate-level runs passed 24 of 24 in 5.4 min, with the new checks of the
+``core_reset`` and ``bist`` runs on the synthesized and final netlists. The
+output hold of +6.0 ps at ``result_data[204]`` rests on an output minimum
+that moves with the reference register's early arrival, and the same output
+misses the neighbours' stated clock by -18.7 ps (run 029). This top is
+therefore superseded by run 029's, and the figures that its sign-off wrote
+to ``runs/signoff.csv`` were not kept. The drop maps and ``make
+view-compare`` were not run on it.

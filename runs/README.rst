@@ -402,12 +402,22 @@ cell area in um^2.
      - 0
      - 7,721 tile (sign-off count)
    * - 028-top-rtl-mends
-     - both (in progress)
-     - 520c893, continued at 215091c
-     - tile signed off (SIGNOFF PASS); top finished, flat timing passed, sign-off not yet run
-     - +0.0051 tile (sign-off); top +0.0061 (ECO round 3, own extraction); flat +0.0026
-     - 0 tile; top 0 (ECO round 3)
-     - +0.0080 tile (FF, sign-off); top +0.0050 (ECO round 3); flat +0.0046
+     - both
+     - 520c893, continued at 215091c and 3782e21
+     - tile signed off (SIGNOFF PASS); top signed off (SIGNOFF PASS) on the constraints of 62ba839, which run 029 found lenient at the outputs, so the top is superseded
+     - +0.0051 tile (sign-off); top +0.0042 (sign-off); flat +0.0026
+     - 0 tile; top 0 (sign-off)
+     - +0.0080 tile (FF, sign-off); top +0.0040 (sign-off, FF); flat +0.0046, but -0.0187 at the outputs against the neighbours' clock
      - 0
      - 0
      - 7,721 tile (sign-off count)
+   * - 029-output-delay-reference
+     - top
+     - 29e1c79, sign-off at bbf9eb6
+     - finished; flat timing, scan shift and final checks passed; sign-off 28 of 29 checks (levels failed for the tile's sign-off run missing from the build folder, then passed alone); full sign-off run again
+     - +0.0060 (sign-off); +0.0057 (ECO round 3); flat +0.0054
+     - 0 (sign-off)
+     - +0.0050 (FF, sign-off); flat +0.0050; ports +0.0086 against the neighbours' clock
+     - 0
+     - 0
+     - 9,599 (sign-off count)

@@ -9,7 +9,7 @@ unit for rows split between tiles, a register port and a March C- memory
 test. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C).
 Each tile retires three FP32 nonzeros a cycle, so the block peaks at 24.
 
-![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_022.png)
+![finished top level: eight tiles above and below the spine, signal wires in the spine](runs/pictures/top_final_029.png)
 
 Release 1.0 is commit 7ac712a. Both levels were rebuilt from a clean
 checkout with an empty build folder by `make -j2 signoff` (run 022), and
@@ -22,32 +22,37 @@ and channels), and `make handoff` wrote the views of both levels.
 flat timing (`make view-compare`, run 023) fails its 5 ps limit and is a
 listed miss; see the open list.
 
-Release 1.0's top has three RTL faults and a lenient hold constraint,
-found after it was made and mended since. At LANES = 2 the tiles were
-built at three lanes behind a two-lane top (LANES is now one constant in
-`orinoco_pkg`, 78416b2). `claim_valid` stayed high for three cycles into a
-core reset, so the claim of an abandoned block could be transferred, and a
-STATUS read in the cycle in which the memory test ended showed neither
-BIST_BUSY nor BIST_DONE (fbf394e). At FF the neighbours' clock was stated
-as 330 ps, while the core-clock inputs' hold was timed from the block's
-mean arrival (384.6 ps), and no output had to hold past it. The neighbours'
-clock at FF is now 432 ps, the ratio of the block's own tree, and both
-port minimums follow it (62ba839). The
-testbench has a test for each RTL fault (a two-lane build in `make test`,
-and checks in the `core_reset` and `bist` runs) that fails on release
-1.0's RTL. No own timing check yet fails on release 1.0's constraints and
-passes on the present ones (see the open list). None
-of this changes the tile's netlist at three lanes. The top has been laid
-out again with the mends (run 028) and is not signed off yet. Rows of the
-table below marked "present RTL" come from that run; the top's other
-figures are release 1.0's, of the RTL before the mends.
+Release 1.0's top has three RTL faults and lenient hold constraints at
+its ports, found after it was made and mended since. At LANES = 2 the
+tiles were built at three lanes behind a two-lane top (LANES is now one
+constant in `orinoco_pkg`, 78416b2). `claim_valid` stayed high for three
+cycles into a core reset, so the claim of an abandoned block could be
+transferred, and a STATUS read in the cycle in which the memory test ended
+showed neither BIST_BUSY nor BIST_DONE (fbf394e). At FF the neighbours'
+clock was stated as 330 ps, while the core-clock inputs' hold was timed
+from the block's mean arrival (384.6 ps), and no output had to hold past
+it. The neighbours' clock at FF is now 432 ps, the ratio of the block's
+own tree, and both port minimums follow it (62ba839). The output delays
+also take out the move that the derates give the register they refer to,
+which had let an output's hold check at FF end 24.7 ps before the
+neighbours' edge (29e1c79, run 029). The testbench has a test for each RTL
+fault (a two-lane build in `make test`, and checks in the `core_reset` and
+`bist` runs) that fails on release 1.0's RTL, and flat timing times every
+core port against the neighbours' clock and fails on the constraints of
+release 1.0 and of 62ba839 (run 029). None of this changes the tile's
+netlist at three lanes. The tile was built again with the mends and signed
+off (run 028), and the top was laid out again on the corrected constraints
+(run 029). Rows of the table below marked "present" come from those runs;
+the other figures of the top are release 1.0's, of the RTL before the
+mends.
 
 Release 1.1 is in progress and not signed off. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
 in rounds judged on their own extraction (run 025) and places the top's
-clock leaves in its clock script (run 024). Its build with the mends (run
-028) has reached the stages listed in section Release 1.1. The figures
-below are release 1.0's unless a row says otherwise.
+clock leaves in its clock script (run 024). Its build with the mends has
+a signed-off tile (run 028) and a finished top (run 029) whose sign-off
+passed 28 of its 29 checks; see section Release 1.1. The figures below are
+release 1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -69,7 +74,7 @@ tile's inside or the SRAM's timing matters.
 | Flat setup and hold over both levels | at least 0 | setup +6.7 ps at SS (inside tile 3), hold +4.2 ps at FF (tile 1 into its result arrive register) | 022 flat timing, 7ac712a |
 | Tile view against flat timing at the tile pins | view at most 5 ps above flat | setup up to +44.9 ps at the tile inputs, hold up to +6.9 ps within 20 ps of a miss (pin slack property; listed miss) | 023, ba16df2 on the databases of 019 and 020 |
 | Tile views against the tile's netlist and SPEF in a wrapper, present views script | view at most 0.5 ps above the layout | SS setup: inputs -38.1 to 0.0, outputs -0.1 to +0.1 ps; FF hold: inputs -27.0 to 0.0, outputs -0.1 to 0.0 ps (tile route stage, not the finished tile; TT not read) | 026, 06092f2 |
-| View accuracy in place (`make view-compare`), tile pins and top ports, SS setup and FF hold | view at most 5 ps above flat | not read with the present views; with release 1.0's script on a provisional top, tile inputs up to +53.1 ps at SS, top ports up to +640.6 ps (the resets) | 026, d44d2f5 on provisional databases |
+| View accuracy in place (`make view-compare`), tile pins and top ports, SS setup and FF hold | view at most 5 ps above flat | fails (listed miss): tile inputs up to +16.0 ps at SS (none within 20 ps of a miss), tile FF hold +2.4 ps; top gather inputs up to +12.6 ps at FF hold (+10.9 ps at 18.9 ps of flat slack); the resets +534.6 ps at SS | 029, bbf9eb6, present views of the finished levels |
 | Tile utilization | 58% | 61.3% routed | 022 check-final, 7ac712a |
 | Channels between tiles | at most 12 um | 10.530 um | 022 check-final, 7ac712a |
 | Outline | about 2.5:1; die area goals 13,040 to 13,310 um^2 (tile) and 179,700 to 183,400 um^2 (top) | 673.758 x 269.460 um, 2.500:1 (181,551 um^2); tile 160.542 x 82.080 um (13,177 um^2) | 022 check-final and sign-off goals, 7ac712a |
@@ -83,26 +88,29 @@ tile's inside or the SRAM's timing matters.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
 | Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
 | Tile sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (the tile's netlist is unchanged) | 028, 215091c |
-| Top, present RTL and constraints, ECO stage on its own extraction | at least 0 | setup +6.1 ps at SS, hold +5.0 ps at FF, 0 markers, after three rounds (not signed off) | 028, 215091c |
-| Flat timing over both levels, present RTL and constraints | at least 0; insertion at most 600 ps, skew at most 100 ps | setup +2.6 ps at SS (gather input into its west register), hold +4.6 ps at FF (gather input into its west register); insertion 490.3 min, 514.5 mean, 560.3 max at SS; skew 69.9 ps SS, 53.7 ps FF | 028 flat timing, 215091c |
-| Scan chains, present RTL | at most 1,000 flops | all 81 chains shifted on the finished netlists, 72,998 flops | 028, 215091c |
-| SLVT, utilization, channels, aspect, present RTL | 32%, 58%, 12 um, 2.5:1 | 0.86% (4,574 of 533,508 cells), 61.3%, 10.530 um, 2.500 | 028 check-final, 215091c |
+| Top, present RTL and constraints, ECO stage on its own extraction | at least 0 | setup +5.7 ps at SS, hold +5.0 ps at FF, 0 markers, after three rounds | 029, 29e1c79 |
+| Flat timing over both levels, present RTL and constraints | at least 0; insertion at most 600 ps, skew at most 100 ps | setup +5.4 ps at SS (gather input into its west register), hold +5.0 ps at FF (west gather register into a register that drives a tile's gather pins); insertion 491.3 min, 515.4 mean, 567.3 max at SS; skew 75.9 ps SS, 73.2 ps FF | 029 flat timing, bbf9eb6 |
+| Core-clock ports against the neighbours' clock (600 ps SS, 432 ps FF), flat, present | at least 0, and the constraints at most 0.1 ps more lenient at any port | output hold +8.6 ps and input hold +85.4 ps at FF, input setup +40.1 ps and output setup +69.7 ps at SS; constraints 0.0 ps more lenient (4,552 port checks) | 029 flat timing, bbf9eb6 |
+| Scan chains, present RTL | at most 1,000 flops | all 81 chains shifted on the finished netlists, 72,998 flops | 029, bbf9eb6 |
+| SLVT, utilization, channels, aspect, present RTL | 32%, 58%, 12 um, 2.5:1 | 0.85% (4,523 of 533,212 cells), 61.3%, 10.530 um, 2.500 | 029 check-final, bbf9eb6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
+| Top sign-off, present RTL and constraints | SIGNOFF PASS | not yet: 28 of 29 checks pass (setup +6.0 ps at SS, hold +5.0 ps at FF, output hold +6.3 ps at FF, clock slew 35.1 ps at TT, 0 markers, DRC, LVS, 24 gate-level runs); `levels` failed because the build folder lacked the tile's sign-off run, and passed alone once it was copied in; power and IR of that run leave out the tiles and are not used | 029, bbf9eb6 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its cases, the RTL of both levels (frozen,
 see below), a testbench of twelve runs that passes on the RTL and on the
-synthesized and final netlists of both levels (its checks added after
-release 1.0 have run on the RTL only), coverage of both levels and
+synthesized and final netlists of both levels (with the checks added after
+release 1.0, in the gate-level runs of the top's sign-off in runs 028 and
+029), coverage of both levels and
 mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at d24de05 (14
-minutes, with `make bench-lanes`); the commits after it change records and
-the README only.
+clone with an empty HOME and no user Python on the path at bbf9eb6 (15
+minutes, on its second run; see the open list); the commits after it
+change records, documents, `signoff/pending` and the README only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
@@ -117,50 +125,46 @@ superseded.
 
 Open:
 
-* The top with the mends of fbf394e, 78416b2 and 62ba839 is not signed off.
-  In its build (run 028) the tile is signed off and the top is finished
-  (+6.1 ps setup and +5.0 ps hold on the ECO stage's own extraction), and
-  flat timing, the scan shift and the final-layout checks pass on both
-  levels. The top's sign-off, its drop maps and `make view-compare` have
-  not run on it.
-* The constraint mend of 62ba839 has no check of its own that fails on
-  release 1.0's constraints. On the route stage of run 028 the core-clock
-  outputs' hold at FF reads +23.1 ps with the present constraints and
-  +64.6 ps with release 1.0's, and the inputs' -10.3 ps with either, so
-  neither fails there beyond the other. A check that times the ports
-  against the neighbours' stated clock directly is still to be written.
+* The top with the mends of fbf394e, 78416b2, 62ba839 and 29e1c79 is not
+  signed off yet. Its sign-off (run 029) passed 28 of 29 checks and failed
+  `levels` only because the build folder lacked the tile's own sign-off
+  run; that run's power and IR figures leave out the tiles. The full
+  sign-off is to be run again with the tile's run in place, and the drop
+  maps made from it. Flat timing, the ports against the neighbours' clock,
+  the scan shift and the final-layout checks pass on both levels.
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
   figure (0.83) is an estimate.
-* Release 1.0's tile view reads more slack than flat timing at the tile
-  pins (run 023): up to 44.9 ps of setup at SS at the tile's inputs and up
-  to 6.9 ps of hold at FF. The causes (input constraints at zero
-  transition, no derate in the model, output arcs short of the layout) are
-  fixed in the views script of release 1.1 (run 026), whose views read no
-  more slack than the tile's route stage in a wrapper. No view of a
-  finished level has been written with that script, and `make
-  view-compare` has not read such views, so the claim that the views bound
-  their layout in place is open. The tile's pin transitions
+* The Liberty views read more slack than flat timing in place (`make
+  view-compare` on the finished levels of runs 028 and 029, the first read
+  of the present views script on finished databases): up to 16.0 ps at 118
+  tile inputs at SS setup, none of them within 20 ps of a miss, and up to
+  12.6 ps at 384 gather inputs of the top at FF hold, where
+  `gather_data[1402]` reads 29.8 ps on the top's view and 18.9 ps flat.
+  The tile's FF hold is within the 5 ps limit (+2.4 ps). Release 1.0's
+  tile view read up to 44.9 ps (run 023). The cause of the top's input
+  hold difference was not read. The tile's pin transitions
   (`flow/orinoco_tile/view_transitions.tcl`) are a bootstrap from an
-  unrouted top and must be written again from the routed top of release
-  1.1; if that top gives any tile pin a transition outside them, the top is
-  built again on the new views. `signoff/pending` lists `view-compare`
-  with these figures.
+  unrouted top and must be written again from a finished top; if that top
+  gives any tile pin a transition outside them, the top is built again on
+  the new views. `signoff/pending` lists `view-compare` with these
+  figures.
 * The views cannot carry the resets' `set_max_delay` without clock
   latency: the top's view read `rst_n` 640.6 ps above flat on a provisional
-  top (run 026). A chip-level check sets that bound itself (integration
+  top (run 026) and 534.6 ps above it on the finished top (run 029). A chip-level check sets that bound itself (integration
   notes). Output arcs bound setup at SS and TT and hold at FF only.
 * Release 1.0's third ECO stage judged hold on the wires of the round
   before it (run 022). Release 1.1 replaces the four stages with one stage
-  in rounds, each judged on its own extraction (run 025); it has run on the
-  tile, not yet on the top.
+  in rounds, each judged on its own extraction (run 025); it has run on
+  both levels (runs 028 and 029).
 * The tile's first ECO round stops its incremental route on DRT-1231 at
   `u_input_buffer.storage[7][134]` SE and routes every net again (about 45
   minutes more, 0 markers). The pin keeps its access point throughout; the
   cause inside the router is not known (run 025). The top's first ECO round
   in run 028 stops the same way at the SE pin of
-  `tile_gather_data[751]$_DFF_P_` and routes every net again.
+  `tile_gather_data[751]$_DFF_P_` and routes every net again; in run 029,
+  on other edits, it routed incrementally.
 * A rebuild does not repeat earlier databases bit for bit. The tile's clock
   tree stage mirrored one cell more in run 022 than in run 019 (the cause
   was not found; it repeats since). A rebuild of 160a3f0 on another machine
@@ -176,7 +180,21 @@ Open:
   path credit (37 ps at FF). The clock tree cannot take that out within the
   skew limit (run 024); the input constraint or the placement of those
   registers is where it could be changed. Six earlier tree trials were
-  worse or no better.
+  worse or no better. The input delays keep the derate move of the
+  register they refer to, which the output delays take out (29e1c79), so
+  the inputs are timed more strictly than the neighbours' clock needs: by
+  37.4 ps at SS setup and 85.0 ps at FF hold at the worst input of run
+  028's top (flat timing, run 029).
+* The tile's port budgets refer to the tile's own reference register in
+  the same way, so its output budgets move with that register's derates.
+  The tile's outside is the top's registers on the same clock tree, and
+  every path across the tile boundary is timed in flat timing and in the
+  top's sign-off with the tile's views; the tile's budgets were not
+  changed.
+* The first CI run at bbf9eb6 stopped in the mutants check with "Text file
+  busy" when the sign-off command's mutant runner started a bench script;
+  the second run of the same commit passed. The cause was not followed
+  further.
 * The H-tree branch of release 1.0 placed 70 um from its sinks is fixed in
   the clock script of release 1.1 (run 024). On the routed top of run 027
   every register and gate clock pin lies within 24.3 um of its driver, the
@@ -226,15 +244,18 @@ Release 1.1 is not yet made. What changed since release 1.0:
   file, with their tests (`make bench-lanes` in `make test`).
 
 The build of run 027 stopped before the top's ECO stage and has release
-1.0's top RTL, so it is superseded. Run 028 builds both levels with the
-mends: the tile is signed off there (SIGNOFF PASS, 27 checks, the same
-figures as release 1.0), and the top's stages have reached those listed in
-its record. The top's sign-off, the own scripts and `make view-compare`
-have not run. A top routed on the bootstrap transitions file gives the
-tile pins transitions outside it (run 027), so the file is to be written
-from a finished top and the top built again on the views that follow. A
-clean checkout is built as for release 1.0, with `make -j2 signoff` and
-`make handoff`.
+1.0's top RTL, so it is superseded. Run 028 built both levels with the RTL
+mends and signed off the tile (SIGNOFF PASS, 27 checks, the same figures
+as release 1.0). Its top was signed off too, on the constraints of 62ba839,
+which run 029 found lenient at the outputs, so run 029 built the top again
+on 29e1c79 beside run 028's tile. The two levels were built in two runs
+into two build folders, not by one `make -j2 signoff` from a clean
+checkout, and the top's sign-off of run 029 has not yet passed in one run
+(see the open list). A top routed on the bootstrap transitions file gives
+the tile pins transitions outside it (run 027), so the file is to be
+written from a finished top and the top built again on the views that
+follow. A clean checkout is built as for release 1.0, with
+`make -j2 signoff` and `make handoff`.
 
 ## Hand-off views
 
