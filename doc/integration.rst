@@ -94,12 +94,14 @@ output therefore holds its value until the edge reaches the result writer,
 and reaches the pin 420 ps before the next edge counted from the block's
 mean arrival.
 
-On the finished top of run 028 the mean arrival is 519.6 ps at SS and
-371.1 ps at FF, and the reference register moves by 35.8 ps at SS and
-24.7 ps at FF. The input maximum is 455.4 ps at SS, the output maximum
-455.8 ps, and the output minimum -116.2 ps. At FF the mean arrival is
-earlier than the neighbours' 432 ps, so the input minimum stays 0, and the
-output minimum is -85.6 ps. Before the clock tree is built, the constraints
+On the finished top of run 029 the mean arrival is 528.1 ps at SS and
+378.6 ps at FF, and the reference register moves by 34.1 ps at SS and
+26.0 ps at FF. The input maximum is 446.9 ps at SS, the output maximum
+454.1 ps, and the output minimum -106.0 ps. At FF the mean arrival is
+earlier than the neighbours' 432 ps, so the input minimum stays 0, the
+input maximum is 428.4 ps, and the output minimum is -79.4 ps. The plain
+constraint files of the hand-off give these values for each mode and
+corner. Before the clock tree is built, the constraints
 take the planned mean arrival of 550 ps at SS, scaled the same way, and no
 move. The resets are asynchronous and are bounded to 1 ns into their
 synchronizers, with no hold check.
