@@ -192,7 +192,25 @@ folder, ``signoff run --only levels`` passed:
 
    PASS  levels       1 of 1 items passed, 26 s
 
-The top's sign-off was then started again in full.
+The top's sign-off was then run again in full at 23363a2 (which changes
+no input of it), with the tile's run in place, and passed in 103 min:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2473 s
+           note: each orinoco_tile counts with the 27.41 mW of its own run
+   PASS  ir           2 of 2 items passed, 3341 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS orinoco_spmv: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its timing figures equal the first run's. Power is 302.7 mW, and the
+static drop at the workload current is 1.347% on VDD and 1.125% on VSS
+against the top's 1.8% share. ``make ir-maps`` on this run and the tile's
+run 028 gives, at 1.25 times the virus current, 2.107% on VDD (top
+1.684% in the spine beside ``g_bank[2]``, tile 0.423%) and 1.845% on VSS
+(top 1.407% beside ``g_bank[3]``, tile 0.438%), against 3%. The maps are
+``runs/pictures/top_ir_vdd_029.png`` and ``runs/pictures/top_ir_vss_029.png``.
+The run's figures are in ``runs/signoff.csv``.
 
 View accuracy
 -------------

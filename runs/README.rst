@@ -413,8 +413,8 @@ cell area in um^2.
      - 7,721 tile (sign-off count)
    * - 029-output-delay-reference
      - top
-     - 29e1c79, sign-off at bbf9eb6
-     - finished; flat timing, scan shift and final checks passed; sign-off 28 of 29 checks (levels failed for the tile's sign-off run missing from the build folder, then passed alone); full sign-off run again
+     - 29e1c79, sign-off at bbf9eb6 and 23363a2
+     - signed off (SIGNOFF PASS, 29 checks, second run; the first failed levels for the tile's sign-off run missing from the build folder); flat timing, ports against the neighbours' clock, scan shift, final checks and drop maps passed
      - +0.0060 (sign-off); +0.0057 (ECO round 3); flat +0.0054
      - 0 (sign-off)
      - +0.0050 (FF, sign-off); flat +0.0050; ports +0.0086 against the neighbours' clock

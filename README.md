@@ -42,17 +42,20 @@ core port against the neighbours' clock and fails on the constraints of
 release 1.0 and of 62ba839 (run 029). None of this changes the tile's
 netlist at three lanes. The tile was built again with the mends and signed
 off (run 028), and the top was laid out again on the corrected constraints
-(run 029). Rows of the table below marked "present" come from those runs;
+and signed off (run 029). Rows of the table below marked "present" come from those runs;
 the other figures of the top are release 1.0's, of the RTL before the
 mends.
 
-Release 1.1 is in progress and not signed off. Its flow writes Liberty
+Release 1.1 is in progress. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
 in rounds judged on their own extraction (run 025) and places the top's
-clock leaves in its clock script (run 024). Its build with the mends has
-a signed-off tile (run 028) and a finished top (run 029) whose sign-off
-passed 28 of its 29 checks; see section Release 1.1. The figures below are
-release 1.0's unless a row says otherwise.
+clock leaves in its clock script (run 024). Its build with the mends is
+signed off at both levels: SIGNOFF PASS at `orinoco_tile` (27 checks, run
+028 at 215091c) and at `orinoco_spmv` (29 checks, run 029 at 23363a2), and
+the own scripts pass on those databases, except the comparison of the
+views with flat timing (a listed miss). The two levels were built in two
+runs, so release 1.1 is not made yet; see section Release 1.1. The
+figures below are release 1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -94,7 +97,8 @@ tile's inside or the SRAM's timing matters.
 | Scan chains, present RTL | at most 1,000 flops | all 81 chains shifted on the finished netlists, 72,998 flops | 029, bbf9eb6 |
 | SLVT, utilization, channels, aspect, present RTL | 32%, 58%, 12 um, 2.5:1 | 0.85% (4,523 of 533,212 cells), 61.3%, 10.530 um, 2.500 | 029 check-final, bbf9eb6 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (slack 36 of 36 items, clock slew 45.8 ps, skew 68.6 ps, IR 1.39%, DRC, LVS, gate-level runs with the BIST on the final netlist) | 022, 7ac712a |
-| Top sign-off, present RTL and constraints | SIGNOFF PASS | not yet: 28 of 29 checks pass (setup +6.0 ps at SS, hold +5.0 ps at FF, output hold +6.3 ps at FF, clock slew 35.1 ps at TT, 0 markers, DRC, LVS, 24 gate-level runs); `levels` failed because the build folder lacked the tile's sign-off run, and passed alone once it was copied in; power and IR of that run leave out the tiles and are not used | 029, bbf9eb6 |
+| Top sign-off, present RTL and constraints | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass (setup +6.0 ps at SS, hold +5.0 ps at FF, output hold +6.3 ps at FF, clock slew 35.1 ps at TT, 0 markers, DRC, LVS, 24 gate-level runs, IR 1.347% VDD and 1.125% VSS at 302.7 mW, an estimate on the tile's view and 6 mW SRAMs) | 029, 23363a2 |
+| Static IR at 1.25 x virus current, present | 3% per rail over both levels | 2.107% VDD and 1.845% VSS over both levels (top 1.684% and 1.407% in the spine beside the SRAM banks, tile 0.423% and 0.438%) | 029 drop maps, 23363a2 |
 
 ## What is closed and what is open
 
@@ -125,13 +129,11 @@ superseded.
 
 Open:
 
-* The top with the mends of fbf394e, 78416b2, 62ba839 and 29e1c79 is not
-  signed off yet. Its sign-off (run 029) passed 28 of 29 checks and failed
-  `levels` only because the build folder lacked the tile's own sign-off
-  run; that run's power and IR figures leave out the tiles. The full
-  sign-off is to be run again with the tile's run in place, and the drop
-  maps made from it. Flat timing, the ports against the neighbours' clock,
-  the scan shift and the final-layout checks pass on both levels.
+* Release 1.1 is not made: its tile (run 028) and top (run 029) were
+  built in two runs into two build folders, and the top's first sign-off
+  run failed `levels` only because its build folder lacked the tile's own
+  sign-off run (its second run passed). One `make -j2 signoff` from a clean
+  checkout has not been run on the present commits.
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
@@ -248,10 +250,9 @@ The build of run 027 stopped before the top's ECO stage and has release
 mends and signed off the tile (SIGNOFF PASS, 27 checks, the same figures
 as release 1.0). Its top was signed off too, on the constraints of 62ba839,
 which run 029 found lenient at the outputs, so run 029 built the top again
-on 29e1c79 beside run 028's tile. The two levels were built in two runs
-into two build folders, not by one `make -j2 signoff` from a clean
-checkout, and the top's sign-off of run 029 has not yet passed in one run
-(see the open list). A top routed on the bootstrap transitions file gives
+on 29e1c79 beside run 028's tile and signed it off (SIGNOFF PASS, 29
+checks, at 23363a2). The two levels were built in two runs into two build
+folders, not by one `make -j2 signoff` from a clean checkout. A top routed on the bootstrap transitions file gives
 the tile pins transitions outside it (run 027), so the file is to be
 written from a finished top and the top built again on the views that
 follow. A clean checkout is built as for release 1.0, with
