@@ -122,8 +122,11 @@ Both resets are asynchronous and active low, and each is synchronized by
 two flops in its own domain. At power-up both are held low for at least
 the minimums given in the interface document, section Resets, and may be
 released in either order. A register access may start in the first
-``reg_clk`` cycle after ``reg_rst_n`` rises. If the core is still in reset,
-the access is held and completes after the core reset ends.
+``reg_clk`` cycle after ``reg_rst_n`` rises. The register shell stays in
+reset for the next two rising ``reg_clk`` edges while the release passes
+its synchronizer, and the bound on ``reg_ack`` counts from the second of
+them (interface document, section Register port). If the core is still
+in reset, the access is held and completes after the core reset ends.
 
 A core reset (``rst_n``) alone clears the ``clk``-domain registers of the
 block, including the tiles, the shadow and block registers and STATUS. A

@@ -213,11 +213,12 @@ An access is a four-phase handshake on ``reg_clk``. The requester raises
 them stable until ``reg_ack`` rises. The block raises ``reg_ack`` once the
 access has been done in the core domain, with the read data on
 ``reg_rdata``. With the core out of reset, ``reg_ack`` rises at most six
-``reg_clk`` cycles after ``reg_req``. The requester then lowers ``reg_req``,
-and the block lowers ``reg_ack``. A new request may start only after
-``reg_ack`` is low. A request raised while the core is in reset is held and
-done after the reset. ``reg_clk`` must run while ``reg_req`` or ``reg_ack``
-is high, and may stop while both are low.
+``reg_clk`` cycles after the later of the rise of ``reg_req`` and the
+second rising ``reg_clk`` edge after ``reg_rst_n`` rises. The requester
+then lowers ``reg_req``, and the block lowers ``reg_ack``. A new request
+may start only after ``reg_ack`` is low. A request raised while the core is
+in reset is held and done after the reset. ``reg_clk`` must run while
+``reg_req`` or ``reg_ack`` is high, and may stop while both are low.
 
 .. list-table::
    :header-rows: 1
