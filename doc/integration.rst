@@ -319,18 +319,21 @@ hold, with a limit of 5 ps. ``make signoff`` ends with it. The top's ECO
 rounds still repair hold at the registers fed by the tiles with 5 ps more
 uncertainty than the constraints give, which the views of run 020 needed.
 
-A chip-level check on the top's views needs no margin for setup at SS or
-hold at FF, as long as its drivers give the top's inputs the transitions
-of BUFx4_ASAP7_75t_R that the views were written with. A slower driver
-costs setup, about a quarter of the extra transition (13 ps for 50 ps, run
-023), and a faster one costs hold alike. Hold at SS and TT and setup at FF
-read more slack at the outputs than the layout has, up to 21 ps on the
-tile, so a check of those keeps that margin or takes hold from the FF view.
-The resets are bounded by ``set_max_delay`` without the clock latency in
-the constraints, which the model cannot carry, so a chip-level check sets
-that bound on ``rst_n`` and ``reg_rst_n`` itself. These statements rest on
-the checks of the tile's route stage and of an unrouted top. No reading of
-the views of a finished top exists yet (README, open list).
+A chip-level check on the top's views keeps a margin of 12.6 ps for hold
+at FF and 1.4 ps for setup at SS. These are the most by which the top's
+view read more slack than flat timing at any port other than the resets,
+in ``make view-compare`` on the finished top of run 029 (commit bbf9eb6).
+The hold figure is at the gather inputs (``gather_data[766]``). The other
+inputs read up to 9.2 ps more hold slack on the view (``ptr_data``), and
+the outputs up to 1.9 ps. The margins hold for drivers that give the
+top's inputs the transitions of BUFx4_ASAP7_75t_R that the views were
+written with. A slower driver costs setup, about a quarter of the extra
+transition (13 ps for 50 ps, run 023), and a faster one costs hold alike. Hold at SS and TT and setup at FF read more slack at the outputs
+than the layout has, up to 21 ps on the tile's route stage, so a check of
+those keeps that margin or takes hold from the FF view. The resets are
+bounded by ``set_max_delay`` without the clock latency in the
+constraints, which the model cannot carry, so a chip-level check sets that
+bound on ``rst_n`` and ``reg_rst_n`` itself.
 
 These figures are estimates:
 
@@ -346,10 +349,10 @@ Known misses
 ------------
 
 Both levels pass their sign-off on the databases of release 1.0, rebuilt
-from a clean checkout (run 022, commit 7ac712a), and the sign-off's
-pending list is empty. Skew over both levels is 77.4 ps at SS and 60.8 ps
-at FF against the 100 ps limit. The tile's Liberty view of that release
-reads more slack than flat timing at the tile pins (run 023). The present
-views are written to bound their layout (section Timing views), and no
-reading of them on finished databases of both levels exists yet. The
-README, section What is closed and what is open, keeps the current list.
+from a clean checkout (run 022, commit 7ac712a). Skew over both levels is
+77.4 ps at SS and 60.8 ps at FF against the 100 ps limit. The tile's
+Liberty view of that release reads more slack than flat timing at the tile
+pins (run 023). The present views miss the 5 ps limit of ``make
+view-compare`` on the finished levels of runs 028 and 029, and
+``signoff/pending`` lists the miss. The README, section What is closed and
+what is open, gives its figures and keeps the current list.

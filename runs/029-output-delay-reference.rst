@@ -236,7 +236,7 @@ the first time, and failed its 5 ps limit:
    * - top ports, FF hold
      - +12.6 ps at ``gather_data[766]``; +10.9 ps at ``gather_data[1402]``
        (18.9 ps flat)
-     - 384 gather inputs
+     - 384 inputs (366 gather, 16 ``ptr_data``, 2 ``result_ready``)
 
 The resets carry a ``set_max_delay`` without clock latency that a view
 cannot hold (run 026). The cause of the top's gather-input hold difference

@@ -142,7 +142,8 @@ Open:
   view-compare` on the finished levels of runs 028 and 029, the first read
   of the present views script on finished databases): up to 16.0 ps at 118
   tile inputs at SS setup, none of them within 20 ps of a miss, and up to
-  12.6 ps at 384 gather inputs of the top at FF hold, where
+  12.6 ps at FF hold at the top's inputs, 384 of them over 5 ps (366
+  gather, 16 pointer and 2 `result_ready` inputs), where
   `gather_data[1402]` reads 29.8 ps on the top's view and 18.9 ps flat.
   The tile's FF hold is within the 5 ps limit (+2.4 ps). Release 1.0's
   tile view read up to 44.9 ps (run 023). The cause of the top's input
