@@ -328,12 +328,13 @@ inputs read up to 9.2 ps more hold slack on the view (``ptr_data``), and
 the outputs up to 1.9 ps. The margins hold for drivers that give the
 top's inputs the transitions of BUFx4_ASAP7_75t_R that the views were
 written with. A slower driver costs setup, about a quarter of the extra
-transition (13 ps for 50 ps, run 023), and a faster one costs hold alike. Hold at SS and TT and setup at FF read more slack at the outputs
-than the layout has, up to 21 ps on the tile's route stage, so a check of
-those keeps that margin or takes hold from the FF view. The resets are
-bounded by ``set_max_delay`` without the clock latency in the
-constraints, which the model cannot carry, so a chip-level check sets that
-bound on ``rst_n`` and ``reg_rst_n`` itself.
+transition (13 ps for 50 ps, run 023), and a faster one costs hold alike.
+Hold at SS and TT and setup at FF read more slack at the outputs than the
+layout has, up to 21 ps on the tile's route stage, so a check of those
+keeps that margin or takes hold from the FF view. The resets are bounded
+by ``set_max_delay`` without the clock latency in the constraints, which
+the model cannot carry, so a chip-level check sets that bound on ``rst_n``
+and ``reg_rst_n`` itself.
 
 These figures are estimates:
 
