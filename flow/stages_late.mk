@@ -22,7 +22,8 @@ $(BUILD_ROOT)/$(1)/5_route.odb: $(BUILD_ROOT)/$(1)/stamps/route
 # own extraction, or with the reason in its table of rounds.
 $(BUILD_ROOT)/$(1)/stamps/eco: FORCE $(BUILD_ROOT)/$(1)/5_route.odb
 	$$(STAMP) $$@ "$$(TOOL_VERSIONS) $$(KIT_DIR)" $(BUILD_ROOT)/$(1)/5_route.odb $(BUILD_ROOT)/$(1)/5_route.spef \
-	  flow/scripts/eco_rounds.tcl flow/scripts/eco.tcl flow/lib/eco.tcl $$($(1)_COMMON) flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
+	  flow/scripts/eco_rounds.tcl flow/scripts/eco.tcl flow/scripts/eco_count.tcl flow/lib/eco.tcl $$($(1)_COMMON) \
+	  flow/$(1)/clock.tcl flow/$(1)/eco.tcl \
 	  $$(if $$(wildcard flow/$(1)/eco_fix.tcl),flow/scripts/eco_fix.tcl flow/$(1)/eco_fix.tcl)
 $(BUILD_ROOT)/$(1)/5_eco.odb: $(BUILD_ROOT)/$(1)/stamps/eco
 	$$(call run_stage,$(1),5_eco,tclsh flow/scripts/eco_rounds.tcl $$(OPENROAD_RUN))

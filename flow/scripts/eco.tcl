@@ -89,20 +89,7 @@ set setup_tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd slow max]]
 set hold_wns [sta::time_sta_ui [sta::worst_slack_scene fast min]]
 report_clocked_stage $stage
 
-# what a next round would repair on this extraction; the edits of the slew repair are not kept
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-set targeted_left {}
-if {$targeted} {
-    lappend targeted_left "slow_clock_leaves_left [expr {[llength [slow_clock_sinks $eco_clock_slew_aim]] / 2}]" \
-        "slow_data_nets_left [expr {[llength [slow_data_loads $eco_data_slew_aim]] / 2}]"
-}
-set places [cell_places]
-set cells [cell_count]
-repair_design -slew_margin $eco_slew_margin -cap_margin 20
-set slew_left [expr {[cell_count] - $cells + [resized_cells $places]}]
-
-write_report ${stage}_round [concat [list \
+write_report ${stage}_round [list \
     "slew_buffers $slew_buffers" \
     "resized_cells $resized" \
     "setup_buffers $setup_buffers" \
@@ -114,5 +101,4 @@ write_report ${stage}_round [concat [list \
     "markers $markers" \
     [format "setup_wns_slow_ps %.1f" $setup_wns] \
     [format "setup_tns_slow_ps %.1f" $setup_tns] \
-    [format "hold_wns_fast_ps %.1f" $hold_wns] \
-    "slew_repairs_left $slew_left"] $targeted_left]
+    [format "hold_wns_fast_ps %.1f" $hold_wns]]

@@ -18,6 +18,16 @@ proc log_tail {log} {
     join [lrange $lines end-39 end] \n
 }
 
+# one OpenROAD session on the round's files, with its log and its time
+proc run_session {name script what} {
+    set log $::build/logs/$name.log
+    if {[catch {exec /usr/bin/time -f "$name: %e s elapsed, %M kB peak" -o $::build/logs/$name.time \
+            {*}$::openroad_run $script >& $log} message]} {
+        puts [log_tail $log]
+        error "eco: $what failed ($message), see $log"
+    }
+}
+
 # the table, written again after every round
 set columns {
     round 5 slew_buffers 12 resized_cells 13 hold_buffers 12 setup_buffers 13 split_clock_leaves 18
@@ -54,7 +64,8 @@ set notes [list "setup at SS and hold at FF in ps, each on the round's own extra
 
 # nothing of an earlier run of the stage is read or taken
 for {set round 1} {$round <= $eco_round_limit} {incr round} {
-    file delete $build/${stage}_r$round.odb $build/${stage}_r$round.spef $build/reports/${stage}_r${round}_round.txt
+    file delete $build/${stage}_r$round.odb $build/${stage}_r$round.spef $build/reports/${stage}_r${round}_round.txt \
+        $build/reports/${stage}_r${round}_left.txt
 }
 write_table $rows $notes
 
@@ -62,27 +73,25 @@ set source 5_route
 set previous_worst {}
 for {set round 1} {$round <= $eco_round_limit} {incr round} {
     set name ${stage}_r$round
-    set log $build/logs/$name.log
     puts "$name from $source"
     set start [clock seconds]
     set ::env(STAGE) $name
     set ::env(ECO_SOURCE) $source
-    if {[catch {exec /usr/bin/time -f "$name: %e s elapsed, %M kB peak" -o $build/logs/$name.time \
-            {*}$openroad_run flow/scripts/eco.tcl >& $log} message]} {
-        puts [log_tail $log]
-        error "eco: round $round failed ($message), see $log"
-    }
+    run_session $name flow/scripts/eco.tcl "round $round"
+    run_session ${name}_left flow/scripts/eco_count.tcl "the count after round $round"
     set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 
     set report $build/reports/${name}_round.txt
+    set left_report $build/reports/${name}_left.txt
     set figures [dict create]
-    foreach key [lrange [dict keys $columns] 1 end-1] {
+    foreach key [lrange [dict keys $columns] 1 end-2] {
         dict set figures $key [report_value $report $key]
     }
+    dict set figures slew_repairs_left [report_value $left_report slew_repairs_left]
     set left [dict get $figures slew_repairs_left]
     if {$targeted} {
         foreach key {slow_clock_leaves_left slow_data_nets_left} {
-            incr left [report_value $report $key]
+            incr left [report_value $left_report $key]
         }
     }
     lappend rows [concat $round [dict values $figures] $minutes]
