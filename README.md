@@ -54,8 +54,12 @@ signed off at both levels: SIGNOFF PASS at `orinoco_tile` (27 checks, run
 028 at 215091c) and at `orinoco_spmv` (29 checks, run 029 at 23363a2), and
 the own scripts pass on those databases, except the comparison of the
 views with flat timing (a listed miss). The two levels were built in two
-runs, so release 1.1 is not made yet; see section Release 1.1. The
-figures below are release 1.0's unless a row says otherwise.
+runs, so release 1.1 is not made yet; see section Release 1.1. A
+`make -j2 signoff` from a clean checkout of f1ec5b9 stopped in the tile's
+ECO stage. Since f039b1f the stage counts what a next round would repair
+in a session of its own, and the same build then passed it and signed off
+the tile (run 030). The figures below are release 1.0's unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -91,6 +95,7 @@ tile's inside or the SRAM's timing matters.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
 | Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
 | Tile sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (the tile's netlist is unchanged) | 028, 215091c |
+| Tile sign-off, clean build at f039b1f | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps at SS, hold +8.0 ps at FF, IR 0.351% at 27.41 mW, clock slew 39.9 ps, 0 router markers; the figures of run 019) | 030, f039b1f |
 | Top, present RTL and constraints, ECO stage on its own extraction | at least 0 | setup +5.7 ps at SS, hold +5.0 ps at FF, 0 markers, after three rounds | 029, 29e1c79 |
 | Flat timing over both levels, present RTL and constraints | at least 0; insertion at most 600 ps, skew at most 100 ps | setup +5.4 ps at SS (gather input into its west register), hold +5.0 ps at FF (west gather register into a register that drives a tile's gather pins); insertion 491.3 min, 515.4 mean, 567.3 max at SS; skew 75.9 ps SS, 73.2 ps FF | 029 flat timing, bbf9eb6 |
 | Core-clock ports against the neighbours' clock (600 ps SS, 432 ps FF), flat, present | at least 0, and the constraints at most 0.1 ps more lenient at any port | output hold +8.6 ps and input hold +85.4 ps at FF, input setup +40.1 ps and output setup +69.7 ps at SS; constraints 0.0 ps more lenient (4,552 port checks) | 029 flat timing, bbf9eb6 |
@@ -112,9 +117,9 @@ mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at bbf9eb6 (15
-minutes, on its second run; see the open list); the commits after it
-change records, documents, `signoff/pending` and the README only.
+clone with an empty HOME and no user Python on the path at f039b1f (22
+minutes, beside a build of both levels); the commits after it change
+records and the README only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
@@ -133,7 +138,11 @@ Open:
   built in two runs into two build folders, and the top's first sign-off
   run failed `levels` only because its build folder lacked the tile's own
   sign-off run (its second run passed). One `make -j2 signoff` from a clean
-  checkout has not been run on the present commits.
+  checkout of f1ec5b9 stopped in the tile's ECO stage (RSZ-0074). At
+  f039b1f the same build passed that stage and signed off the tile. Its
+  top had not reached its ECO stage at this commit, so no build of the
+  present commits from a clean checkout has reached the top's sign-off
+  (run 030).
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
@@ -164,16 +173,18 @@ Open:
 * The tile's first ECO round stops its incremental route on DRT-1231 at
   `u_input_buffer.storage[7][134]` SE and routes every net again (about 45
   minutes more, 0 markers). The pin keeps its access point throughout; the
-  cause inside the router is not known (run 025). The top's first ECO round
-  in run 028 stops the same way at the SE pin of
+  cause inside the router is not known (run 025). Where the tile's tree
+  stage mirrors 24,663 cells (runs 019 and 030), the round routes
+  incrementally. The top's first ECO round in run 028 stops the same way at the SE pin of
   `tile_gather_data[751]$_DFF_P_` and routes every net again; in run 029,
   on other edits, it routed incrementally.
 * A rebuild does not repeat earlier databases bit for bit. The tile's clock
-  tree stage mirrored one cell more in run 022 than in run 019 (the cause
-  was not found; it repeats since). A rebuild of 160a3f0 on another machine
-  parted from run 022 at the top's first ECO round, one hold buffer apart,
-  and ended 2.8 ps lower in top setup. On one machine the ECO repeats byte
-  for byte; no flow fault was found (run 025). The top's first ECO round,
+  tree stage mirrors 24,663 cells on some machines (runs 019 and 030) and
+  24,664 on others (runs 022 to 028), and the tile's later figures follow
+  from that count; the cause was not found. A rebuild of 160a3f0 on
+  another machine parted from run 022 at the top's first ECO round, one
+  hold buffer apart, and ended 2.8 ps lower in top setup. On one machine
+  the ECO repeats byte for byte; no flow fault was found (run 025). The top's first ECO round,
   run twice from one route stage under different machine loads, gave
   byte-identical databases (run 028).
 * The tree stage of the top takes about 2,100 hold buffers (2,178 in run
@@ -240,7 +251,9 @@ Release 1.1 is not yet made. What changed since release 1.0:
   for both corners on a provisional top), and the last step of
   `make signoff`.
 * One ECO stage a level in rounds (run 025), and the top's clock leaves
-  placed by the clock script (run 024).
+  placed by the clock script (run 024). After each round a session of its
+  own counts, on the round's saved database, what a next round would
+  repair (run 030).
 * CI puts pytest in a virtual environment under `build/` instead of into
   the first `python3` on the path.
 * The mends of the top's RTL and port constraints named at the top of this
