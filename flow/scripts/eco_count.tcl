@@ -9,8 +9,8 @@ set_routing_layers -clock $clock_layers
 read_extraction $stage
 
 # What a next round would repair, counted on the round's saved database in a session of its own,
-# as the next round begins. In the session that routed and extracted the round, the resizer
-# could not build a tree from the global route of a net that no edit had touched (RSZ-0074).
+# as the next round begins. In the session that routed and extracted a round, the resizer can
+# fail to build a tree from the global route of a net that no edit touched (RSZ-0074).
 set left {}
 if {[file exists flow/$block_name/eco_fix.tcl]} {
     source flow/$block_name/eco_fix.tcl
