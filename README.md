@@ -119,7 +119,7 @@ final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
 clone with an empty HOME and no user Python on the path at f039b1f (22
 minutes, beside a build of both levels); the commits after it change
-records and the README only.
+records, the README and one comment of the ECO count script only.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
