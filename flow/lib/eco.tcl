@@ -47,6 +47,20 @@ proc resized_cells {places_before} {
     return $count
 }
 
+# The global route that a round's repair reads, with the route stage's settings, left open for
+# incremental updates. Without the layer adjustment its guides fill M2, and the router was left
+# with about 130 shorts and spacing errors that no iteration removed.
+# No access points are computed before the repair. The router then keeps them in memory from the
+# old placement and, on the repaired one, stopped on pins without an access point (DRT-1231, SE
+# and SI pins of unchanged SDFHx1 cells) in every ECO round of runs 014 to 018. Without this
+# call it computes them at the detailed route, on the repaired placement (run 019 trial: the
+# tile's round routed incrementally to 0 markers in 8 minutes).
+proc eco_global_route {} {
+    set_global_routing_layer_adjustment M2-$::max_routing_layer 0.25
+    global_route -congestion_iterations 50
+    global_route -start_incremental
+}
+
 # pins of every signal net and place of every cell, before the edits
 proc eco_snapshot {} {
     set pins [dict create]

@@ -15,17 +15,7 @@ read_extraction $source
 
 lassign [eco_snapshot] pins_before places_before
 
-# The global route takes the route stage's settings. Without the layer adjustment its guides
-# fill M2, and the router was left with about 130 shorts and spacing errors that no iteration
-# removed.
-# No access points are computed before the repair. The router then keeps them in memory from the
-# old placement and, on the repaired one, stopped on pins without an access point (DRT-1231, SE
-# and SI pins of unchanged SDFHx1 cells) in every ECO round of runs 014 to 018. Without this
-# call it computes them at the detailed route, on the repaired placement (run 019 trial: the
-# tile's round routed incrementally to 0 markers in 8 minutes).
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-global_route -congestion_iterations 50
-global_route -start_incremental
+eco_global_route
 
 # targeted edits
 set split_leaves 0

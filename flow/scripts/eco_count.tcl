@@ -19,9 +19,7 @@ if {[file exists flow/$block_name/eco_fix.tcl]} {
 }
 
 # the next round's global route and slew repair; the repair's edits are not kept
-set_global_routing_layer_adjustment M2-$max_routing_layer 0.25
-global_route -congestion_iterations 50
-global_route -start_incremental
+eco_global_route
 set places [cell_places]
 set cells [cell_count]
 repair_design -slew_margin $eco_slew_margin -cap_margin 20
