@@ -98,5 +98,9 @@ figures of run 019. Its record changed the tile's rows of
 ``runs/signoff.csv`` from run 028's (setup +5.1 ps, cell area 7,721.33
 um^2) to this build's (+1.7 ps, 7,715.95 um^2).
 
+A picture of the finished tile is ``runs/pictures/tile_final_030.png``
+(upper supply layers hidden). The build was stopped in the top's route
+stage.
+
 Not checked in this run: the count's targeted part runs only at the top,
 whose ECO stage had not run at f039b1f when this record was written.

@@ -424,7 +424,7 @@ cell area in um^2.
    * - 030-eco-count-session
      - both
      - f1ec5b9, continued at f039b1f
-     - clean build stopped in the tile's ECO stage at f1ec5b9 (RSZ-0074); at f039b1f the stage met its aims in two rounds and the tile was signed off (SIGNOFF PASS, 27 checks); the top had not reached its ECO stage when this row was written
+     - clean build stopped in the tile's ECO stage at f1ec5b9 (RSZ-0074); at f039b1f the stage met its aims in two rounds and the tile was signed off (SIGNOFF PASS, 27 checks); the build was stopped in the top's route stage
      - +0.0017 tile (sign-off); route -0.0072
      - 0 tile (sign-off); route -0.0215
      - +0.0080 tile (FF, sign-off); route -0.0083

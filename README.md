@@ -119,7 +119,8 @@ final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
 clone with an empty HOME and no user Python on the path at f039b1f (22
 minutes, beside a build of both levels); the commits after it change
-records, the README and one comment of the ECO count script only.
+records and the README, and the ECO scripts, which CI does not run (a
+comment, and one global route procedure for the round and the count).
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
@@ -139,8 +140,8 @@ Open:
   run failed `levels` only because its build folder lacked the tile's own
   sign-off run (its second run passed). One `make -j2 signoff` from a clean
   checkout of f1ec5b9 stopped in the tile's ECO stage (RSZ-0074). At
-  f039b1f the same build passed that stage and signed off the tile. Its
-  top had not reached its ECO stage at this commit, so no build of the
+  f039b1f the same build passed that stage and signed off the tile. It
+  was stopped in the top's route stage, so no build of the
   present commits from a clean checkout has reached the top's sign-off
   (run 030).
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
