@@ -49,17 +49,14 @@ mends.
 Release 1.1 is in progress. Its flow writes Liberty
 views that are meant to bound their layout (run 026), runs one ECO stage
 in rounds judged on their own extraction (run 025) and places the top's
-clock leaves in its clock script (run 024). Its build with the mends is
-signed off at both levels: SIGNOFF PASS at `orinoco_tile` (27 checks, run
-028 at 215091c) and at `orinoco_spmv` (29 checks, run 029 at 23363a2), and
-the own scripts pass on those databases, except the comparison of the
-views with flat timing (a listed miss). The two levels were built in two
-runs, so release 1.1 is not made yet; see section Release 1.1. A
-`make -j2 signoff` from a clean checkout of f1ec5b9 stopped in the tile's
-ECO stage. Since f039b1f the stage counts what a next round would repair
-in a session of its own, and the same build then passed it and signed off
-the tile (run 030). The figures below are release 1.0's unless a row says
-otherwise.
+clock leaves in its clock script (run 024). Each of its levels has been
+signed off: the tile in run 028 and again in runs 030 and 031, the top in
+run 029 at 23363a2, and the own scripts pass on the databases of runs 028
+and 029 except the comparison of the views with flat timing (a listed
+miss). Release 1.1 is made when one `make -j2 signoff` from a clean
+checkout signs off both levels. The one of runs 030 and 031 signed off the
+tile, and the top's sign-off has not run yet; see the open list. The figures below are release
+1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -95,7 +92,7 @@ tile's inside or the SRAM's timing matters.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +5.1 ps, hold +8.0 ps, IR 0.351%, clock slew 40.7 ps at TT, 0 router markers) | 022, 7ac712a |
 | Tile sign-off, release 1.1 build | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (ECO stage in two rounds) | 027, 06092f2 |
 | Tile sign-off, present RTL | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass, the same figures as release 1.0 (the tile's netlist is unchanged) | 028, 215091c |
-| Tile sign-off, clean build at f039b1f | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps at SS, hold +8.0 ps at FF, IR 0.351% at 27.41 mW, clock slew 39.9 ps, 0 router markers; the figures of run 019) | 030, f039b1f |
+| Tile sign-off, one build of both levels from an empty build folder | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (setup +1.7 ps at SS, hold +8.0 ps at FF, IR 0.351% at 27.41 mW, clock slew 39.9 ps, 0 router markers; the figures of run 019) | 031, c0f5613 (the databases of 030) |
 | Top, present RTL and constraints, ECO stage on its own extraction | at least 0 | setup +5.7 ps at SS, hold +5.0 ps at FF, 0 markers, after three rounds | 029, 29e1c79 |
 | Flat timing over both levels, present RTL and constraints | at least 0; insertion at most 600 ps, skew at most 100 ps | setup +5.4 ps at SS (gather input into its west register), hold +5.0 ps at FF (west gather register into a register that drives a tile's gather pins); insertion 491.3 min, 515.4 mean, 567.3 max at SS; skew 75.9 ps SS, 73.2 ps FF | 029 flat timing, bbf9eb6 |
 | Core-clock ports against the neighbours' clock (600 ps SS, 432 ps FF), flat, present | at least 0, and the constraints at most 0.1 ps more lenient at any port | output hold +8.6 ps and input hold +85.4 ps at FF, input setup +40.1 ps and output setup +69.7 ps at SS; constraints 0.0 ps more lenient (4,552 port checks) | 029 flat timing, bbf9eb6 |
@@ -135,15 +132,20 @@ superseded.
 
 Open:
 
-* Release 1.1 is not made: its tile (run 028) and top (run 029) were
-  built in two runs into two build folders, and the top's first sign-off
-  run failed `levels` only because its build folder lacked the tile's own
-  sign-off run (its second run passed). One `make -j2 signoff` from a clean
-  checkout of f1ec5b9 stopped in the tile's ECO stage (RSZ-0074). At
-  f039b1f the same build passed that stage and signed off the tile. It
-  was stopped in the top's route stage, so no build of the
-  present commits from a clean checkout has reached the top's sign-off
-  (run 030).
+* Release 1.1 is not made. One `make -j2 signoff` from a clean checkout
+  with an empty build folder, begun at f1ec5b9 (run 030) and continued at
+  c0f5613 (run 031), signed off the tile and was stopped in the top's ECO
+  stage, in its third round (round 2: +7.1 ps setup, +3.7 ps hold, 0
+  markers, 7 repairs left). The top's finish, views, sign-off and own
+  scripts of that build have not run. `runs/signoff.csv`
+  holds the tile's rows of that build and the top's rows of run 029.
+* After a setup repair (`repair_timing`) in an OpenROAD session, a slew
+  repair (`repair_design`) that builds its trees from the global route
+  can stop on a net that the setup repair left unchanged (RSZ-0074), and
+  a new global route in the session does not clear it (run 031). The
+  cause inside the tool was not found. No session of the flow repairs
+  slew after setup: each ECO round repairs slew first, and the count of
+  what a next round would repair opens the round's saved database.
 * The neighbours' clock at FF (432 ps) is 600 ps at the ratio of the
   block's own tree between SS and FF (0.72 in runs 022 and 028). A
   neighbour whose tree scales otherwise moves the port minimums, and the TT
