@@ -114,10 +114,13 @@ and the tile build below:
      - the first run of the count's targeted part
 
 A clean clone of c0f5613 built the tile into an empty build folder beside
-it (``make tile-eco``). Its ``4_cts.odb`` and ``5_route.odb``
-(778435d7e79be27d) are byte-identical to this build's. Its
-``3_place.odb`` has another checksum, which was not followed, since the
-clock tree stage that reads it gave the same database.
+it (``make tile-eco``, about 3.8 h under the load of this build). Its
+``4_cts.odb``, ``5_route.odb`` (778435d7e79be27d), ``5_eco_r1.odb`` and
+``5_eco_r2.odb`` are byte-identical to this build's, so on this machine
+the tile's part of the build does not depend on the earlier commits at
+which it began. Its ``3_place.odb`` has another checksum, which was not
+followed, since the clock tree stage that reads it gave the same
+database. The SPEF files differ only in their DATE line.
 
 The top's ECO stage
 -------------------
@@ -140,4 +143,13 @@ The count's targeted part ran for the first time, in 6.0 min after round
        2            14              0            60          9          138  incremental        0               +7.1              +3.7                  5     57.9
 
 After round 2, 2 slow data nets and 5 slew repairs were left, so a third
-round ran.
+round ran. It repaired 21 nets, and its incremental route took 18.5 min
+for its first iteration. The build was stopped in that route's second
+iteration, so the top's ECO stage did not end, and the top's finish,
+views, sign-off and own scripts did not run. The stage runs from its
+first round when the build goes on. The top's rounds took 58 to 65 min
+each on this machine, against 25 to 28 min in run 029; the incremental
+route's first two iterations take about 18 min each.
+
+Not checked in this run: the top's sign-off, hand-off views and own
+scripts; whether the third round meets the aims.

@@ -434,7 +434,7 @@ cell area in um^2.
    * - 031-one-build-both-levels
      - both
      - c0f5613 (the build of 030 continued)
-     - the trigger of RSZ-0074 is a setup repair earlier in the session; the tile's ECO stage repeated byte for byte and the tile was signed off again (SIGNOFF PASS, 27 checks); the top routed (0 markers) and its ECO stage ran two rounds
+     - the trigger of RSZ-0074 is a setup repair earlier in the session; the tile's ECO stage repeated byte for byte and the tile was signed off again (SIGNOFF PASS, 27 checks); the top routed (0 markers), and the build was stopped in the third round of its ECO stage
      - +0.0017 tile (sign-off); top round 2 +0.0071, route -0.0429
      - 0 tile (sign-off); top round 2 0, route -0.2733
      - +0.0080 tile (FF, sign-off); top round 2 +0.0037 (FF)

@@ -54,9 +54,9 @@ signed off: the tile in run 028 and again in runs 030 and 031, the top in
 run 029 at 23363a2, and the own scripts pass on the databases of runs 028
 and 029 except the comparison of the views with flat timing (a listed
 miss). Release 1.1 is made when one `make -j2 signoff` from a clean
-checkout signs off both levels. The one of runs 030 and 031 signed off the
-tile, and the top's sign-off has not run yet; see the open list. The figures below are release
-1.0's unless a row says otherwise.
+checkout signs off both levels. The one of runs 030 and 031 signed off
+the tile, and the top's sign-off has not run yet; see the open list. The
+figures below are release 1.0's unless a row says otherwise.
 
 ## Targets and results
 
@@ -114,10 +114,9 @@ mutants in CI, and the sign-off of both levels on databases rebuilt from a
 clean checkout (run 022). The March C- memory test passes on the top's
 final netlist in the sign-off's gate-level runs of run 022 (the `bist` run
 from four fills of the unreset flops). CI (`.ci/run`) passed from a clean
-clone with an empty HOME and no user Python on the path at f039b1f (22
+clone with an empty HOME and no user Python on the path at 4edd6a3 (39
 minutes, beside a build of both levels); the commits after it change
-records and the README, and the ECO scripts, which CI does not run (a
-comment, and one global route procedure for the round and the count).
+records and the README.
 
 Run 022 began at ba17245 and went on at bedea55, 5e0720d and 7ac712a from
 its saved stages, because make redoes a stage only when the content of its
