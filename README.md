@@ -135,7 +135,7 @@ Open:
   with an empty build folder, begun at f1ec5b9 (run 030) and continued at
   c0f5613 (run 031), signed off the tile and was stopped in the top's ECO
   stage, in its third round (round 2: +7.1 ps setup, +3.7 ps hold, 0
-  markers, 7 repairs left). The top's finish, views, sign-off and own
+  markers, 5 slew repairs and 2 slow data nets left). The top's finish, views, sign-off and own
   scripts of that build have not run. `runs/signoff.csv`
   holds the tile's rows of that build and the top's rows of run 029.
 * After a setup repair (`repair_timing`) in an OpenROAD session, a slew
